@@ -1,0 +1,26 @@
+# Mollendo-ZROP depth slice, the hardened partition placed four times
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.9433
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
