@@ -64,7 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=remiss",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=raw_miss",
+      "+test=backpressure",
+      "+test=lookup",
+      "+test=frame",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,173 @@
+// Depth test of the T and W stages. T takes the stored row from the SRAM read
+// register, or from a younger write of the same row that the read could not
+// see: the row in W, then the rows written on the last two write edges. The
+// lanes compare and merge, and W writes the merged row back and returns the
+// result. With four lanes, T and W handle view 0 in their first cycle and
+// view 1 in their second, and the write lands at the end of the first cycle
+// of W.
+module zrop_depth_test #(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         advance,
+  input  logic         phase,
+  input  logic [2:0]   zfunc,
+  input  logic         zwrite,
+
+  // T stage
+  input  logic         t_valid,
+  input  logic [7:0]   t_row,
+  input  logic [7:0]   t_cover,
+  input  logic [9:0]   t_tag,
+  input  logic [191:0] new_row,
+  input  logic [191:0] read_row,
+
+  // W stage
+  output logic [7:0]   w_row,
+  output logic         write_enable,
+  output logic [191:0] write_data,
+  output logic         busy,
+
+  // result
+  output logic         res_valid,
+  output logic [17:0]  res_data
+);
+
+  logic         write_edge;
+  logic         w_valid;
+  logic [7:0]   w_pass;
+  logic [9:0]   w_tag;
+
+  logic         history_valid [2];
+  logic [7:0]   history_row   [2];
+  logic [191:0] history_data  [2];
+
+  // Writes land on every edge with eight lanes, and on the edge that ends
+  // the first cycle of W with four.
+  assign write_edge = (LANES == 8) || !phase;
+
+  // forwarding, youngest first
+  logic [191:0] stored_row;
+
+  always_comb begin
+    if (w_valid && (w_row == t_row)) begin
+      stored_row = write_data;
+    end else if (history_valid[0] && (history_row[0] == t_row)) begin
+      stored_row = history_data[0];
+    end else if (history_valid[1] && (history_row[1] == t_row)) begin
+      stored_row = history_data[1];
+    end else begin
+      stored_row = read_row;
+    end
+  end
+
+  // lanes
+  if (LANES == 8) begin : g_full
+
+    logic [7:0]   pass;
+    logic [191:0] merged_row;
+
+    for (genvar i = 0; i < 8; i++) begin : g_lane
+      zrop_depth_lane u_lane (
+        .zfunc        (zfunc),
+        .zwrite       (zwrite),
+        .covered      (t_cover[i]),
+        .new_depth    (new_row[24*i +: 24]),
+        .stored_depth (stored_row[24*i +: 24]),
+        .pass         (pass[i]),
+        .merged_depth (merged_row[24*i +: 24])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (t_valid) begin
+        w_pass     <= pass;
+        write_data <= merged_row;
+      end
+    end
+
+  end else begin : g_half
+
+    logic [3:0]  pass;
+    logic [95:0] merged_half;
+    logic [95:0] stored_half;
+    logic [95:0] new_half;
+    logic [3:0]  cover_half;
+
+    assign stored_half = phase ? stored_row[191:96] : stored_row[95:0];
+    assign new_half    = phase ? new_row[191:96]    : new_row[95:0];
+    assign cover_half  = phase ? t_cover[7:4]       : t_cover[3:0];
+
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      zrop_depth_lane u_lane (
+        .zfunc        (zfunc),
+        .zwrite       (zwrite),
+        .covered      (cover_half[i]),
+        .new_depth    (new_half[24*i +: 24]),
+        .stored_depth (stored_half[24*i +: 24]),
+        .pass         (pass[i]),
+        .merged_depth (merged_half[24*i +: 24])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (t_valid) begin
+        if (phase) begin
+          w_pass[7:4]         <= pass;
+          write_data[191:96]  <= merged_half;
+        end else begin
+          w_pass[3:0]         <= pass;
+          write_data[95:0]    <= merged_half;
+        end
+      end
+    end
+
+  end
+
+  // W stage and result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid   <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= t_valid && advance;
+      if (advance) begin
+        w_valid <= t_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && t_valid) begin
+      w_row <= t_row;
+      w_tag <= t_tag;
+    end
+  end
+
+  assign write_enable = w_valid && zwrite && (w_pass != 8'd0) && write_edge;
+  assign res_data     = {w_tag, w_pass};
+
+  // write history
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
+    end else if (write_edge) begin
+      history_valid[0] <= w_valid;
+      history_valid[1] <= history_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_edge && (w_valid || history_valid[0])) begin
+      history_row[0]  <= w_row;
+      history_data[0] <= write_data;
+      history_row[1]  <= history_row[0];
+      history_data[1] <= history_data[0];
+    end
+  end
+
+  assign busy = w_valid || history_valid[0] || history_valid[1];
+
+endmodule

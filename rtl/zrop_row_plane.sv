@@ -1,0 +1,39 @@
+// Plane depths of one view, one row per step in quad order
+module zrop_row_plane (
+  input  logic        clk,
+  input  logic        load,
+  input  logic [23:0] base,
+  input  logic        step,
+  input  logic        wrap,
+  input  logic [23:0] gx,
+  input  logic [23:0] gy,
+  output logic [95:0] row
+);
+
+  logic [23:0] origin;
+  logic [23:0] line_start;
+  logic [23:0] next_line;
+
+  // The next quad row starts at line_start + 2*gy, so no multiply is needed.
+  assign next_line = line_start + {gy[22:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      origin     <= base;
+      line_start <= base;
+    end else if (step) begin
+      if (wrap) begin
+        origin     <= next_line;
+        line_start <= next_line;
+      end else begin
+        origin <= origin + {gx[22:0], 1'b0};
+      end
+    end
+  end
+
+  assign row[23:0]  = origin;
+  assign row[47:24] = origin + gx;
+  assign row[71:48] = origin + gy;
+  assign row[95:72] = origin + gx + gy;
+
+endmodule

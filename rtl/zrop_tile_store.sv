@@ -1,0 +1,97 @@
+// Tile store of the slice. Two banks of three 128x64 register files hold the
+// 16 slots, bank slot[3] and row {slot[2:0], quad}. The depth pipeline shares
+// the read port with the compressor and the write port with the decompressor.
+// Miss service runs only on a drained pipeline, so the arbitration is a
+// plain select and the assertions check that the users never meet.
+module zrop_tile_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         capture,
+
+  // depth pipeline
+  input  logic         pipe_read,
+  input  logic [7:0]   pipe_read_row,
+  input  logic         pipe_write,
+  input  logic [7:0]   pipe_write_row,
+  input  logic [191:0] pipe_write_data,
+
+  // miss service
+  input  logic         comp_read,
+  input  logic [7:0]   comp_read_row,
+  input  logic         decomp_write,
+  input  logic [7:0]   decomp_write_row,
+  input  logic [191:0] decomp_write_data,
+
+  // read data, from the macros and registered
+  output logic [191:0] read_data,
+  output logic [191:0] read_row
+);
+
+  logic         read_enable;
+  logic [7:0]   read_address;
+  logic         write_enable;
+  logic [7:0]   write_address;
+  logic [191:0] write_data;
+
+  // port select
+  assign read_enable   = pipe_read || comp_read;
+  assign read_address  = comp_read ? comp_read_row : pipe_read_row;
+  assign write_enable  = pipe_write || decomp_write;
+  assign write_address = decomp_write ? decomp_write_row : pipe_write_row;
+  assign write_data    = decomp_write ? decomp_write_data : pipe_write_data;
+
+  // banks
+  logic [191:0] bank_data [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar m = 0; m < 3; m++) begin : g_macro
+      zrop_sram_128x64 u_sram (
+        .clk           (clk),
+        .read_enable   (read_enable && (read_address[7] == 1'(b))),
+        .read_address  (read_address[6:0]),
+        .read_data     (bank_data[b][64*m +: 64]),
+        .write_enable  (write_enable && (write_address[7] == 1'(b))),
+        .write_address (write_address[6:0]),
+        .write_data    (write_data[64*m +: 64])
+      );
+    end
+  end
+
+  // read data
+  logic read_bank;
+  logic read_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else if (read_enable) begin
+      read_pending <= 1'b1;
+    end else if (capture) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_bank <= read_address[7];
+    end
+  end
+
+  assign read_data = bank_data[read_bank];
+
+  always_ff @(posedge clk) begin
+    if (read_pending && capture) begin
+      read_row <= read_data;
+    end
+  end
+
+  // port rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pipe_read && comp_read));
+      assert (!(pipe_write && decomp_write));
+      assert (!(read_enable && write_enable && (read_address == write_address)));
+    end
+  end
+
+endmodule
