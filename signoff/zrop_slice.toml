@@ -4,3 +4,35 @@ design = "designs/zrop_slice.json"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# the top's metadata SRAM, which the slice's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zrop_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zrop_slice.sdc"]
+
+# Slice budgets, derived in the constraints: 45% of the period outside the
+# slice on every data port, so that one set serves all four placements
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,127 @@
+# Mollendo-ZROP build
+
+FLOW_HOME      ?= /opt/orfs/flow
+# Runs use 4 threads so that two can go side by side within 8. The count is
+# part of every stage's stamp, so results repeat exactly.
+NUM_CORES      ?= 4
+BUILD          ?= build
+SLICE_FILELIST ?= rtl/slice.f
+TOP_FILELIST   ?= rtl/top.f
+PYTHON_EXE     ?= python3
+
+.PHONY: all
+all: place
+
+include $(wildcard mk/*.mk)
+
+# Flow settings given on make's command line, because the platform
+# overwrites DONT_USE_CELLS. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS call for one block: $(call orfs,BLOCK) TARGETS
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	PROJECT_ROOT=$(CURDIR) \
+	SLICE_FILELIST=$(abspath $(SLICE_FILELIST)) \
+	TOP_FILELIST=$(abspath $(TOP_FILELIST)) \
+	SLICE_VIEWS=$(CURDIR)/$(BUILD)/zrop_slice/views \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stage   = STAGE_SETTINGS='$(NUM_CORES) $(DONT_USE_CELLS)' flow/stage.sh $(BUILD)/$(1) $(2) $(3) '$(4)' '$(5)' --
+
+FLOW_COMMON = flow/synth.mk flow/lib/synth.tcl
+SLICE_SDC   = constraints/zrop_slice.sdc constraints/zrop_slice_scan.sdc
+TOP_SDC     = constraints/zrop_top.sdc constraints/zrop_top_scan.sdc
+SLICE_RTL   = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(SLICE_FILELIST))
+TOP_RTL     = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh -x zrop_slice $(SLICE_FILELIST) $(TOP_FILELIST))
+SLICE_VIEWS = $(BUILD)/zrop_slice/views
+
+# Per-block stage inputs beyond the upstream stage
+synth_inputs_zrop_slice = $(FLOW_COMMON) flow/zrop_slice/config.mk $(SLICE_SDC) $(SLICE_FILELIST) $(SLICE_RTL)
+synth_inputs_zrop_top   = $(FLOW_COMMON) flow/zrop_top/config.mk $(TOP_SDC) $(SLICE_FILELIST) $(TOP_FILELIST) $(TOP_RTL) \
+	$(SLICE_VIEWS)/zrop_slice.lef $(SLICE_VIEWS)/zrop_slice_slow.lib $(SLICE_VIEWS)/zrop_slice_fast.lib
+floorplan_inputs = flow/$(1)/outline.mk flow/$(1)/floorplan.tcl flow/lib/floorplan.tcl flow/scan_swap.tcl
+pdn_inputs       = flow/$(1)/pdn.tcl
+place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.tcl
+
+# Stages of one block
+define block_stages
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-image
+$(2)-synth: $(3)
+	@PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(4) > /dev/null
+	$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,,$(synth_inputs_$(1))) \
+	  $(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+
+$(2)-floorplan: $(2)-synth
+	$(call stage,$(1),floorplan,$(call results,$(1))/2_3_floorplan_tapcell.odb,synth,$(call floorplan_inputs,$(1)) $(call place_inputs,$(1))) \
+	  $(call orfs,$(1)) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(2)-pdn: $(2)-floorplan
+	$(call stage,$(1),pdn,$(call results,$(1))/2_floorplan.odb,floorplan,$(call pdn_inputs,$(1))) \
+	  $(call orfs,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(2)-place: $(2)-pdn
+	$(call stage,$(1),place,$(call results,$(1))/3_place.odb,pdn,$(call place_inputs,$(1))) \
+	  $(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(2)-timing: $(2)-place
+	$(call stage,$(1),timing,$(BUILD)/$(1)/reports/placed_timing_ss.txt,place,flow/lib/timing.tcl $(5)) \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing.tcl \
+	  TIMING_REPORT=$(CURDIR)/$(BUILD)/$(1)/reports/placed_timing_ss.txt
+
+$(2)-image: $(2)-place
+	$(call stage,$(1),image,$(BUILD)/$(1).png,place,flow/lib/image.tcl) \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
+	  IMAGE_FILE=$(CURDIR)/$(BUILD)/$(1).png
+endef
+
+$(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
+$(eval $(call block_stages,zrop_top,top,slice-views,$(TOP_FILELIST),$(TOP_SDC)))
+
+# Slice views for the top, one corner a session
+.PHONY: slice-views
+slice-views: slice-place
+	$(call stage,zrop_slice,views_slow,$(SLICE_VIEWS)/zrop_slice_slow.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
+	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=slow \
+	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
+	$(call stage,zrop_slice,views_fast,$(SLICE_VIEWS)/zrop_slice_fast.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
+	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=fast \
+	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
+
+# Both levels
+.PHONY: synth place timing images
+synth: slice-synth top-synth
+place: slice-place top-place
+timing: slice-timing top-timing
+images: slice-image top-image
+
+# CI gate: the slice through global placement, then the checks in each mode
+CI_LOG = $(BUILD)/zrop_slice/logs/asap7/zrop_slice/base
+CI_FAILURES = CI FAIL|unconstrained endpoint|\] .* not found\.|STA-0471
+
+.PHONY: ci-place
+ci-place: slice-place
+	@for mode in flow func shift; do \
+	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/ci_checks.tcl \
+	    CI_MODE=$$mode RUN_LOG_NAME_STEM=ci_checks_$$mode > /dev/null || exit 1; \
+	  if grep -E '$(CI_FAILURES)' $(CI_LOG)/ci_checks_$$mode.log; then \
+	    echo "ci-place: $$mode mode failed"; exit 1; \
+	  fi; \
+	  grep -q 'CI checks done' $(CI_LOG)/ci_checks_$$mode.log || { echo "ci-place: $$mode checks did not finish"; exit 1; }; \
+	  echo "ci-place: $$mode mode clean"; \
+	done
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/zrop_slice $(BUILD)/zrop_top
+
+# Timing ECO round on the latest placed database
+.PHONY: slice-eco top-eco
+slice-eco: slice-place
+	$(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/zrop_slice/eco.tcl ECO_INPUT=3_place.odb
+top-eco: top-place
+	$(call orfs,zrop_top) run RUN_SCRIPT=$(CURDIR)/flow/zrop_top/eco.tcl ECO_INPUT=3_place.odb

@@ -1,0 +1,12 @@
+# zrop_slice scan ports, read at the end of zrop_slice.sdc
+
+# Scan shift runs at 10 ns with 4 ns on each side. In functional mode the
+# ports carry the ordinary 45% budget, which also times scan_en in the flow.
+set scan_budget [expr { $mode == "shift" ? 4000.0 : 0.45 * $period }]
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

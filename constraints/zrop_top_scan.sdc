@@ -1,0 +1,27 @@
+# zrop_top scan ports, read at the end of zrop_top.sdc
+
+# Chains 0 to 14 shift in core_clk and chain 15 in apb_pclk. Shift gives
+# every port 4 ns, functional mode the ordinary 40% of the port's clock.
+if { $mode == "shift" } {
+  set scan_core_budget 4000.0
+  set scan_apb_budget 4000.0
+} else {
+  set scan_core_budget [expr { 0.40 * $core_period }]
+  set scan_apb_budget [expr { 0.40 * $apb_period }]
+}
+
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+  scan_in[12] scan_in[13] scan_in[14] scan_en test_mode}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
+  scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max $scan_core_budget $scan_core_inputs
+set_input_delay {*}$core_outside -min 0 $scan_core_inputs
+set_output_delay {*}$core_outside -max $scan_core_budget $scan_core_outputs
+set_output_delay {*}$core_outside -min 0 $scan_core_outputs
+
+set_input_delay {*}$apb_outside -max $scan_apb_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max $scan_apb_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]

@@ -1,0 +1,25 @@
+# Abstract LEF and Liberty of a hardened block, one corner a session
+
+# With several corners loaded, write_timing_model gives every view the slow
+# clock-to-output, which hides hold at the top. Each corner is therefore
+# written in a session of its own.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The SDC's driving cells would add the clock driver to every arc.
+set ::no_port_drivers 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $::env(VIEW_DIR)
+set name $::env(DESIGN_NAME)
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib.tmp
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
+file rename -force $::env(VIEW_DIR)/${name}_$corner.lib.tmp $::env(VIEW_DIR)/${name}_$corner.lib

@@ -1,0 +1,22 @@
+# zrop_slice, the hardened depth slice
+
+export DESIGN_NAME     = zrop_slice
+export DESIGN_NICKNAME = zrop_slice
+MACRO_NAMES            = fakeregfile_128x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+SLICE_FILELIST       ?= $(PROJECT_ROOT)/rtl/slice.f
+export VERILOG_FILES  = $(shell $(FLOW_DIR)/lib/filelist.sh $(SLICE_FILELIST))
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/zrop_slice.sdc
+
+# Floorplan
+include $(FLOW_DIR)/zrop_slice/outline.mk
+export FOOTPRINT_TCL       = $(FLOW_DIR)/zrop_slice/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/zrop_slice/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M5
+
+# Placement
+export PLACE_DENSITY = 0.70

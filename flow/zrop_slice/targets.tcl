@@ -1,0 +1,33 @@
+# Floorplan and scan targets of zrop_slice, held by scripts/check_floorplan.tcl
+
+# Outline from the first synthesis at 54% utilization (see floorplan.tcl);
+# placement, resizing and scan may add some points before the tree
+array set target {
+  width 171.90
+  height 50.22
+  utilization_min 50
+  utilization_max 62
+  macros 6
+  macro_orients {R0 MY}
+  halo 1.0
+  max_layer M5
+  plain_flops {}
+}
+
+# Port edges, first match wins
+set target(pin_sides) {
+  qp_* north
+  res_* north
+  core_clk south
+  core_rst_n south
+  md_* south
+  fill_* south
+  evict_* south
+  cfg_* south
+  flush_in west
+  test_mode west
+  scan_en west
+  scan_in* west
+  flush_out east
+  scan_out* east
+}

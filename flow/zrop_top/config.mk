@@ -1,0 +1,34 @@
+# zrop_top, the strip with the metadata cache and the four slices
+
+export DESIGN_NAME     = zrop_top
+export DESIGN_NICKNAME = zrop_top
+MACRO_NAMES            = fakeram_256x128
+
+# The slices come in as hard blocks, by the views of the slice's own run.
+SLICE_VIEWS                ?= $(PROJECT_ROOT)/build/zrop_slice/views
+export HARD_BLOCK_LEFS      = $(SLICE_VIEWS)/zrop_slice.lef
+export HARD_BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/zrop_slice_slow.lib
+export HARD_BLOCK_FAST_LIBS = $(SLICE_VIEWS)/zrop_slice_fast.lib
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+TOP_FILELIST         ?= $(PROJECT_ROOT)/rtl/top.f
+SLICE_FILELIST       ?= $(PROJECT_ROOT)/rtl/slice.f
+# The slice sources are read too, for the helpers that both levels share,
+# but not zrop_slice itself, which comes in by its Liberty view.
+export VERILOG_FILES  = $(shell $(FLOW_DIR)/lib/filelist.sh -x zrop_slice $(SLICE_FILELIST) $(TOP_FILELIST))
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/zrop_top.sdc
+# The slice's SRAM wrapper comes in with the shared sources. Its macro must be
+# known to synthesis, although the wrapper only lives inside the black box.
+export ADDITIONAL_LIBS += $(PLATFORM_ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan
+include $(FLOW_DIR)/zrop_top/outline.mk
+export FOOTPRINT_TCL       = $(FLOW_DIR)/zrop_top/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/zrop_top/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,89 @@
+# zrop_top floorplan: slices, metadata banks and pins
+
+# Outline
+# The strip's height is the stack of a 3 um north margin for the north port
+# buffers, the slice (50.22 um) and the band on the L2 side, which the 84 um
+# metadata banks set to about 88 um. We take 87.99 um so that the core holds a
+# whole number of rows (519): 3 + 50.22 + 87.99 = 141.21 um.
+# The width is four slices (171.90 um each), three channels of 8 um (at most
+# 10 um) and two 5 um edge margins: 4 x 171.90 + 3 x 8 + 2 x 5 = 721.60 um.
+# That is 5.1 to 1. The channel below is computed back from the die and the
+# slice's LEF, so a new slice outline shows up as an error here.
+
+source $::env(FLOW_DIR)/lib/floorplan.tcl
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_x1 [microns [$die xMax]]
+set die_y1 [microns [$die yMax]]
+set core [$block getCoreArea]
+set core_y0 [microns [$core yMin]]
+set middle [expr { $die_x1 / 2 }]
+
+# Slices
+# Four copies in a row under the north edge, all R0, with 5 um edge margins,
+# equal channels between them and a 3 um margin above them for the top's
+# north port buffers.
+set edge_margin 5.0
+set north_margin 3.0
+set slices [insts_of_master zrop_slice]
+if { [llength $slices] != 4 } {
+  utl::error FLW 301 "expected 4 zrop_slice, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set slice_channel [expr { ($die_x1 - 2 * $edge_margin - 4 * $slice_width) / 3 }]
+if { $slice_channel > 10.0 || $slice_channel < 0 } {
+  utl::error FLW 302 "slice channel of $slice_channel um, outline does not fit the slice"
+}
+set slice_y [expr { $die_y1 - $north_margin - $slice_height }]
+set slice_x {}
+foreach inst $slices index {0 1 2 3} {
+  set x [expr { $edge_margin + $index * ($slice_width + $slice_channel) }]
+  place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
+  lappend slice_x $x
+}
+
+# Metadata banks
+# Two banks stand either side of the center column, all pins facing the
+# middle: the western pair is mirrored (pins east), the eastern pair is R0
+# (pins west). The channel between the banks of a pair takes the hold buffers
+# of the outer bank.
+set bank_width 16.72
+set bank_height 84.0
+set column 50.0
+set bank_channel 8.0
+set banks [insts_of_master fakeram_256x128]
+if { [llength $banks] != 4 } {
+  utl::error FLW 303 "expected 4 fakeram_256x128, found [llength $banks]"
+}
+set bank_y [expr { ($slice_y - $bank_height) / 2 }]
+set inner_west [expr { $middle - $column / 2 - $bank_width }]
+set inner_east [expr { $middle + $column / 2 }]
+set bank_x [list \
+  [expr { $inner_west - $bank_channel - $bank_width }] $inner_west \
+  $inner_east [expr { $inner_east + $bank_width + $bank_channel }]]
+foreach inst $banks x $bank_x orientation {MY MY R0 R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation
+}
+
+# North pins above their slice
+foreach x $slice_x index {0 1 2 3} {
+  place_ports_along [ports_matching [list north${index}_*]] north \
+    [expr { $x + $slice_width / 4 }] [expr { $x + 3 * $slice_width / 4 }]
+}
+
+# South pins around the clock root
+place_pin -pin_name core_clk -layer M5 -location [list $middle 0.0] \
+  -pin_size {0.024 0.144} -force_to_die_boundary
+place_ports_along [ports_matching {l2_rd_*}] south \
+  [expr { $middle - 170 }] [expr { $middle - 45 }]
+place_ports_along [ports_matching {apb_* core_rst_n test_mode scan_en scan_in*}] south \
+  [expr { $middle - 45 }] [expr { $middle - 1 }]
+place_ports_along [ports_matching {scan_out*}] south \
+  [expr { $middle + 1 }] [expr { $middle + 12 }]
+place_ports_along [ports_matching {l2_wr_*}] south \
+  [expr { $middle + 12 }] [expr { $middle + 170 }]
+
+check_ports_placed

@@ -1,0 +1,121 @@
+# Physical design flow
+
+Mollendo-ZROP is built at two levels on ASAP7 with OpenROAD-flow-scripts
+(ORFS). The depth slice `zrop_slice` is hardened once and placed four times in
+`zrop_top`, which also holds the metadata banks, the crossbar, the L2 arbiter
+and the APB registers. Everything is driven by make from the project root, and
+every build lands under `build/` (`build/zrop_slice`, `build/zrop_top`).
+
+## Running
+
+| target | what it does |
+|---|---|
+| `make slice-synth`, `slice-floorplan`, `slice-pdn`, `slice-place` | the slice up to the named stage |
+| `make slice-views` | the slice's abstract LEF and its slow and fast Liberty views |
+| `make top-synth` ... `top-place` | the top, after `slice-views` |
+| `make place` | both levels through placement |
+| `make slice-timing`, `top-timing`, `timing` | placed timing at SS in `build/<level>/reports/placed_timing_ss.txt` |
+| `make slice-image`, `top-image` | a PNG of the placed level in `build/` |
+| `make ci-place` | the slice through placement, then the gate below |
+| `make slice-eco`, `top-eco` | one repair round on the placed database, written as `eco.odb` |
+
+Each stage keeps a stamp in `build/<level>/stamps/`, which is a hash of the
+content of its inputs (scripts, configuration, constraints, RTL and the
+upstream stamps) and of the thread count and don't-use list. A stage runs
+again only when that hash changes, so a fresh checkout with new file dates
+rebuilds nothing. Runs use 4 threads (`NUM_CORES`), and two of them can go
+side by side. To try the flow on other sources, point `SLICE_FILELIST`,
+`TOP_FILELIST` and `BUILD` elsewhere on the command line.
+
+`ci-place` fails on an unconstrained endpoint, on a constraint that matches
+nothing (read in the flow, func and shift modes), on a macro that is not fixed,
+turned by 90 degrees, off grid, outside the core or overlapping another, and on
+a supply pin that is not on its supply net or a grid that `check_power_grid`
+rejects.
+
+## Stages
+
+Synthesis runs Yosys at the slow corner with LVT, RVT and SLVT cells (LVT
+first, so flops and clock buffers are LVT), no adder map and `-noabc`. Flops
+with a plain enable get an `ICGx1_ASAP7_75t_R` clock gate ahead of flop
+mapping (`flow/lib/synth.tcl`), while flops whose synchronous reset overrides
+the enable are left alone. `DFFHQx4` is kept out because it has no scan twin.
+The top reads the slice sources too, for the helpers both levels share, but
+`zrop_slice` itself is a black box given by the slice's Liberty view.
+
+The floorplan step places the macros and every pin by script, then
+`flow/scan_swap.tcl` turns each DFFHQN into the SDFH of the same drive and Vt.
+SDFH has only QN, so chains will come out inverted. Until the chains are
+stitched after placement, every scan flop takes its own output on SI and all
+SE pins sit on `scan_en`. The power grid follows, then global placement,
+repair and legalization. Repair sees the slow and the fast corner
+(`CORNERS = slow fast`) with a hold margin of 10 ps.
+
+The clock tree is not built yet. `cts.tcl` in each level's folder is already
+wired in as `POST_CTS_TCL`: it reads the SDC again once the tree exists, so
+that port budgets count from the tree's mean arrival, and then repairs timing.
+
+## Constraints
+
+The SDCs are in `constraints/`, one main file and one for the scan ports per
+level, in ps and fF. The main file reads the scan file at its end. Sign-off
+sets `SIGNOFF_MODE` to `func` or `shift`, which hold `scan_en` and `test_mode`
+at 0 or 1 by case analysis. The flow sets no mode, so both stay free and the
+shift paths get hold repair at the functional period.
+
+| clock | func | shift |
+|---|---|---|
+| `core_clk` | 943.3 ps | 10 ns |
+| `apb_pclk` (top) | 10 ns | 10 ns |
+
+Uncertainty is 30 ps for setup and 8 ps for hold, and derates are 5% on cells
+and nets and 10% on the SRAMs, whose views are typical only.
+
+| level | ports | func budget outside the level |
+|---|---|---|
+| top | `north<s>_*` | 40% of `core_clk` (377.3 ps) |
+| top | `l2_*` | 472 ps |
+| top | `apb_*` | 45% of `apb_pclk` (4.5 ns) |
+| top | `core_rst_n`, scan ports | 40% of their clock |
+| slice | every data port | 45% of `core_clk` (424.5 ps) |
+| both | every port in shift | 4 ns |
+
+The slice's 45% holds in all four placements. The top keeps 40% on its own
+side of every slice port, and we add the spread of the slice clock taps
+(15 ps), flat against block timing (6 ps) and the north port buffers (about
+20 ps), rounded up to 5% of the period. `flush_in` may arrive 75 ps early
+(`set_input_delay -min -75`), because the flush hop between slices shares only
+the clock root: 5% OCV each way on 545 ps of unshared insertion is 55 ps,
+plus 15 ps of tap spread and 6 ps for flat timing. The top pads its capture of
+slice 3's `flush_out` by the same 75 ps.
+
+## Slice floorplan
+
+The outline follows from the first synthesis at 54% utilization (cells, taps
+and macros over the core), as worked out in `zrop_slice/floorplan.tcl`: the
+die is 171.90 x 50.22 um. The six `fakeregfile_128x64` stand along the north
+edge, bank 0 in the west third mirrored so that its pins face east, bank 1 in
+the east third at R0 with its pins facing west. Each macro has a 6 um channel
+on its pin side for the buffers at its inputs. The north ports sit between the
+two groups over the intake, the south ports fill the south edge with
+`core_clk` at its center, the flush and scan inputs are on the west edge and
+the outputs on the east edge, all below the macros.
+
+Signals route on M2 to M5. The grid has M1 and M2 rails and M5 straps at
+2.16 um, which are also the block's supply pins, and the straps cross the
+SRAMs' M4 rails.
+
+## Top floorplan
+
+The strip is 721.60 x 141.21 um (5.1 to 1): a 3 um north margin, the slice row
+and an 88 um band, as derived in `zrop_top/floorplan.tcl`. The slices stand in
+a row at R0 with 8 um channels and 5 um edge margins. The four
+`fakeram_256x128` stand in the band at the center, two on each side of a
+50 um center column, with all pins facing the middle. The north ports of each
+slice are above it, and L2, APB and test ports are on the south edge around
+`core_clk` at its center.
+
+Signals route up to M7. The grid runs M1 and M2 rails and M5 to M9 straps, with
+M8 and M9 for power only. The slices join it where the top's M6 straps cross
+their M5 pins. The M6 to M7 and M8 to M9 vias use a set cut pitch, because
+pdngen's default arrays break the rule deck there.
