@@ -1,6 +1,7 @@
 // L2 arbiter. Reads come from the four banks and the fill engine, writes from
 // the banks' write-backs and the two evict packers, each side round-robin into
-// one output register. L2 answers reads in order, so a FIFO of destinations
+// an output register with a skid register behind it, so that neither ready
+// input reaches further than those two registers. L2 answers reads in order, so a FIFO of destinations
 // routes the beats. The due counter keeps the reads L2 still owes across a
 // core reset, and beats owed to requests from before the reset are dropped.
 module zrop_l2_arb (
@@ -111,6 +112,11 @@ module zrop_l2_arb (
   logic [31:0]  write_addr;
   logic [255:0] write_data;
   logic [1:0]   write_owner;
+  logic         write_pop;
+  logic         write_skid_valid;
+  logic [31:0]  write_skid_addr;
+  logic [255:0] write_skid_data;
+  logic [1:0]   write_skid_owner;
 
   assign write_request = {pack_valid, md_wb_valid};
 
@@ -124,7 +130,8 @@ module zrop_l2_arb (
     .grant   (write_pick)
   );
 
-  assign write_load = (write_request != '0) && (!l2_wr_valid || l2_wr_ready);
+  assign write_load = (write_request != '0) && !write_skid_valid;
+  assign write_pop  = l2_wr_valid && l2_wr_ready;
 
   always_comb begin
     write_addr = '0;
@@ -146,27 +153,50 @@ module zrop_l2_arb (
   assign md_wb_ready = write_load ? write_pick[3:0] : 4'd0;
   assign pack_ready  = write_load ? write_pick[5:4] : 2'd0;
 
+  // Output and skid registers. A word goes to the output register when it is
+  // free, else to the skid register, which takes nothing more until it drains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_wr_valid <= 1'b0;
-      write_owner <= '0;
+      l2_wr_valid      <= 1'b0;
+      write_owner      <= '0;
+      write_skid_valid <= 1'b0;
+      write_skid_owner <= '0;
+    end else if (!l2_wr_valid || write_pop) begin
+      if (write_skid_valid) begin
+        l2_wr_valid      <= 1'b1;
+        write_owner      <= write_skid_owner;
+        write_skid_valid <= 1'b0;
+      end else begin
+        l2_wr_valid <= write_load;
+        write_owner <= write_pick[5:4];
+      end
     end else if (write_load) begin
-      l2_wr_valid <= 1'b1;
-      write_owner <= write_pick[5:4];
-    end else if (l2_wr_ready) begin
-      l2_wr_valid <= 1'b0;
+      write_skid_valid <= 1'b1;
+      write_skid_owner <= write_pick[5:4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_load) begin
-      l2_wr_addr <= write_addr;
-      l2_wr_data <= write_data;
+    if (!l2_wr_valid || write_pop) begin
+      if (write_skid_valid) begin
+        l2_wr_addr <= write_skid_addr;
+        l2_wr_data <= write_skid_data;
+      end else if (write_load) begin
+        l2_wr_addr <= write_addr;
+        l2_wr_data <= write_data;
+      end
     end
   end
 
-  assign pack_taken  = (l2_wr_valid && l2_wr_ready) ? write_owner : 2'd0;
-  assign writes_idle = !l2_wr_valid && (pack_busy == '0);
+  always_ff @(posedge clk) begin
+    if (l2_wr_valid && !write_pop && write_load) begin
+      write_skid_addr <= write_addr;
+      write_skid_data <= write_data;
+    end
+  end
+
+  assign pack_taken  = write_pop ? write_owner : 2'd0;
+  assign writes_idle = !l2_wr_valid && !write_skid_valid && (pack_busy == '0);
 
   // Reads
 
@@ -176,6 +206,9 @@ module zrop_l2_arb (
   logic             hazard;
   logic             room;
   logic             issue;
+  logic             read_pop;
+  logic             read_skid_valid;
+  logic [31:0]      read_skid_addr;
   logic             request_taken;
   logic             beat_taken;
   logic             stale;
@@ -219,12 +252,14 @@ module zrop_l2_arb (
 
   // A read waits while a write to its address is still inside the arbiter
   assign hazard = (l2_wr_valid && l2_wr_addr == read_addr) ||
+                  (write_skid_valid && write_skid_addr == read_addr) ||
                   (pack_valid[0] && pack_addr[0] == read_addr) ||
                   (pack_valid[1] && pack_addr[1] == read_addr);
 
-  // At most 16 reads owed by L2, counting the one in the output register
-  assign room  = ({1'b0, due} + {5'd0, l2_rd_req_valid} + {5'd0, beat_valid}) < 6'd16;
-  assign issue = (read_request != '0) && !hazard && room && (!l2_rd_req_valid || l2_rd_req_ready);
+  // At most 16 reads owed by L2, counting those in the output and skid registers
+  assign room     = ({1'b0, due} + {5'd0, l2_rd_req_valid} + {5'd0, read_skid_valid} + {5'd0, beat_valid}) < 6'd16;
+  assign issue    = (read_request != '0) && !hazard && room && !read_skid_valid;
+  assign read_pop = l2_rd_req_valid && l2_rd_req_ready;
 
   assign md_rd_ready   = issue ? read_pick[3:0] : 4'd0;
   assign fill_rd_ready = issue && read_pick[4];
@@ -232,16 +267,24 @@ module zrop_l2_arb (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_rd_req_valid <= 1'b0;
+      read_skid_valid <= 1'b0;
+    end else if (!l2_rd_req_valid || read_pop) begin
+      l2_rd_req_valid <= read_skid_valid || issue;
+      read_skid_valid <= 1'b0;
     end else if (issue) begin
-      l2_rd_req_valid <= 1'b1;
-    end else if (l2_rd_req_ready) begin
-      l2_rd_req_valid <= 1'b0;
+      read_skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      l2_rd_req_addr <= read_addr;
+    if (!l2_rd_req_valid || read_pop) begin
+      l2_rd_req_addr <= read_skid_valid ? read_skid_addr : read_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_rd_req_valid && !read_pop && issue) begin
+      read_skid_addr <= read_addr;
     end
   end
 
