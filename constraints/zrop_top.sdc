@@ -59,9 +59,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
 # Metadata bank reads
-# The 256x128 SRAM needs 1.35 ns from clock to data. A bank starts no access
-# in the cycle after a read (an RTL assertion holds this), so read data has
-# two cycles to reach its capture registers.
+# A bank reads its SRAM over two cycles and compares the tag in the second, so
+# the long wires and the compare share them. A bank starts no access in the
+# cycle after a read (assertion read_gap in zrop_md_bank), so the read data
+# holds for both cycles.
 set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
 set_multicycle_path -setup 2 -from $banks
 # Hold stays on the launch edge of the two-cycle read.

@@ -82,7 +82,8 @@
   "model": "model/zrop_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "zrop_slice"
   ],
   "platform": "asap7",
   "flow": {

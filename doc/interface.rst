@@ -199,7 +199,8 @@ Result fields (``res_data``):
 A sample passes when it is covered and ``compare(ZFUNC, z_new, z_stored)`` holds.
 When ``ZWRITE`` is set, every passing sample's stored depth becomes ``z_new``.
 A slice returns results in the order in which it took the quad-pairs, one
-result for every quad-pair, also when nothing is covered.
+result for every quad-pair, also when nothing is covered. While ``res_valid`` is
+low, ``res_data`` keeps the last result.
 
 Compare functions (``ZFUNC``), with ``n`` the new and ``s`` the stored depth:
 
@@ -656,6 +657,14 @@ clears it the cycle after ``flush_in`` falls, when it takes quad-pairs again.
 Metadata lookup latency. Without contention, a ``LOOKUP`` that hits in the
 top's cache is answered 6 cycles after the slice's request register is loaded,
 and never later than 7. The path is: slice request register, top receive
-register under the slice, bank SRAM input after the crossbar, SRAM read data
-register, bank response register after the tag compare, top send register
-under the slice, slice response register. An RTL assertion holds the bound.
+register under the slice, bank SRAM input after the crossbar, a two-cycle SRAM
+read with the tag compare, bank response register, top send register under the
+slice, slice response register. An RTL assertion holds the bound.
+
+Bank contention. A metadata bank serves one request at a time, and the slices
+waiting for the same bank are served round-robin. After it has served slice
+``s``, the bank next serves the first waiting slice in the order ``s+1``,
+``s+2``, ``s+3``, ``s`` (modulo 4). Once a slice waits for a bank, at most one
+request of each other slice is served ahead of it. For example, with slice 3
+in service and slices 0, 1 and 2 waiting, the bank serves 0, 1 and 2 in that
+order.

@@ -33,6 +33,8 @@ L2_WORDS = 1 << 16
 FLAG_CONFIG = 1
 FLAG_FLUSH = 2
 FLAG_SOFTWARE = 4
+FLAG_READS = 8
+FLAG_CONTEND = 16
 
 
 def clamp(value, bits):
@@ -41,8 +43,9 @@ def clamp(value, bits):
 
 
 class Case:
-    def __init__(self, name, seed, early_flush=False, **config):
+    def __init__(self, name, seed, early_flush=False, count_reads=False, **config):
         self.name = name
+        self.count_reads = count_reads
         self.rng = random.Random(seed)
         self.model = Model(Config(**config), early_flush)
         self.phases = []
@@ -121,12 +124,14 @@ class Case:
 
     # phases
 
-    def begin(self, flush=False, force_config=False, **config):
+    def begin(self, flush=False, force_config=False, first_slice=None, **config):
         if len(self.phases) == MAX_PHASES:
             raise ValueError(f"{self.name}: too many phases")
         self.model.configure(**config)
         snapshot = dict(vars(self.model.config))
         flags = FLAG_FLUSH if flush else 0
+        if first_slice is not None:
+            flags |= FLAG_CONTEND
         if force_config or snapshot != self.written_config:
             flags |= FLAG_CONFIG
             self.written_config = snapshot
@@ -136,11 +141,16 @@ class Case:
             "start": [len(stream) for stream in self.streams],
             "software": {},
             "image": None,
+            "reads": self.model.raw_reads,
+            "first": first_slice or 0,
         })
 
     def end(self):
         phase = self.phases[-1]
         phase["end"] = [len(stream) for stream in self.streams]
+        phase["reads"] = self.model.raw_reads - phase["reads"]
+        if self.count_reads:
+            phase["flags"] |= FLAG_READS
         if phase["software"]:
             phase["flags"] |= FLAG_SOFTWARE
         if phase["flags"] & FLAG_FLUSH:
@@ -151,7 +161,7 @@ class Case:
 
     # quad-pairs
 
-    def send(self, slice_index, tp_addr, quad, cover, planes):
+    def send(self, slice_index, tp_addr, quad, cover, planes, gap=0):
         tag = self.tags[slice_index]
         self.tags[slice_index] = (tag + 1) & 0x3FF
         qp = QuadPair(
@@ -163,7 +173,7 @@ class Case:
         if len(self.streams[slice_index]) == STREAM_SLOTS:
             raise ValueError(f"{self.name}: slice {slice_index} stream is full")
         result = self.model.quad_pair(slice_index, qp)
-        self.streams[slice_index].append((qp.pack(), result.pack()))
+        self.streams[slice_index].append((qp.pack(), result.pack(), gap))
         return result
 
     def near_plane(self, tp_addr, quad, view, offset, jitter):
@@ -201,14 +211,14 @@ class Case:
         for index, phase in enumerate(self.phases):
             config = phase["config"]
             words = [phase["flags"], config.zcfg(), config.clear_depth, config.md_base, config.raw_base]
-            words += phase["start"] + phase["end"]
+            words += phase["start"] + phase["end"] + [phase["reads"], phase["first"]]
             head[8 + 16 * index: 8 + 16 * index + len(words)] = words
         write_hex(f"{prefix}_head.hex", enumerate(head), 8, dense=True)
 
         entries = []
         for slice_index, stream in enumerate(self.streams):
-            for index, (qp_word, result) in enumerate(stream):
-                entries.append((slice_index * STREAM_SLOTS + index, qp_word | result << 160))
+            for index, (qp_word, result, gap) in enumerate(stream):
+                entries.append((slice_index * STREAM_SLOTS + index, qp_word | result << 160 | gap << 178))
         write_hex(f"{prefix}_qp.hex", entries, 48)
 
         write_hex(f"{prefix}_l2.hex", sorted(self.l2_init.items()), 64)
@@ -250,6 +260,18 @@ def spread_addrs(rng, count, used, high_bits=True):
     return addrs
 
 
+def bank_addrs(rng, bank, count, used):
+    """Addresses of one metadata bank with distinct indices."""
+    addrs = []
+    while len(addrs) < count:
+        index = rng.randrange(bank, 1024, 4)
+        if index in used:
+            continue
+        used.add(index)
+        addrs.append(index | rng.randrange(4) << 10)
+    return addrs
+
+
 def warm_up(case, owned):
     for slice_index, addrs in enumerate(owned):
         for tp_addr in addrs:
@@ -259,7 +281,7 @@ def warm_up(case, owned):
 # Cases
 
 def workload():
-    case = Case("workload", 101, zfunc=3, zwrite=1, clear_depth=0xFFFFF0)
+    case = Case("workload", 101, count_reads=True, zfunc=3, zwrite=1, clear_depth=0xFFFFF0)
     used = set()
     owned = [spread_addrs(case.rng, 16, used) for _ in range(SLICES)]
     for addrs in owned:
@@ -278,7 +300,7 @@ def workload():
 
 
 def forwarding():
-    case = Case("forwarding", 102, zfunc=7, zwrite=1)
+    case = Case("forwarding", 102, count_reads=True, zfunc=7, zwrite=1)
     used = set()
     owned = [spread_addrs(case.rng, 6, used) for _ in range(SLICES)]
     for addrs in owned:
@@ -291,8 +313,8 @@ def forwarding():
     # Each quad-pair goes back to a row used 1 to 4 quad-pairs before, so the
     # row gaps 0 to 3 all come up back to back.
     settings = [(1, 1), (5, 1), (4, 1), (6, 1), (3, 1), (2, 1), (1, 0), (0, 1), (7, 1)]
-    for phase_index, (zfunc, zwrite) in enumerate(settings):
-        case.begin(flush=phase_index == len(settings) - 1, zfunc=zfunc, zwrite=zwrite)
+    for zfunc, zwrite in settings:
+        case.begin(zfunc=zfunc, zwrite=zwrite)
         for slice_index, addrs in enumerate(owned):
             rows = [(tp_addr, quad) for tp_addr in addrs[:4] for quad in case.rng.sample(range(16), 3)]
             history = []
@@ -308,11 +330,58 @@ def forwarding():
                 spread = 0 if zfunc in (2, 5) and case.rng.random() < 0.5 else 3
                 case.send_near(slice_index, row[0], row[1], spread=spread, jitter=1)
         case.end()
+
+    forwarding_gaps(case, owned)
     return case
 
 
+def forwarding_gaps(case, owned):
+    """Quad-pair A lowers a row and B, one to four quad-pairs later, lies
+    between A's depth and the older one, so B passes only if it misses A's
+    write. The places between them are bubbles (the bench holds qp_valid low
+    for an entry's gap count) or quad-pairs to other rows."""
+    def flat(slice_index, row, depth, gap=0):
+        case.send(slice_index, row[0], row[1], (0xF, 0xF), [(depth, 0, 0), (depth, 0, 0)], gap)
+
+    case.begin(zfunc=7, zwrite=1)
+    for slice_index, addrs in enumerate(owned):
+        for tp_addr in addrs[4:6]:
+            for quad in range(16):
+                flat(slice_index, (tp_addr, quad), MASK24)
+    case.end()
+
+    case.begin(flush=True, zfunc=1, zwrite=1)
+    for slice_index, addrs in enumerate(owned):
+        rows = [(tp_addr, quad) for tp_addr in addrs[4:6] for quad in range(16)]
+        depth = dict.fromkeys(rows, MASK24)
+
+        # the counterexample of the pipeline model, on a row of its own
+        flat(slice_index, rows[0], 0x100)
+        flat(slice_index, rows[0], 0x200, gap=1)
+        rows = rows[1:]
+
+        # A comes straight after the last pattern or after one or two bubbles
+        for lead in (0, 1, 2, 1):
+            for distance in range(1, 5):
+                for fillers in range(1 << (distance - 1)):
+                    target, *others = case.rng.sample(rows, distance)
+                    step = case.rng.randint(0x100, 0x800)
+                    depth[target] -= step
+                    flat(slice_index, target, depth[target], lead)
+                    gap = 0
+                    for k, other in enumerate(others):
+                        if fillers >> k & 1:
+                            depth[other] -= case.rng.randint(0x100, 0x800)
+                            flat(slice_index, other, depth[other], gap)
+                            gap = 0
+                        else:
+                            gap += 1
+                    flat(slice_index, target, depth[target] + case.rng.randint(1, step - 1), gap)
+    case.end()
+
+
 def remiss():
-    case = Case("remiss", 103, zfunc=5, zwrite=1)
+    case = Case("remiss", 103, count_reads=True, zfunc=5, zwrite=1)
     indices = random.Random(7).sample(range(1024), 17)
     owned = [[index | slice_index << 10 for index in indices] for slice_index in range(SLICES)]
     for addrs in owned:
@@ -383,7 +452,7 @@ def core_reset():
 
 
 def apb_reset():
-    case = Case("apb_reset", 105, zfunc=1, zwrite=1, clear_depth=0x7FFFFF)
+    case = Case("apb_reset", 105, count_reads=True, zfunc=1, zwrite=1, clear_depth=0x7FFFFF)
     used = set()
     owned = [spread_addrs(case.rng, 24, used) for _ in range(SLICES)]
     for addrs in owned:
@@ -441,7 +510,7 @@ def reset_sweep():
 
 
 def raw_miss():
-    case = Case("raw_miss", 107, zfunc=3, zwrite=1)
+    case = Case("raw_miss", 107, count_reads=True, zfunc=3, zwrite=1)
     used = set()
     owned = [spread_addrs(case.rng, 16, used) for _ in range(SLICES)]
     for addrs in owned[1:]:
@@ -473,7 +542,7 @@ def raw_miss():
 
 
 def backpressure():
-    case = Case("backpressure", 108, zfunc=4, zwrite=1, clear_depth=0x000010)
+    case = Case("backpressure", 108, count_reads=True, zfunc=4, zwrite=1, clear_depth=0x000010)
     used = set()
     owned = [spread_addrs(case.rng, 26, used) for _ in range(SLICES)]
     for addrs in owned:
@@ -488,7 +557,7 @@ def backpressure():
 
 
 def lookup():
-    case = Case("lookup", 109, zfunc=3, zwrite=0)
+    case = Case("lookup", 109, count_reads=True, zfunc=3, zwrite=0)
     used = set()
     owned = [spread_addrs(case.rng, 20, used) for _ in range(SLICES)]
     for addrs in owned:
@@ -507,11 +576,45 @@ def lookup():
         for tp_addr in addrs[::-1]:
             case.send_near(slice_index, tp_addr)
     case.end()
+
+    # Every slice misses in bank 3 at once, after a given slice has taken the
+    # bank. The bank is empty after the flush, so each answer needs an L2 read.
+    for first in (3, 2, 1, 0):
+        case.begin(first_slice=first, flush=first == 0)
+        for slice_index in range(SLICES):
+            tp_addr = bank_addrs(case.rng, 3, 1, used)[0]
+            case.place(tp_addr, MODE_PLANE, case.rng.choice([MODE_PLANE, MODE_OFFSET]))
+            case.send_near(slice_index, tp_addr)
+        case.end()
+
+    # Raw tile pairs after a flush that left four slots in use: sixteen fill
+    # the slots, revisits read nothing, and four more leave the victim pointer
+    # to decide which of the sixteen must be read again.
+    fresh = [spread_addrs(case.rng, 20, used) for _ in range(SLICES)]
+    case.begin(zwrite=0)
+    for slice_index, addrs in enumerate(fresh):
+        for tp_addr in addrs:
+            case.place(tp_addr, MODE_RAW, case.rng.choice([MODE_RAW, MODE_PLANE]), noise=900)
+        for tp_addr in addrs[:16]:
+            case.send_near(slice_index, tp_addr)
+    case.end()
+
+    case.begin()
+    for slice_index, addrs in enumerate(fresh):
+        for tp_addr in case.rng.sample(addrs[:16], 16) * 2:
+            case.send_near(slice_index, tp_addr)
+    case.end()
+
+    case.begin(flush=True)
+    for slice_index, addrs in enumerate(fresh):
+        for tp_addr in addrs[16:] + case.rng.sample(addrs, 20):
+            case.send_near(slice_index, tp_addr)
+    case.end()
     return case
 
 
 def frame():
-    case = Case("frame", 110, zfunc=7, zwrite=1, clear_depth=0xABCDEF)
+    case = Case("frame", 110, count_reads=True, zfunc=7, zwrite=1, clear_depth=0xABCDEF)
     used = set()
     owned = [spread_addrs(case.rng, 12, used) for _ in range(SLICES)]
     for addrs in owned:

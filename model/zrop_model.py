@@ -259,6 +259,34 @@ class FlushImage:
     free: set
 
 
+class Slots:
+    """The 16 tile-pair slots of one slice and its victim pointer.
+
+    A miss takes the lowest empty slot and leaves the pointer alone. With no
+    empty slot it takes the pointer's slot and moves the pointer on by one.
+    """
+
+    COUNT = 16
+
+    def __init__(self):
+        self.held = [None] * self.COUNT
+        self.pointer = 0
+
+    def touch(self, tp_addr):
+        if tp_addr in self.held:
+            return False
+        if None in self.held:
+            slot = self.held.index(None)
+        else:
+            slot = self.pointer
+            self.pointer = (self.pointer + 1) % self.COUNT
+        self.held[slot] = tp_addr
+        return True
+
+    def drop_all(self):
+        self.held = [None] * self.COUNT
+
+
 class Model:
     """Four slices, the metadata store and L2, at quad-pair granularity."""
 
@@ -270,6 +298,8 @@ class Model:
         self.unreported = set()
         self.live = {}
         self.owner = {}
+        self.slots = [Slots() for _ in range(4)]
+        self.raw_reads = 0
 
     # addresses
 
@@ -339,12 +369,28 @@ class Model:
             return self.live[tp_addr].depth
         return self.decode(tp_addr)
 
+    # L2 reads of raw records
+
+    def count_fill(self, tp_addr):
+        # A tile pair written since it was first touched has been evicted in
+        # its compressed form, otherwise L2 still holds the entry software wrote.
+        tile = self.live.get(tp_addr)
+        if tile is not None and tile.dirty:
+            raw = compress(tile.depth, tp_addr).raw()
+        else:
+            raw = Metadata.unpack(self.read_word(self.md_addr(tp_addr)) & ((1 << 128) - 1)).raw()
+        if raw:
+            self.raw_reads += RAW_WORDS
+
     # depth test
 
     def quad_pair(self, slice_index, qp):
         owner = self.owner.setdefault(qp.tp_addr, slice_index)
         if owner != slice_index:
             raise ModelError(f"tile pair 0x{qp.tp_addr:x} sent to slice {slice_index} and slice {owner}")
+
+        if self.slots[slice_index].touch(qp.tp_addr):
+            self.count_fill(qp.tp_addr)
 
         tile = self.tile(qp.tp_addr)
         passed = [0, 0]
@@ -401,6 +447,8 @@ class Model:
         self.unknown |= free
         self.unreported.clear()
         self.live.clear()
+        for slots in self.slots:
+            slots.drop_all()
         return FlushImage(writes, free)
 
     def core_reset(self):
@@ -410,3 +458,4 @@ class Model:
             self.unknown |= lost
             self.unreported |= lost
         self.live.clear()
+        self.slots = [Slots() for _ in range(4)]

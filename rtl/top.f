@@ -1,3 +1,5 @@
+rtl/zrop_sync.sv
+rtl/zrop_reset_sync.sv
 rtl/zrop_sram_256x128.sv
 rtl/zrop_rr_arb.sv
 rtl/zrop_md_bank.sv

@@ -11,25 +11,15 @@ module zrop_depth_lane (
 
   logic less;
   logic equal;
-  logic compare;
+  logic greater;
 
-  assign less  = new_depth < stored_depth;
-  assign equal = new_depth == stored_depth;
+  assign less    = new_depth < stored_depth;
+  assign equal   = new_depth == stored_depth;
+  assign greater = !less && !equal;
 
-  always_comb begin
-    case (zfunc)
-      3'd0:    compare = 1'b0;
-      3'd1:    compare = less;
-      3'd2:    compare = equal;
-      3'd3:    compare = less || equal;
-      3'd4:    compare = !(less || equal);
-      3'd5:    compare = !equal;
-      3'd6:    compare = !less;
-      default: compare = 1'b1;
-    endcase
-  end
-
-  assign pass         = covered && compare;
+  // The ZFUNC codes are a mask of the outcomes that pass: bit 0 less, bit 1
+  // equal, bit 2 greater.
+  assign pass         = covered && ((less && zfunc[0]) || (equal && zfunc[1]) || (greater && zfunc[2]));
   assign merged_depth = (pass && zwrite) ? new_depth : stored_depth;
 
 endmodule

@@ -1,10 +1,11 @@
-// Depth test of the T and W stages. T takes the stored row from the SRAM read
-// register, or from a younger write of the same row that the read could not
-// see: the row in W, then the rows written on the last two write edges. The
-// lanes compare and merge, and W writes the merged row back and returns the
-// result. With four lanes, T and W handle view 0 in their first cycle and
-// view 1 in their second, and the write lands at the end of the first cycle
-// of W.
+// Depth test of the T and W stages. The stored row register at the end of P2
+// takes the SRAM read data, or the row of a quad-pair up to three ahead whose
+// write the read could not see: the merged row leaving T, the row in W or the
+// last row written. The row compares for this choice are made one stage
+// earlier, in P1. T then only compares and merges, and W writes the merged
+// row back and returns the result. With four lanes, T and W handle view 0 in
+// their first cycle and view 1 in their second, and the write lands at the
+// end of the first cycle of W.
 module zrop_depth_test #(
   parameter int LANES = 8
 ) (
@@ -15,13 +16,21 @@ module zrop_depth_test #(
   input  logic [2:0]   zfunc,
   input  logic         zwrite,
 
+  // P1 and P2 stages
+  input  logic         p1_valid,
+  input  logic [7:0]   p1_row,
+  input  logic         p2_valid,
+  input  logic [7:0]   p2_row,
+  input  logic [191:0] read_data,
+  input  logic         capture,
+  output logic [191:0] stored_row,
+
   // T stage
   input  logic         t_valid,
   input  logic [7:0]   t_row,
   input  logic [7:0]   t_cover,
   input  logic [9:0]   t_tag,
   input  logic [191:0] new_row,
-  input  logic [191:0] read_row,
 
   // W stage
   output logic [7:0]   w_row,
@@ -38,29 +47,14 @@ module zrop_depth_test #(
   logic         w_valid;
   logic [7:0]   w_pass;
   logic [9:0]   w_tag;
+  logic [191:0] leaving_row;
 
-  logic         history_valid [2];
-  logic [7:0]   history_row   [2];
-  logic [191:0] history_data  [2];
+  logic         history_valid;
+  logic [191:0] history_data;
 
   // Writes land on every edge with eight lanes, and on the edge that ends
   // the first cycle of W with four.
   assign write_edge = (LANES == 8) || !phase;
-
-  // forwarding, youngest first
-  logic [191:0] stored_row;
-
-  always_comb begin
-    if (w_valid && (w_row == t_row)) begin
-      stored_row = write_data;
-    end else if (history_valid[0] && (history_row[0] == t_row)) begin
-      stored_row = history_data[0];
-    end else if (history_valid[1] && (history_row[1] == t_row)) begin
-      stored_row = history_data[1];
-    end else begin
-      stored_row = read_row;
-    end
-  end
 
   // lanes
   if (LANES == 8) begin : g_full
@@ -86,6 +80,8 @@ module zrop_depth_test #(
         write_data <= merged_row;
       end
     end
+
+    assign leaving_row = merged_row;
 
   end else begin : g_half
 
@@ -114,15 +110,55 @@ module zrop_depth_test #(
     always_ff @(posedge clk) begin
       if (t_valid) begin
         if (phase) begin
-          w_pass[7:4]         <= pass;
-          write_data[191:96]  <= merged_half;
+          w_pass[7:4]        <= pass;
+          write_data[191:96] <= merged_half;
         end else begin
-          w_pass[3:0]         <= pass;
-          write_data[95:0]    <= merged_half;
+          w_pass[3:0]        <= pass;
+          write_data[95:0]   <= merged_half;
         end
       end
     end
 
+    // Forwarding is taken on the second cycle, when view 0 is already in W.
+    assign leaving_row = {merged_half, write_data[95:0]};
+
+  end
+
+  // forwarding into the stored row, youngest first
+  logic         match_leaving;
+  logic         match_written;
+  logic         match_history;
+  logic [191:0] forward_row;
+
+  always_ff @(posedge clk) begin
+    if (advance && p1_valid) begin
+      match_leaving <= p2_valid && (p2_row == p1_row);
+      match_written <= t_valid && (t_row == p1_row);
+      match_history <= (LANES == 8) && w_valid && (w_row == p1_row);
+    end
+  end
+
+  // With four lanes the quad-pair two ahead has already left W for the
+  // history, and the read saw the one three ahead.
+  always_comb begin
+    if (match_leaving) begin
+      forward_row = leaving_row;
+    end else if (match_written) begin
+      forward_row = (LANES == 8) ? write_data : history_data;
+    end else if (match_history) begin
+      forward_row = history_data;
+    end else begin
+      forward_row = read_data;
+    end
+  end
+
+  // The compressor uses the same register for its rows.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      stored_row <= read_data;
+    end else if (advance && p2_valid) begin
+      stored_row <= forward_row;
+    end
   end
 
   // W stage and result
@@ -148,26 +184,21 @@ module zrop_depth_test #(
   assign write_enable = w_valid && zwrite && (w_pass != 8'd0) && write_edge;
   assign res_data     = {w_tag, w_pass};
 
-  // write history
+  // last row written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history_valid[0] <= 1'b0;
-      history_valid[1] <= 1'b0;
+      history_valid <= 1'b0;
     end else if (write_edge) begin
-      history_valid[0] <= w_valid;
-      history_valid[1] <= history_valid[0];
+      history_valid <= w_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_edge && (w_valid || history_valid[0])) begin
-      history_row[0]  <= w_row;
-      history_data[0] <= write_data;
-      history_row[1]  <= history_row[0];
-      history_data[1] <= history_data[0];
+    if (write_edge && w_valid) begin
+      history_data <= write_data;
     end
   end
 
-  assign busy = w_valid || history_valid[0] || history_valid[1];
+  assign busy = w_valid || history_valid;
 
 endmodule

@@ -1,6 +1,7 @@
 // Quad-pair intake of the depth slice. Quad-pairs wait in a two-entry skid
-// buffer (I0) and have their tile-pair address compared with the 16 slot tags
-// in I1, and a hit issues them to the depth pipeline. A miss holds the
+// buffer (I0), and the tile-pair address at its head is compared with the 16
+// slot tags as the quad-pair moves into I1, which keeps the hit and slot in
+// flops. A hit issues from I1 to the depth pipeline. A miss holds the
 // quad-pair in I1 until the pipeline has drained, and the slot state machine
 // then writes back the victim and installs the new tile pair. The same state
 // machine writes back and drops every slot on a flush.
@@ -76,42 +77,54 @@ module zrop_intake (
 
   // I1 register
   logic         i1_valid;
+  logic         i1_hit;
+  logic [3:0]   i1_slot;
   logic [159:0] i1_data;
   logic [21:0]  i1_address;
+  logic [159:0] head;
 
   // slot tags
   logic [21:0]  tag [16];
   logic [15:0]  slot_valid;
   logic [15:0]  slot_dirty;
-  logic [15:0]  match;
+  logic [15:0]  match [2];
   logic         hit;
   logic         miss;
   logic [3:0]   round_robin;
   logic [3:0]   victim;
   logic         any_empty;
 
-  // tag compare
+  // Tags change only while miss service holds I1, and I1 then takes the new
+  // tile pair's slot directly, so a compare in I0 never goes stale. Both
+  // entries are compared to keep the head select out of the compare.
+  logic [3:0] entry_slot [2];
+  logic       entry_hit  [2];
+  logic [3:0] head_slot;
+
+  assign head       = skid_entry[read_pointer];
   assign i1_address = i1_data[31:10];
 
   always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      match[s] = slot_valid[s] && (tag[s] == i1_address);
-    end
-  end
-
-  assign hit  = |match;
-  assign miss = i1_valid && !hit;
-
-  always_comb begin
-    issue_slot = '0;
-    for (int s = 0; s < 16; s++) begin
-      if (match[s]) begin
-        issue_slot = issue_slot | 4'(s);
+    for (int e = 0; e < 2; e++) begin
+      for (int s = 0; s < 16; s++) begin
+        match[e][s] = slot_valid[s] && (tag[s] == skid_entry[e][31:10]);
+      end
+      entry_hit[e]  = |match[e];
+      entry_slot[e] = '0;
+      for (int s = 0; s < 16; s++) begin
+        if (match[e][s]) begin
+          entry_slot[e] = entry_slot[e] | 4'(s);
+        end
       end
     end
   end
 
-  assign issue      = (state == S_RUN) && i1_valid && hit && advance;
+  assign hit       = entry_hit[read_pointer];
+  assign head_slot = entry_slot[read_pointer];
+
+  assign miss         = i1_valid && !i1_hit;
+  assign issue        = (state == S_RUN) && i1_valid && i1_hit && advance;
+  assign issue_slot   = i1_slot;
   assign issue_tag    = i1_data[9:0];
   assign issue_quad   = i1_data[35:32];
   assign issue_cover  = i1_data[43:36];
@@ -157,11 +170,31 @@ module zrop_intake (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    // The entry under the write pointer is free whenever ready is high, so
+    // it is loaded without waiting for valid.
+    if (qp_ready) begin
       skid_entry[write_pointer] <= qp_data;
     end
     if (pop) begin
-      i1_data <= skid_entry[read_pointer];
+      i1_data <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i1_hit <= 1'b0;
+    end else if (pop) begin
+      i1_hit <= hit;
+    end else if ((state == S_EXPAND) && expand_done) begin
+      i1_hit <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      i1_slot <= head_slot;
+    end else if ((state == S_EXPAND) && expand_done) begin
+      i1_slot <= service_slot;
     end
   end
 
@@ -177,7 +210,11 @@ module zrop_intake (
     end
   end
 
-  assign victim_address = tag[service_slot];
+  // The victim address is used many cycles after the slot is chosen, so it
+  // is registered to keep the tag mux out of the request path.
+  always_ff @(posedge clk) begin
+    victim_address <= tag[service_slot];
+  end
 
   // requests
   always_comb begin

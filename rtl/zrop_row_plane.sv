@@ -7,6 +7,7 @@ module zrop_row_plane (
   input  logic        wrap,
   input  logic [23:0] gx,
   input  logic [23:0] gy,
+  input  logic [23:0] diagonal,
   output logic [95:0] row
 );
 
@@ -34,6 +35,6 @@ module zrop_row_plane (
   assign row[23:0]  = origin;
   assign row[47:24] = origin + gx;
   assign row[71:48] = origin + gy;
-  assign row[95:72] = origin + gx + gy;
+  assign row[95:72] = origin + diagonal;
 
 endmodule

@@ -209,7 +209,7 @@ module zrop_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (advance) begin
       p1_tag   <= issue_tag;
       p1_row   <= {issue_slot, issue_quad};
       p1_cover <= issue_cover;
@@ -237,7 +237,7 @@ module zrop_slice #(
     .clk      (clk),
     .advance  (advance),
     .phase    (phase),
-    .load     (issue),
+    .load     (advance),
     .quad     (issue_quad),
     .planes   (issue_planes),
     .p1_valid (p1_valid),
@@ -254,7 +254,7 @@ module zrop_slice #(
   logic [7:0]   decomp_write_address;
   logic [191:0] decomp_write_data;
   logic [191:0] read_data;
-  logic [191:0] read_row;
+  logic [191:0] stored_row;
 
   // A write to the same row lands on this edge, and forwarding in T supplies
   // its data, so the read is dropped to keep the macro out of its undefined case.
@@ -263,7 +263,6 @@ module zrop_slice #(
   zrop_tile_store u_tile_store (
     .clk               (clk),
     .rst_n             (rst_n),
-    .capture           (advance || compress_busy),
     .pipe_read         (pipe_read),
     .pipe_read_row     (p1_row),
     .pipe_write        (write_enable),
@@ -274,8 +273,7 @@ module zrop_slice #(
     .decomp_write      (decomp_write),
     .decomp_write_row  (decomp_write_address),
     .decomp_write_data (decomp_write_data),
-    .read_data         (read_data),
-    .read_row          (read_row)
+    .read_data         (read_data)
   );
 
   // depth test
@@ -288,12 +286,18 @@ module zrop_slice #(
     .phase        (phase),
     .zfunc        (zfunc),
     .zwrite       (zwrite),
+    .p1_valid     (p1_valid),
+    .p1_row       (p1_row),
+    .p2_valid     (p2_valid),
+    .p2_row       (p2_row),
+    .read_data    (read_data),
+    .capture      (compress_busy),
+    .stored_row   (stored_row),
     .t_valid      (t_valid),
     .t_row        (t_row),
     .t_cover      (t_cover),
     .t_tag        (t_tag),
     .new_row      (new_row),
-    .read_row     (read_row),
     .w_row        (w_row),
     .write_enable (write_enable),
     .write_data   (write_data),
@@ -316,7 +320,7 @@ module zrop_slice #(
     .read           (comp_read),
     .read_address   (comp_read_address),
     .read_data      (read_data),
-    .read_row       (read_row),
+    .read_row       (stored_row),
     .evict_room     (evict_room),
     .evict_launch   (evict_launch),
     .evict_beat     (evict_beat),

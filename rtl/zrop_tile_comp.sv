@@ -1,4 +1,4 @@
-// Compressor of a victim tile pair. We read row 0 once to take the plane
+// Compressor of a victim tile pair. We first read row 0 to take the plane
 // candidates of both views (base z(0,0), gradients z(1,0)-z(0,0) and
 // z(0,1)-z(0,0)), then read all 16 rows and check every sample against the
 // candidate planes. View 1 takes offset form when both views are planar with
@@ -43,21 +43,25 @@ module zrop_tile_comp (
     S_FINISH
   } state_t;
 
-  state_t      state;
-  logic [4:0]  step;
-  logic [3:0]  victim_slot;
-  logic [3:0]  quad;
-  logic        take_candidates;
-  logic        check;
-  logic        decide;
+  state_t       state;
+  logic [4:0]   step;
+  logic [3:0]   victim_slot;
+  logic [3:0]   quad;
+  logic         take_candidates;
+  logic         take_diagonal;
+  logic         check;
+  logic         checked;
+  logic         decide;
   logic [23:0]  offset;
   logic         use_offset;
   logic [127:0] entry_next;
 
   // control
   assign take_candidates = (state == S_ANALYZE) && (step == 5'd2);
-  assign check           = (state == S_ANALYZE) && (step >= 5'd3) && (step <= 5'd18);
-  assign decide          = (state == S_ANALYZE) && (step == 5'd19);
+  assign take_diagonal   = (state == S_ANALYZE) && (step == 5'd3);
+  assign check           = (state == S_ANALYZE) && (step >= 5'd4) && (step <= 5'd19);
+  assign checked         = (state == S_ANALYZE) && (step >= 5'd5) && (step <= 5'd20);
+  assign decide          = (state == S_ANALYZE) && (step == 5'd21);
   assign busy            = (state != S_IDLE);
   assign done            = (state == S_FINISH);
 
@@ -113,8 +117,8 @@ module zrop_tile_comp (
     read = 1'b0;
     quad = step[3:0];
     if (state == S_ANALYZE) begin
-      read = (step <= 5'd16);
-      quad = (step == 5'd0) ? 4'd0 : 4'(step - 5'd1);
+      read = (step == 5'd0) || ((step >= 5'd2) && (step <= 5'd17));
+      quad = (step == 5'd0) ? 4'd0 : 4'(step - 5'd2);
     end else if (state == S_EVICT) begin
       read = evict_room && (step <= 5'd15);
     end
@@ -137,15 +141,17 @@ module zrop_tile_comp (
   );
 
   // candidates
-  logic [23:0] sample      [2][4];
-  logic [23:0] delta_x     [2];
-  logic [23:0] delta_y     [2];
-  logic [23:0] base        [2];
-  logic [15:0] gx          [2];
-  logic [15:0] gy          [2];
-  logic        fail        [2];
-  logic [95:0] plane_row   [2];
-  logic        mismatch    [2];
+  logic [23:0] sample     [2][4];
+  logic [23:0] delta_x    [2];
+  logic [23:0] delta_y    [2];
+  logic [23:0] base       [2];
+  logic [23:0] gx         [2];
+  logic [23:0] gy         [2];
+  logic [23:0] diagonal   [2];
+  logic        fail       [2];
+  logic [95:0] plane_row  [2];
+  logic        mismatch   [2];
+  logic        mismatch_q [2];
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
@@ -166,27 +172,36 @@ module zrop_tile_comp (
   // sample check
   for (genvar v = 0; v < 2; v++) begin : g_view
     zrop_row_plane u_plane (
-      .clk   (datapath_clk),
-      .load  (take_candidates),
-      .base  (sample[v][0]),
-      .step  (check),
-      .wrap  (step[1:0] == 2'd2),
-      .gx    ({{8{gx[v][15]}}, gx[v]}),
-      .gy    ({{8{gy[v][15]}}, gy[v]}),
-      .row   (plane_row[v])
+      .clk      (datapath_clk),
+      .load     (take_candidates),
+      .base     (sample[v][0]),
+      .step     (check),
+      .wrap     (step[1:0] == 2'd3),
+      .gx       (gx[v]),
+      .gy       (gy[v]),
+      .diagonal (diagonal[v]),
+      .row      (plane_row[v])
     );
 
     assign mismatch[v] = (plane_row[v] != read_row[96*v +: 96]);
   end
 
+  // Each row compare is registered before it is accumulated, and the
+  // gradient range is checked with the rows, to keep every step to one adder.
   always_ff @(posedge datapath_clk) begin
     for (int v = 0; v < 2; v++) begin
       if (take_candidates) begin
         base[v] <= sample[v][0];
-        gx[v]   <= delta_x[v][15:0];
-        gy[v]   <= delta_y[v][15:0];
-        fail[v] <= !(fits(delta_x[v], 16) && fits(delta_y[v], 16));
-      end else if (check && mismatch[v]) begin
+        gx[v]   <= delta_x[v];
+        gy[v]   <= delta_y[v];
+      end
+      if (take_diagonal) begin
+        diagonal[v] <= gx[v] + gy[v];
+      end
+      mismatch_q[v] <= check && mismatch[v];
+      if (take_candidates) begin
+        fail[v] <= 1'b0;
+      end else if (checked && (mismatch_q[v] || !fits(gx[v], 16) || !fits(gy[v], 16))) begin
         fail[v] <= 1'b1;
       end
     end
@@ -204,17 +219,17 @@ module zrop_tile_comp (
     end else begin
       entry_next[1:0]   = MODE_PLANE;
       entry_next[27:4]  = base[0];
-      entry_next[43:28] = gx[0];
-      entry_next[59:44] = gy[0];
+      entry_next[43:28] = gx[0][15:0];
+      entry_next[59:44] = gy[0][15:0];
     end
     if (use_offset) begin
       entry_next[3:2]   = MODE_OFFSET;
       entry_next[73:60] = offset[13:0];
     end else if (!fail[1]) begin
-      entry_next[3:2]    = MODE_PLANE;
-      entry_next[83:60]  = base[1];
-      entry_next[99:84]  = gx[1];
-      entry_next[115:100] = gy[1];
+      entry_next[3:2]     = MODE_PLANE;
+      entry_next[83:60]   = base[1];
+      entry_next[99:84]   = gx[1][15:0];
+      entry_next[115:100] = gy[1][15:0];
     end else begin
       entry_next[3:2] = MODE_RAW;
     end

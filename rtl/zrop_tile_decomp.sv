@@ -103,10 +103,15 @@ module zrop_tile_decomp (
   logic [23:0] base [2];
   logic [23:0] gx   [2];
   logic [23:0] gy   [2];
+  logic [23:0] diagonal [2];
+  logic [23:0] diagonal_0;
+  logic [23:0] diagonal_1;
   logic [95:0] plane_row [2];
   logic [23:0] offset_base;
 
   assign offset_base = entry[27:4] + {{10{entry[73]}}, entry[73:60]};
+  assign diagonal_0  = {{8{entry[43]}}, entry[43:28]} + {{8{entry[59]}}, entry[59:44]};
+  assign diagonal_1  = {{8{entry[99]}}, entry[99:84]} + {{8{entry[115]}}, entry[115:100]};
 
   always_ff @(posedge datapath_clk) begin
     if (start) begin
@@ -115,28 +120,32 @@ module zrop_tile_decomp (
       base[0] <= entry[27:4];
       gx[0]   <= {{8{entry[43]}}, entry[43:28]};
       gy[0]   <= {{8{entry[59]}}, entry[59:44]};
+      diagonal[0] <= diagonal_0;
       if (entry[3:2] == MODE_OFFSET) begin
-        base[1] <= offset_base;
-        gx[1]   <= {{8{entry[43]}}, entry[43:28]};
-        gy[1]   <= {{8{entry[59]}}, entry[59:44]};
+        base[1]     <= offset_base;
+        gx[1]       <= {{8{entry[43]}}, entry[43:28]};
+        gy[1]       <= {{8{entry[59]}}, entry[59:44]};
+        diagonal[1] <= diagonal_0;
       end else begin
-        base[1] <= entry[83:60];
-        gx[1]   <= {{8{entry[99]}}, entry[99:84]};
-        gy[1]   <= {{8{entry[115]}}, entry[115:100]};
+        base[1]     <= entry[83:60];
+        gx[1]       <= {{8{entry[99]}}, entry[99:84]};
+        gy[1]       <= {{8{entry[115]}}, entry[115:100]};
+        diagonal[1] <= diagonal_1;
       end
     end
   end
 
   for (genvar v = 0; v < 2; v++) begin : g_view
     zrop_row_plane u_plane (
-      .clk   (datapath_clk),
-      .load  (state == S_SETUP),
-      .base  (base[v]),
-      .step  (row_event),
-      .wrap  (quad[1:0] == 2'd3),
-      .gx    (gx[v]),
-      .gy    (gy[v]),
-      .row   (plane_row[v])
+      .clk      (datapath_clk),
+      .load     (state == S_SETUP),
+      .base     (base[v]),
+      .step     (row_event),
+      .wrap     (quad[1:0] == 2'd3),
+      .gx       (gx[v]),
+      .gy       (gy[v]),
+      .diagonal (diagonal[v]),
+      .row      (plane_row[v])
     );
   end
 

@@ -6,7 +6,6 @@
 module zrop_tile_store (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         capture,
 
   // depth pipeline
   input  logic         pipe_read,
@@ -22,9 +21,8 @@ module zrop_tile_store (
   input  logic [7:0]   decomp_write_row,
   input  logic [191:0] decomp_write_data,
 
-  // read data, from the macros and registered
-  output logic [191:0] read_data,
-  output logic [191:0] read_row
+  // read data, held by the macros until the next read
+  output logic [191:0] read_data
 );
 
   logic         read_enable;
@@ -59,17 +57,6 @@ module zrop_tile_store (
 
   // read data
   logic read_bank;
-  logic read_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else if (read_enable) begin
-      read_pending <= 1'b1;
-    end else if (capture) begin
-      read_pending <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
@@ -78,12 +65,6 @@ module zrop_tile_store (
   end
 
   assign read_data = bank_data[read_bank];
-
-  always_ff @(posedge clk) begin
-    if (read_pending && capture) begin
-      read_row <= read_data;
-    end
-  end
 
   // port rules
   always_ff @(posedge clk) begin

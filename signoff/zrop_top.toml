@@ -16,3 +16,9 @@ sdc = ["constraints/zrop_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/zrop_top.sdc"]
+
+# The hardened slice, from its own run
+[[macro]]
+name = "zrop_slice"
+lef = "build/zrop_slice/views/zrop_slice.lef"
+lib = { slow = "build/zrop_slice/views/zrop_slice_slow.lib", fast = "build/zrop_slice/views/zrop_slice_fast.lib" }

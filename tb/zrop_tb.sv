@@ -21,6 +21,8 @@ module zrop_tb;
   localparam int FLAG_CONFIG = 1;
   localparam int FLAG_FLUSH = 2;
   localparam int FLAG_SOFTWARE = 4;
+  localparam int FLAG_READS = 8;
+  localparam int FLAG_CONTEND = 16;
 
   localparam int CORE_GRACE = 6;
   localparam int APB_GRACE = 3;
@@ -308,6 +310,9 @@ module zrop_tb;
   logic [31:0] l2_random = 32'h0BAD_5EED;
   int wr_left = 0;
   bit wr_low = 1'b0;
+  longint raw_reads = 0;
+  bit watch_bank = 1'b0;
+  int bank_reads [$];
 
   function automatic bit l2_chance(input int percent);
     l2_random = xorshift(l2_random);
@@ -383,6 +388,11 @@ module zrop_tb;
         if (!(l2_rd_req_addr >= md_base && l2_rd_req_addr < md_base + TILE_PAIRS)
             && !(l2_rd_req_addr >= raw_base && l2_rd_req_addr < raw_base + RAW_WORDS * TILE_PAIRS))
           fail($sformatf("l2_rd_req_addr %s", l2_place(l2_rd_req_addr)));
+        if (l2_rd_req_addr >= raw_base && l2_rd_req_addr < raw_base + RAW_WORDS * TILE_PAIRS)
+          raw_reads <= raw_reads + 1;
+        if (watch_bank && l2_rd_req_addr >= md_base && l2_rd_req_addr < md_base + TILE_PAIRS
+            && 2'(l2_rd_req_addr - md_base) == 2'd3)
+          bank_reads.push_back(int'(l2_rd_req_addr - md_base));
         beat_data.push_back(l2_mem[l2_rd_req_addr[15:0]]);
       end
       beat_due.push_back(cycle + longint'(l2_range(latency_min, latency_max)));
@@ -459,6 +469,10 @@ module zrop_tb;
   longint last_result_cycle [SLICES];
   int stall_run [SLICES];
   int longest_stall [SLICES];
+  int gap_index [SLICES];
+  int gap_left [SLICES];
+  logic [17:0] held_result [SLICES];
+  bit result_seen [SLICES];
   logic [31:0] north_random = 32'h0C0F_FEE1;
 
   initial begin
@@ -472,6 +486,9 @@ module zrop_tb;
       last_result_cycle[s] = 0;
       stall_run[s] = 0;
       longest_stall[s] = 0;
+      gap_index[s] = -1;
+      gap_left[s] = 0;
+      result_seen[s] = 1'b0;
       qp_data[s] = '0;
     end
   end
@@ -505,6 +522,16 @@ module zrop_tb;
         end
       end
 
+      // res_data holds between results, also through a reset
+      if (res_valid[s]) begin
+        held_result[s] <= res_data[s];
+        result_seen[s] <= 1'b1;
+      end else if (result_seen[s] && res_data[s] !== held_result[s]) begin
+        fail($sformatf("north%0d_res_data changed from 0x%05h to 0x%05h while north%0d_res_valid is low", s,
+                       held_result[s], res_data[s], s));
+        held_result[s] <= res_data[s];
+      end
+
       // Results owed at a core reset are lost with the slice state.
       if (!core_rst_n && core_low_cycles >= CORE_GRACE)
         result_index[s] <= next;
@@ -525,8 +552,19 @@ module zrop_tb;
       end else if (qp_valid[s] && !qp_ready[s]) begin
         qp_valid[s] <= 1'b1;
       end else if (next < send_end[s] && (north_random % 100) >= bubble_percent) begin
-        qp_valid[s] <= 1'b1;
-        qp_data[s] <= stream[s * STREAM_SLOTS + next][159:0];
+        // an entry can ask for idle cycles ahead of it, in bits [181:178]
+        if (gap_index[s] != next) begin
+          gap_index[s] = next;
+          gap_left[s] = int'(stream[s * STREAM_SLOTS + next][181:178]);
+        end
+        if (gap_left[s] > 0) begin
+          gap_left[s]--;
+          qp_valid[s] <= 1'b0;
+          qp_data[s] <= {5{north_random}};
+        end else begin
+          qp_valid[s] <= 1'b1;
+          qp_data[s] <= stream[s * STREAM_SLOTS + next][159:0];
+        end
       end else begin
         qp_valid[s] <= 1'b0;
         qp_data[s] <= {5{north_random}};
@@ -629,6 +667,17 @@ module zrop_tb;
       fail($sformatf("apb_prdata of 0x%03h: expected 0x%08h, seen 0x%08h", addr, expect_data, data));
   endtask
 
+  task automatic strobe_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] lanes;
+    logic [31:0] rdata;
+    logic error;
+    logic completed;
+    lanes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    apb_access(1'b1, addr, (data & lanes) | (~data & ~lanes), strobe, rdata, error, completed);
+    if (completed && error)
+      fail($sformatf("APB write of 0x%08h with strobes %b to 0x%03h ended with apb_pslverr", data, strobe, addr));
+  endtask
+
   // software view of the registers
   logic [31:0] zcfg_value = '0;
   logic [31:0] clear_value = '0;
@@ -639,10 +688,14 @@ module zrop_tb;
     clear_value = 32'(phase_word(phase, 2));
     md_base = 32'(phase_word(phase, 3));
     raw_base = 32'(phase_word(phase, 4));
+    // The bases go in halves, with the other lanes inverted, and CLEAR_DEPTH
+    // last, so that a write that strays into another copy shows in traffic.
     reg_write(REG_ZCFG, zcfg_value);
+    strobe_write(REG_MD_BASE, md_base, 4'b0011);
+    strobe_write(REG_MD_BASE, md_base, 4'b1100);
+    strobe_write(REG_RAW_BASE, raw_base, 4'b1001);
+    strobe_write(REG_RAW_BASE, raw_base, 4'b0110);
     reg_write(REG_CLEAR_DEPTH, clear_value);
-    reg_write(REG_MD_BASE, md_base);
-    reg_write(REG_RAW_BASE, raw_base);
     reg_check(REG_ZCFG, zcfg_value);
     reg_check(REG_CLEAR_DEPTH, clear_value);
     reg_check(REG_MD_BASE, md_base);
@@ -730,6 +783,7 @@ module zrop_tb;
 
   task automatic start_streams(input int phase);
     @(negedge core_clk);
+    raw_reads = 0;
     for (int s = 0; s < SLICES; s++) begin
       send_index[s] = phase_start(phase, s);
       result_index[s] = phase_start(phase, s);
@@ -756,6 +810,13 @@ module zrop_tb;
     return 1'b1;
   endfunction
 
+  task automatic check_reads(input int phase);
+    if (!(phase_word(phase, 0) & FLAG_READS))
+      return;
+    if (raw_reads != longint'(phase_word(phase, 13)))
+      fail($sformatf("phase %0d: %0d L2 reads of raw records, expected %0d", phase, raw_reads, phase_word(phase, 13)));
+  endtask
+
   task automatic phase_wait_body(input int phase, input int limit = 60000);
     longint start = cycle;
     while (!drained(phase) && cycle - start < limit)
@@ -766,6 +827,7 @@ module zrop_tb;
           fail($sformatf("phase %0d slice %0d: %0d of %0d results after %0d cycles, %0d quad-pairs taken", phase, s,
                          result_index[s] - phase_start(phase, s), phase_end(phase, s) - phase_start(phase, s),
                          limit, send_index[s] - phase_start(phase, s)));
+    check_reads(phase);
     @(negedge core_clk);
     for (int s = 0; s < SLICES; s++)
       offer_on[s] = 1'b0;
@@ -847,6 +909,64 @@ module zrop_tb;
     phase_finish_body(phase);
   endtask
 
+  // Bank 3 contention. One slice's lookup holds the bank while L2 holds its
+  // answer, the other three queue behind it, and the order of the bank's L2
+  // reads then shows the order in which it served them.
+  function automatic int first_tile_pair(input int phase, input int s);
+    logic [191:0] entry;
+    entry = stream[s * STREAM_SLOTS + phase_start(phase, s)];
+    return int'(entry[31:10]);
+  endfunction
+
+  task automatic contend_body(input int phase);
+    int first = phase_word(phase, 14);
+    longint start;
+    int s;
+
+    if (phase_word(phase, 0) & FLAG_CONFIG)
+      write_config_body(phase);
+    if (phase_word(phase, 0) & FLAG_SOFTWARE)
+      software_writes(phase);
+    if (!enabled)
+      enable();
+    rsp_hold = 1'b1;
+    bank_reads.delete();
+    watch_bank = 1'b1;
+
+    @(negedge core_clk);
+    raw_reads = 0;
+    for (s = 0; s < SLICES; s++) begin
+      send_index[s] = phase_start(phase, s);
+      result_index[s] = phase_start(phase, s);
+      send_end[s] = s == first ? phase_end(phase, s) : phase_start(phase, s);
+      longest_stall[s] = 0;
+      offer_on[s] = 1'b1;
+    end
+    start = cycle;
+    while (bank_reads.size() == 0 && cycle - start < 2000)
+      @(posedge core_clk);
+    if (bank_reads.size() == 0)
+      fail($sformatf("phase %0d: no L2 read from bank 3 for slice %0d", phase, first));
+
+    @(negedge core_clk);
+    for (s = 0; s < SLICES; s++)
+      send_end[s] = phase_end(phase, s);
+    repeat (60) @(posedge core_clk);
+    rsp_hold = 1'b0;
+    phase_wait_body(phase);
+    watch_bank = 1'b0;
+
+    if (bank_reads.size() != SLICES)
+      fail($sformatf("phase %0d: %0d L2 reads from bank 3, expected %0d", phase, bank_reads.size(), SLICES));
+    for (int k = 0; k < SLICES && k < bank_reads.size(); k++) begin
+      s = (first + k) % SLICES;
+      if (bank_reads[k] != first_tile_pair(phase, s))
+        fail($sformatf("phase %0d: bank 3 read %0d is for tile pair 0x%0h, expected slice %0d's 0x%0h after slice %0d",
+                       phase, k, bank_reads[k], s, first_tile_pair(phase, s), first));
+    end
+    phase_finish_body(phase);
+  endtask
+
   // Heavy steps run in one worker process, for the same reason as the APB
   // master: every call site of a timed task is a full copy after inlining.
   localparam int OP_WRITE_CONFIG = 0;
@@ -858,6 +978,7 @@ module zrop_tb;
   localparam int OP_FLUSH_COMPARE = 6;
   localparam int OP_PHASE_FINISH = 7;
   localparam int OP_RUN_PHASE = 8;
+  localparam int OP_CONTEND = 9;
 
   bit op_busy = 1'b0;
   int op_code;
@@ -890,6 +1011,7 @@ module zrop_tb;
         OP_FLUSH_COMPARE: flush_and_compare_body(op_phase, op_keep_enable, op_second_write);
         OP_PHASE_FINISH: phase_finish_body(op_phase);
         OP_RUN_PHASE: run_phase_body(op_phase, op_limit);
+        OP_CONTEND: contend_body(op_phase);
         default: fail($sformatf("unknown operation %0d", op_code));
       endcase
       op_busy = 1'b0;
@@ -930,6 +1052,10 @@ module zrop_tb;
 
   task automatic run_phase(input int phase, input int limit = 60000);
     operate(OP_RUN_PHASE, phase, limit);
+  endtask
+
+  task automatic contend(input int phase);
+    operate(OP_CONTEND, phase);
   endtask
 
   task automatic run_all_phases();
@@ -1084,6 +1210,10 @@ module zrop_tb;
     phase_finish(1);
   endtask
 
+  logic [11:0] copy_reg [4] = '{REG_ZCFG, REG_CLEAR_DEPTH, REG_MD_BASE, REG_RAW_BASE};
+  logic [31:0] copy_mask [4] = '{32'h0000_0017, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  logic [31:0] copy_value [4];
+
   task automatic test_registers();
     logic [31:0] rdata;
     logic error;
@@ -1111,19 +1241,25 @@ module zrop_tb;
     reg_check(REG_CTRL, 32'h0000_0001);
     reg_check(REG_STATUS, 32'h0);
 
-    // byte strobes
-    reg_write(REG_MD_BASE, 32'h1122_3344);
-    apb_access(1'b1, REG_MD_BASE, 32'hAABB_CCDD, 4'b0101, rdata, error, completed);
-    reg_check(REG_MD_BASE, 32'h11BB_33DD);
-    reg_write(REG_RAW_BASE, 32'h5566_7788);
-    apb_access(1'b1, REG_RAW_BASE, 32'h0000_0000, 4'b1010, rdata, error, completed);
-    reg_check(REG_RAW_BASE, 32'h0066_0088);
-    reg_write(REG_ZCFG, 32'h0000_0015);
-    apb_access(1'b1, REG_ZCFG, 32'h0000_0002, 4'b0000, rdata, error, completed);
-    reg_check(REG_ZCFG, 32'h0000_0015);
-    reg_write(REG_CLEAR_DEPTH, 32'h0012_3456);
-    apb_access(1'b1, REG_CLEAR_DEPTH, 32'hFFAB_FFFF, 4'b0100, rdata, error, completed);
-    reg_check(REG_CLEAR_DEPTH, 32'h00AB_3456);
+    // every strobe pattern on every core copy, reading all four back each time
+    for (int r = 0; r < 4; r++) begin
+      copy_value[r] = 32'h5A5A_5A5A & copy_mask[r];
+      reg_write(copy_reg[r], copy_value[r]);
+    end
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      for (int r = 0; r < 4; r++) begin
+        automatic logic [31:0] data = {pick(0, 65535), pick(0, 65535)};
+        apb_access(1'b1, copy_reg[r], data, 4'(strobe), rdata, error, completed);
+        if (error)
+          fail($sformatf("APB write to 0x%03h with strobes %b ended with apb_pslverr", copy_reg[r], 4'(strobe)));
+        for (int i = 0; i < 4; i++)
+          if (strobe[i])
+            copy_value[r][8*i +: 8] = data[8*i +: 8];
+        copy_value[r] &= copy_mask[r];
+        for (int other = 0; other < 4; other++)
+          reg_check(copy_reg[other], copy_value[other]);
+      end
+    end
   endtask
 
   task automatic test_apb_reset();
@@ -1235,12 +1371,23 @@ module zrop_tb;
     wait_core_running();
     check_config();
 
-    // cold reset in traffic, with nothing owed by L2
+    // core reset with L2 reads owed, then L2's read channel is reset, which
+    // drops them, and a cold reset must clear the unit's count of them
     phase_begin(2);
     repeat (pick(200, 900)) @(posedge core_clk);
+    rsp_hold = 1'b1;
+    repeat (100) @(posedge core_clk);
+    if (beat_data.size() == 0)
+      fail("no L2 read outstanding when the core reset starts");
+    $display("core reset with %0d L2 reads owed, then a cold reset", beat_data.size());
+    #(real'(pick(1, 900)) / 1000.0);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    repeat (4) @(posedge apb_pclk);
+    wait_core_running();
+    check_status(32'h4, "after the core reset with L2 reads owed");
     rd_hold = 1'b1;
-    while (beat_data.size() != 0)
-      @(posedge core_clk);
+    beat_data.delete();
+    beat_due.delete();
     repeat (pick(1, 20)) @(posedge core_clk);
     #(real'(pick(1, 900)) / 1000.0);
     pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
@@ -1333,6 +1480,8 @@ module zrop_tb;
         write_config(phase);
       if (!enabled)
         enable();
+      @(negedge core_clk);
+      raw_reads = 0;
       for (int s = 0; s < SLICES; s++) begin
         for (int index = phase_start(phase, s); index < phase_end(phase, s); index++) begin
           @(negedge core_clk);
@@ -1351,9 +1500,17 @@ module zrop_tb;
         @(negedge core_clk);
         offer_on[s] = 1'b0;
       end
+      check_reads(phase);
     end
     $display("single quad-pairs: %0d, take to result %0d to %0d cycles", singles, shortest, longest);
     phase_finish(1);
+
+    for (int phase = 2; phase < int'(head[0]); phase++) begin
+      if (phase_word(phase, 0) & FLAG_CONTEND)
+        contend(phase);
+      else
+        run_phase(phase);
+    end
   endtask
 
   task automatic test_frame();
