@@ -644,8 +644,10 @@ wait for ``evict_done``; if ``V`` is dirty, send ``WRITE`` of ``V``'s new
 metadata and wait for its answer; send ``LOOKUP`` of ``A`` and wait for its
 answer; if a view of ``A`` is raw, send ``FILL`` of ``A`` and take its 16 rows. A
 quad-pair of ``V`` that arrives after this starts therefore always finds ``V``'s
-new state in L2 or in the metadata cache. A slice picks its victims round-robin
-over its 16 slots, and prefers an empty slot.
+new state in L2 or in the metadata cache. A slice takes the lowest empty slot
+if it has one, and the victim pointer stays where it is. With no empty slot it
+takes the pointer's slot and moves the pointer on by one. A flush keeps the
+pointer, and a core reset sets it to slot 0.
 
 Flush-status chain. ``flush_out`` of slice ``s`` is ``flush_in`` of slice
 ``s+1``; slice 0's ``flush_in`` comes from the top and slice 3's ``flush_out``

@@ -297,6 +297,9 @@ them.
 #. On a miss, the pipeline drains before the write-back starts, the fill
    follows, and the quad-pair in I1 repeats its tag compare on the edge after
    the fill.
-#. The round-robin victim pointer moves to the slot after the one just
-   filled, and an empty slot is taken first, the pointer's own slot before any
-   other.
+#. The model's victim pointer moves to the slot after the one just filled,
+   and an empty slot is taken first, the pointer's own slot before any other.
+   The design keeps the pointer when it takes the lowest empty slot, as the
+   Interface document states under "Slice ports". With two slots and empty
+   slots taken first either way, the two rules reach the same states of
+   interest, so the model was left as it is.
