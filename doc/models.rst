@@ -300,6 +300,6 @@ them.
 #. The model's victim pointer moves to the slot after the one just filled,
    and an empty slot is taken first, the pointer's own slot before any other.
    The design keeps the pointer when it takes the lowest empty slot, as the
-   Interface document states under "Slice ports". With two slots and empty
-   slots taken first either way, the two rules reach the same states of
-   interest, so the model was left as it is.
+   Interface document states under "Slice ports". The model was not changed
+   to the design's rule and was not run with it, so its results cover the
+   model's rule only.
