@@ -91,6 +91,9 @@ slice-views: slice-place
 	$(call stage,zrop_slice,views_fast,$(SLICE_VIEWS)/zrop_slice_fast.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
 	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=fast \
 	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
+	$(call stage,zrop_slice,views_typical,$(SLICE_VIEWS)/zrop_slice_typical.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
+	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=typical \
+	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
 
 # Both levels
 .PHONY: synth place timing images

@@ -33,6 +33,12 @@ if { $mode == "func" } {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# Slice outputs tied low
+# The compressor never writes code 1 into a view 0 mode, so the slice ties bit
+# 0 of its request word low and its timing view has no arc there. The case
+# analysis says so, to avoid an unconstrained receive register.
+set_case_analysis 0 [get_pins -of_objects [get_cells u_slice*] -filter "name == md_req_data[0]"]
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

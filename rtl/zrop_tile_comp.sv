@@ -47,29 +47,52 @@ module zrop_tile_comp (
   logic [4:0]   step;
   logic [3:0]   victim_slot;
   logic [3:0]   quad;
+  logic         analyze;
   logic         take_candidates;
   logic         take_diagonal;
+  logic         advance_plane;
   logic         check;
   logic         checked;
   logic         decide;
-  logic [23:0]  offset;
+  logic         header;
+  logic         fail [2];
   logic         use_offset;
   logic [127:0] entry_next;
 
-  // control
-  assign take_candidates = (state == S_ANALYZE) && (step == 5'd2);
-  assign take_diagonal   = (state == S_ANALYZE) && (step == 5'd3);
-  assign check           = (state == S_ANALYZE) && (step >= 5'd4) && (step <= 5'd19);
-  assign checked         = (state == S_ANALYZE) && (step >= 5'd5) && (step <= 5'd20);
-  assign decide          = (state == S_ANALYZE) && (step == 5'd21);
-  assign busy            = (state != S_IDLE);
-  assign done            = (state == S_FINISH);
+  assign analyze = (state == S_ANALYZE);
+  assign busy    = (state != S_IDLE);
+  assign done    = (state == S_FINISH);
+
+  // Analysis steps, decoded a cycle ahead so that every enable leaves a flop.
+  // Row 0 is read at step 0 for the candidates and rows 0 to 15 at steps 3 to
+  // 18, the planes are ready from step 5, and the entry is taken at step 22.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_candidates <= 1'b0;
+      take_diagonal   <= 1'b0;
+      advance_plane   <= 1'b0;
+      check           <= 1'b0;
+      checked         <= 1'b0;
+      decide          <= 1'b0;
+    end else begin
+      take_candidates <= analyze && (step == 5'd1);
+      take_diagonal   <= analyze && (step == 5'd2);
+      advance_plane   <= analyze && (step >= 5'd3) && (step <= 5'd18);
+      check           <= analyze && (step >= 5'd4) && (step <= 5'd19);
+      checked         <= analyze && (step >= 5'd5) && (step <= 5'd20);
+      decide          <= analyze && (step == 5'd21);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= S_IDLE;
-      step  <= 5'd0;
+      state  <= S_IDLE;
+      step   <= 5'd0;
+      header <= 1'b0;
     end else begin
+      if (evict_launch) begin
+        header <= 1'b0;
+      end
       case (state)
         S_IDLE: begin
           if (start) begin
@@ -80,8 +103,13 @@ module zrop_tile_comp (
         S_ANALYZE: begin
           step <= step + 5'd1;
           if (decide) begin
-            step  <= 5'd0;
-            state <= (entry_next[1:0] == MODE_RAW || entry_next[3:2] == MODE_RAW) ? S_EVICT : S_FINISH;
+            step <= 5'd0;
+            if (fail[0] || fail[1]) begin
+              state  <= S_EVICT;
+              header <= 1'b1;
+            end else begin
+              state <= S_FINISH;
+            end
           end
         end
         S_EVICT: begin
@@ -110,15 +138,14 @@ module zrop_tile_comp (
     end
   end
 
-  // Row 0 is read twice in analysis, first for the candidates and then for
-  // its own check. Evict reads run one beat ahead of the launch, since the
-  // macro holds its output while the read enable is low.
+  // Evict reads run one beat ahead of the launch, since the macro holds its
+  // output while the read enable is low.
   always_comb begin
     read = 1'b0;
     quad = step[3:0];
-    if (state == S_ANALYZE) begin
-      read = (step == 5'd0) || ((step >= 5'd2) && (step <= 5'd17));
-      quad = (step == 5'd0) ? 4'd0 : 4'(step - 5'd2);
+    if (analyze) begin
+      read = (step == 5'd0) || ((step >= 5'd3) && (step <= 5'd18));
+      quad = (step == 5'd0) ? 4'd0 : 4'(step - 5'd3);
     end else if (state == S_EVICT) begin
       read = evict_room && (step <= 5'd15);
     end
@@ -128,7 +155,7 @@ module zrop_tile_comp (
 
   // evict beats
   assign evict_launch = (state == S_EVICT) && evict_room;
-  assign evict_beat   = (step == 5'd0) ? {170'd0, address} : read_data;
+  assign evict_beat   = header ? {170'd0, address} : read_data;
 
   // datapath clock
   logic datapath_clk;
@@ -148,7 +175,6 @@ module zrop_tile_comp (
   logic [23:0] gx         [2];
   logic [23:0] gy         [2];
   logic [23:0] diagonal   [2];
-  logic        fail       [2];
   logic [95:0] plane_row  [2];
   logic        mismatch   [2];
   logic        mismatch_q [2];
@@ -175,8 +201,7 @@ module zrop_tile_comp (
       .clk      (datapath_clk),
       .load     (take_candidates),
       .base     (sample[v][0]),
-      .step     (check),
-      .wrap     (step[1:0] == 2'd3),
+      .step     (advance_plane),
       .gx       (gx[v]),
       .gy       (gy[v]),
       .diagonal (diagonal[v]),
@@ -187,7 +212,12 @@ module zrop_tile_comp (
   end
 
   // Each row compare is registered before it is accumulated, and the
-  // gradient range is checked with the rows, to keep every step to one adder.
+  // gradient range and offset are checked apart, to keep every step to one
+  // adder.
+  logic [13:0] offset;
+  logic        offset_fits;
+  logic        same_gradients;
+
   always_ff @(posedge datapath_clk) begin
     for (int v = 0; v < 2; v++) begin
       if (take_candidates) begin
@@ -207,9 +237,20 @@ module zrop_tile_comp (
     end
   end
 
+  logic [23:0] base_difference;
+
+  assign base_difference = base[1] - base[0];
+
+  always_ff @(posedge datapath_clk) begin
+    if (take_diagonal) begin
+      offset         <= base_difference[13:0];
+      offset_fits    <= fits(base_difference, 14);
+      same_gradients <= (gx[1] == gx[0]) && (gy[1] == gy[0]);
+    end
+  end
+
   // entry
-  assign offset     = base[1] - base[0];
-  assign use_offset = !fail[0] && !fail[1] && (gx[1] == gx[0]) && (gy[1] == gy[0]) && fits(offset, 14);
+  assign use_offset = !fail[0] && !fail[1] && offset_fits && same_gradients;
 
   always_comb begin
     entry_next          = '0;
@@ -224,7 +265,7 @@ module zrop_tile_comp (
     end
     if (use_offset) begin
       entry_next[3:2]   = MODE_OFFSET;
-      entry_next[73:60] = offset[13:0];
+      entry_next[73:60] = offset;
     end else if (!fail[1]) begin
       entry_next[3:2]     = MODE_PLANE;
       entry_next[83:60]   = base[1];

@@ -32,6 +32,7 @@ module zrop_tile_decomp (
   typedef enum logic [1:0] {
     S_IDLE,
     S_SETUP,
+    S_FIRST,
     S_ROWS
   } state_t;
 
@@ -60,6 +61,9 @@ module zrop_tile_decomp (
           end
         end
         S_SETUP: begin
+          state <= S_FIRST;
+        end
+        S_FIRST: begin
           state <= S_ROWS;
           quad  <= 4'd0;
         end
@@ -79,10 +83,6 @@ module zrop_tile_decomp (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      target_slot <= slot;
-      fill_mode   <= (entry[1:0] == MODE_RAW) || (entry[3:2] == MODE_RAW);
-    end
     if (row_event) begin
       write_address <= {target_slot, quad};
     end
@@ -99,27 +99,31 @@ module zrop_tile_decomp (
   );
 
   // planes
-  logic [1:0]  mode [2];
-  logic [23:0] base [2];
-  logic [23:0] gx   [2];
-  logic [23:0] gy   [2];
-  logic [23:0] diagonal [2];
+  logic [1:0]  mode      [2];
+  logic [23:0] base      [2];
+  logic [23:0] gx        [2];
+  logic [23:0] gy        [2];
+  logic [23:0] diagonal  [2];
+  logic [95:0] plane_row [2];
   logic [23:0] diagonal_0;
   logic [23:0] diagonal_1;
-  logic [95:0] plane_row [2];
   logic [23:0] offset_base;
 
   assign offset_base = entry[27:4] + {{10{entry[73]}}, entry[73:60]};
   assign diagonal_0  = {{8{entry[43]}}, entry[43:28]} + {{8{entry[59]}}, entry[59:44]};
   assign diagonal_1  = {{8{entry[99]}}, entry[99:84]} + {{8{entry[115]}}, entry[115:100]};
 
+  // The datapath clock runs in idle only on the start edge, so the entry is
+  // taken on every idle edge.
   always_ff @(posedge datapath_clk) begin
-    if (start) begin
-      mode[0] <= entry[1:0];
-      mode[1] <= entry[3:2];
-      base[0] <= entry[27:4];
-      gx[0]   <= {{8{entry[43]}}, entry[43:28]};
-      gy[0]   <= {{8{entry[59]}}, entry[59:44]};
+    if (state == S_IDLE) begin
+      target_slot <= slot;
+      fill_mode   <= (entry[1:0] == MODE_RAW) || (entry[3:2] == MODE_RAW);
+      mode[0]     <= entry[1:0];
+      mode[1]     <= entry[3:2];
+      base[0]     <= entry[27:4];
+      gx[0]       <= {{8{entry[43]}}, entry[43:28]};
+      gy[0]       <= {{8{entry[59]}}, entry[59:44]};
       diagonal[0] <= diagonal_0;
       if (entry[3:2] == MODE_OFFSET) begin
         base[1]     <= offset_base;
@@ -140,8 +144,7 @@ module zrop_tile_decomp (
       .clk      (datapath_clk),
       .load     (state == S_SETUP),
       .base     (base[v]),
-      .step     (row_event),
-      .wrap     (quad[1:0] == 2'd3),
+      .step     ((state == S_FIRST) || row_event),
       .gx       (gx[v]),
       .gy       (gy[v]),
       .diagonal (diagonal[v]),

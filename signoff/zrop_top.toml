@@ -21,4 +21,4 @@ sdc = ["constraints/zrop_top.sdc"]
 [[macro]]
 name = "zrop_slice"
 lef = "build/zrop_slice/views/zrop_slice.lef"
-lib = { slow = "build/zrop_slice/views/zrop_slice_slow.lib", fast = "build/zrop_slice/views/zrop_slice_fast.lib" }
+lib = { slow = "build/zrop_slice/views/zrop_slice_slow.lib", typical = "build/zrop_slice/views/zrop_slice_typical.lib", fast = "build/zrop_slice/views/zrop_slice_fast.lib" }

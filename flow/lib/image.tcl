@@ -1,5 +1,9 @@
-# Layout picture of the placed block, about 1600 pixels wide
+# Layout picture of the placed block, about 800 pixels wide
 
 read_db $::env(RESULTS_DIR)/3_place.odb
-set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr { $width / 1600.0 }] $::env(IMAGE_FILE)
+
+# Supply straps hide the cells, so they are left out
+save_image -width 800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE_FILE)

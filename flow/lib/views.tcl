@@ -4,7 +4,13 @@
 # clock-to-output, which hides hold at the top. Each corner is therefore
 # written in a session of its own.
 set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+if { $corner == "typical" } {
+  # The flow keeps no typical list; the kit's TT files sit beside the SS ones.
+  set libs [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)]
+} else {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
