@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started.
 Each finding was worked through as a concrete case, and only faults that could
 be shown with a failing case were kept. The fixes are in the plan and in the
 Interface document. Every bench run, flow run and script named below is still
-to be run, and each is marked "not yet run" until it passes.
+to be run, and each is marked "not yet run" until it passes. Bench runs
+marked as passing passed in ``signoff run --only bench`` at both levels.
 
 Findings on the plan
 --------------------
@@ -27,7 +28,8 @@ Findings on the plan
      - T matches W and a two-entry history of the rows written in the last
        two cycles, youngest first, and the read enable is dropped for a
        same-row write on the same edge.
-     - ``test=forwarding`` at 8 and 4 lanes (not yet run)
+     - ``test=forwarding`` at 8 lanes (passes at fd0a567); 4 lanes not run, since the bench
+       cannot set ``LANES``
    * - R2
      - A dirty victim V is being compressed when a quad-pair for V misses
        again. Its lookup returns V's old metadata and the arbiter sees no
@@ -38,7 +40,7 @@ Findings on the plan
        behind a pending write to the same address, and L2 must return written
        data for a later read. The blocking miss (C1) replaced the first fix,
        an eviction register beside the tags.
-     - Murphi message model, ``test=remiss`` (not yet run)
+     - Murphi message model (passes), ``test=remiss`` (passes at fd0a567)
    * - R3
      - Valid and dirty bits kept in the metadata SRAM are unknown after
        power-up and survive a core reset. A random tag can hit, garbage is
@@ -47,7 +49,7 @@ Findings on the plan
      - high
      - Valid and dirty for the 1,024 entries are flops cleared by the core
        reset, and the SRAM wrapper models overwrite a row.
-     - four-state reset simulation, ``test=reset_core`` (not yet run)
+     - four-state reset simulation (not yet run), ``test=core_reset`` (passes at fd0a567)
    * - R4
      - Seven L2 read beats are due when the core reset is asserted. A counter
        cleared by the same reset reads zero afterwards, and the first old beat
@@ -55,7 +57,7 @@ Findings on the plan
      - high
      - The due beats are counted by a counter that only a cold reset clears,
        and they are dropped after the reset.
-     - ``test=reset_core`` with fills outstanding (not yet run)
+     - ``test=core_reset`` with fills outstanding (passes at fd0a567)
    * - R5
      - A core reset alone clears the core copies of the L2 bases, software
        does not write them again, and the next eviction writes at base 0.
@@ -65,7 +67,7 @@ Findings on the plan
      - Core copies are loaded only through the handshake, and an enable bit
        cleared by the core reset holds ``qp_ready`` low and L2 quiet until
        software sets it again (see also S4).
-     - ``test=reset_core``, ``test=reset_apb`` (not yet run)
+     - ``test=core_reset``, ``test=apb_reset``, ``test=reset_sweep`` (passes at fd0a567)
    * - R6
      - Each slice brings about 670 wires to the center, and the banks block
        M1 to M4. Crossing a bank pair on M6 alone needs 102% to 122% of its
@@ -90,13 +92,14 @@ Findings on the plan
      - medium
      - Removed by the blocking miss (C1). A raw fill is requested only when
        the slice can write every row in the cycle it arrives.
-     - ``test=raw_miss`` (not yet run)
+     - ``test=raw_miss`` (passes at fd0a567)
    * - R9
      - At 6 lanes a quad-pair takes two cycles in a one-row-per-stage
        pipeline, which gives 333 per 1,000 cycles per lane against 475.
      - medium
      - ``LANES`` is 4 or 8.
-     - ``test=workload`` figures at the chosen value (not yet run)
+     - ``test=workload``: 4,000 quad-pairs per 1,000 cycles at 8 lanes, 500
+       a lane (passes at fd0a567)
    * - R10
      - The flush hop from slice 1 to slice 2 shares only the root. At the
        595 ps insertion cap it needs 54.5 ps for OCV, 15 ps of tap spread and
@@ -122,7 +125,8 @@ Findings on the plan
      - Height and width are derived from the slice outline, channels and
        margins (first 141 x 720 um) and derived again after the first
        synthesis.
-     - floorplan target script (not yet run)
+     - floorplan target script (passes on the placed slice at fd0a567; the
+       top is not yet held to it)
    * - R13
      - With ``scan_en`` held, no shift path through a gated register is
        timed, and a top chain from the center branch to a leaf sits near
@@ -139,7 +143,7 @@ Findings on the plan
      - medium
      - North and APB budgets are locked as percentages of the period (40% and
        45%), and L2 keeps 472 ps, which is above 50%.
-     - ``signoff`` SDC check (not yet run)
+     - ``signoff`` SDC check (early runs pass at both levels at fd0a567)
 
 Blocking miss and later findings
 --------------------------------
@@ -164,7 +168,7 @@ design was reviewed again. The change is listed as C1.
      - change
      - Throughput is judged on the hit-only steady window, and forward
        progress under misses is tested.
-     - ``test=workload``, ``test=raw_miss`` (not yet run)
+     - ``test=workload``, ``test=raw_miss`` (passes at fd0a567)
    * - S1
      - L2 holds write-ready low during a raw eviction. The slice's metadata
        write and the next lookup go ahead, and the refill reads L2 before the
@@ -173,8 +177,7 @@ design was reviewed again. The change is listed as C1.
      - The top pulses ``evict_done`` once L2 has taken the last word of an
        eviction, and the slice waits for it before it writes the metadata or
        looks anything up.
-     - ``test=backpressure``, ``test=remiss``, Murphi message model (not yet
-       run)
+     - ``test=backpressure``, ``test=remiss``, Murphi message model (passes at fd0a567)
    * - S2
      - Both resets are asserted in mid-traffic. The cold reset clears the
        count of due beats, so beats that L2 still owes look like answers to
@@ -183,8 +186,8 @@ design was reviewed again. The change is listed as C1.
      - Open. The Integration notes require that L2's read channel owes
        nothing at a cold reset. A proper fix needs a power-on reset that also
        resets L2's read channel, which is a new port.
-     - none while open, ``test=reset_min`` applies a cold reset only with
-       nothing owed (not yet run)
+     - none while open; ``test=reset_sweep`` applies a cold reset only with
+       nothing owed (passes at fd0a567)
    * - S3
      - Flush and frame clear are undefined for the metadata cache, so dirty
        entries can stay in the top after a flush and a clear in L2 is then
@@ -193,11 +196,11 @@ design was reviewed again. The change is listed as C1.
      - A flush writes back the slices and then the metadata, and ends when
        L2 has taken the last write. A frame clear is software writing clear
        form after a flush.
-     - ``test=flush`` (not yet run)
+     - ``test=frame`` (passes at fd0a567)
    * - S4
      - After a core reset alone the core's bases could differ from what an
        APB read returns, so software cannot see what the core uses.
      - medium
      - The core reset clears only ``ENABLE`` of the configuration, and APB
        reads return the core copies through the handshake.
-     - ``test=reset_core`` (not yet run)
+     - ``test=core_reset`` (passes at fd0a567)

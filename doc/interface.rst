@@ -649,12 +649,23 @@ if it has one, and the victim pointer stays where it is. With no empty slot it
 takes the pointer's slot and moves the pointer on by one. A flush keeps the
 pointer, and a core reset sets it to slot 0.
 
+Configuration. ``cfg_zfunc`` and ``cfg_zwrite`` must stay the same while
+quad-pairs are in flight; software changes ``ZCFG`` only while ``ENABLE`` is
+clear and the slices are idle. ``cfg_clear_depth`` is taken when a tile pair is
+installed. A slice writes a row back, and marks its tile pair dirty, only when
+``ZWRITE`` is set and some sample passed. Bits [127:116] of ``md_rsp_data`` are
+not read by the slice, and answers that arrive while a slice waits for none are
+ignored.
+
 Flush-status chain. ``flush_out`` of slice ``s`` is ``flush_in`` of slice
 ``s+1``; slice 0's ``flush_in`` comes from the top and slice 3's ``flush_out``
 goes back to it. A slice that sees ``flush_in`` high stops taking quad-pairs,
 finishes those it holds, writes back and drops every tile pair as in a miss, and
-then sets ``flush_out``. It holds ``flush_out`` while ``flush_in`` stays high, and
-clears it the cycle after ``flush_in`` falls, when it takes quad-pairs again.
+then sets ``flush_out``. It holds ``flush_out`` while ``flush_in`` stays high.
+If ``flush_in`` falls in cycle c, ``flush_out`` is low from cycle c+2 and the
+slice takes quad-pairs again from cycle c+3. Up to two quad-pairs can still be
+taken in the two cycles after ``flush_in`` rises; they finish before the flush
+writes back and drops the slots, which it handles in slot order.
 
 Metadata lookup latency. Without contention, a ``LOOKUP`` that hits in the
 top's cache is answered 6 cycles after the slice's request register is loaded,

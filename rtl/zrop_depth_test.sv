@@ -1,11 +1,10 @@
 // Depth test of the T and W stages. The stored row register at the end of P2
 // takes the SRAM read data, or the row of a quad-pair up to three ahead whose
-// write the read could not see: the merged row leaving T, the row in W or the
-// last row written. The row compares for this choice are made one stage
-// earlier, in P1. T then only compares and merges, and W writes the merged
-// row back and returns the result. With four lanes, T and W handle view 0 in
-// their first cycle and view 1 in their second, and the write lands at the
-// end of the first cycle of W.
+// write the read could not see (the merged row leaving T, the row in W or the
+// last row written), with the row compares for this choice made in P1. T then
+// only compares and merges, and W writes the merged row back and returns the
+// result. With four lanes, T and W handle view 0 in their first cycle and
+// view 1 in their second, and the write lands at the end of the first cycle.
 module zrop_depth_test #(
   parameter int LANES = 8
 ) (

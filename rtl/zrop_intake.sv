@@ -1,10 +1,9 @@
 // Quad-pair intake of the depth slice. Quad-pairs wait in a two-entry skid
-// buffer (I0), and the tile-pair address at its head is compared with the 16
-// slot tags as the quad-pair moves into I1, which keeps the hit and slot in
-// flops. A hit issues from I1 to the depth pipeline. A miss holds the
-// quad-pair in I1 until the pipeline has drained, and the slot state machine
-// then writes back the victim and installs the new tile pair. The same state
-// machine writes back and drops every slot on a flush.
+// buffer (I0), and their tile-pair address is compared with the 16 slot tags
+// as they move into I1, which issues a hit to the depth pipeline. A miss holds
+// the quad-pair in I1 until the pipeline has drained, and the slot state
+// machine then writes back the victim and installs the new tile pair. The
+// same state machine writes back and drops every slot on a flush.
 module zrop_intake (
   input  logic         clk,
   input  logic         rst_n,

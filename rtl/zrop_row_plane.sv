@@ -15,7 +15,7 @@ module zrop_row_plane (
   logic [23:0] next_line;
   logic [1:0]  column;
 
-  // The next line of quads starts at line_start + 2*gy, so no multiply is needed.
+  // Each line of quads starts 2*gy after the one before
   assign next_line = line_start + {gy[22:0], 1'b0};
 
   always_ff @(posedge clk) begin

@@ -256,8 +256,8 @@ module zrop_slice #(
   logic [191:0] read_data;
   logic [191:0] stored_row;
 
-  // A write to the same row lands on this edge, and forwarding in T supplies
-  // its data, so the read is dropped to keep the macro out of its undefined case.
+  // Drop the read when a write to the same row lands on this edge. The macro
+  // output is undefined then, and the row is forwarded into the stored row.
   assign pipe_read = p1_valid && advance && !(write_enable && (w_row == p1_row));
 
   zrop_tile_store u_tile_store (

@@ -1,6 +1,9 @@
 include = "signoff/zrop_slice.limits.toml"
 design = "designs/zrop_slice.json"
 
+[files]
+synth = "build/zrop_slice/results/asap7/zrop_slice/base/1_2_yosys.v"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]

@@ -1,6 +1,9 @@
 include = "signoff/zrop_top.limits.toml"
 design = "designs/zrop_top.json"
 
+[files]
+synth = "build/zrop_top/results/asap7/zrop_top/base/1_2_yosys.v"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
