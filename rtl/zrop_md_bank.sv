@@ -187,7 +187,9 @@ module zrop_md_bank #(
   end
 
   // Valid and dirty bits
-  assign clear_all = (state_next == FLUSH_DONE) && (state != FLUSH_DONE);
+  // The flush clears them while the bank sits in FLUSH_DONE, so that the
+  // clear comes from the state register and not through the line lookup.
+  assign clear_all = (state == FLUSH_DONE);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_all) begin
