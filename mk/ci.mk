@@ -5,7 +5,7 @@
 CI_OUT  = $(BUILD)/ci
 CI_JOBS ?= 4
 SLICE_PLACED = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/3_place.odb
-TOP_SYNTH    = $(BUILD)/zrop_top/results/asap7/zrop_top/base/1_synth.v
+TOP_SYNTH    = $(BUILD)/zrop_top/results/asap7/zrop_top/base/1_2_yosys.v
 
 .PHONY: ci ci-steps
 ci:

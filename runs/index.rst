@@ -43,3 +43,25 @@ yet, so overflow and DRC counts do not exist.
      - not routed
      - 31,100 at synthesis
      - `T1 <t1_top_first_place.rst>`_
+   * - S2
+     - slice
+     - 2716616
+     - global placement
+     - +163.3
+     - 0
+     - +9.4
+     - not routed
+     - not routed
+     - 4,501 at synthesis
+     - `S2 <s2_slice_rework.rst>`_
+   * - T2
+     - top
+     - fd0a567
+     - global placement
+     - -215.8
+     - -168,165
+     - +11.8
+     - not routed
+     - not routed
+     - 53,106 cells at synthesis
+     - `T2 <t2_top_skid.rst>`_
