@@ -56,7 +56,7 @@ yet, so overflow and DRC counts do not exist.
      - `S2 <s2_slice_rework.rst>`_
    * - T2
      - top
-     - fd0a567
+     - 2716616
      - global placement
      - -215.8
      - -168,165
