@@ -65,3 +65,14 @@ yet, so overflow and DRC counts do not exist.
      - not routed
      - 53,106 cells at synthesis
      - `T2 <t2_top_skid.rst>`_
+   * - T3
+     - top
+     - 461e985
+     - global placement
+     - -38.8
+     - -38.8
+     - +11.6
+     - not routed
+     - not routed
+     - as T2
+     - `T3 <t3_top_flush_clear.rst>`_

@@ -26,7 +26,7 @@ Figures are from the runs named in `runs/index.rst`, at the commit given there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS | 943.3 ps | slice placed WNS +163.3 ps; top -215.8 ps (fix in 461e985, not yet placed) | S2, T2 |
+| clock at SS | 943.3 ps | placed WNS: slice +163.3 ps, top -38.8 ps (one endpoint) | S2, T3 |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at fd0a567 |
 | metadata lookup | at most 7 cycles | 6 cycles, held by an RTL assertion | bench lookup |
 | lanes | 4 to 8 | 8 | bench workload |
@@ -34,7 +34,7 @@ Figures are from the runs named in `runs/index.rst`, at the commit given there.
 | top cells | about 15,000 | 53,106 at synthesis, over plan and over sign-off's 45,000 (pending) | T2 |
 | slice utilization | 54% | 54.0% at floorplan (S1 outline) | S1 |
 | strip | about 5:1, channels at most 10 um | 721.60 x 141.21 um, 8 um channels | T2 |
-| SLVT share | at most 25% of cells | slice 13.6%, top 7.6% (placed) | S2, T2 |
+| SLVT share | at most 25% of cells | slice 13.6%, top 3.8% (placed) | S2, T3 |
 | mutants | 26 of 30, 14 of 20 | top 30/30 and 19/20, slice 27/30 and 20/20 | `signoff --only mutants` at fd0a567 |
 | coverage | 90% lines and branches | top 99.6% / 99.1%, slice 99.6% / 99.5% | `signoff --only coverage` at fd0a567 |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
@@ -70,8 +70,8 @@ Build results go to `build/`, which is never committed.
 ## Open items
 
 Each miss found by a sign-off run is listed in `signoff/pending` with its
-figure. The top misses setup after placement (T2, -215.8 ps); commit 461e985
-removes most of it and has not been placed yet. Mutants that survive today:
+figure. The top misses setup after placement by 38.8 ps at one endpoint (T3), the
+flush scan's lookup into the SRAM chip enable. Mutants that survive today:
 at the slice, a stuck tile-pair address bit in the skid-buffer match
 (`zrop_intake.sv:110`), the miss-expansion state in `i1_slot` (`:196`) and the
 flush condition in `service_slot` (`:265`); at the top, `take_diagonal` in the
