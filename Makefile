@@ -1,9 +1,9 @@
 # Mollendo-ZROP build
 
 FLOW_HOME      ?= /opt/orfs/flow
-# Runs use 4 threads so that two can go side by side within 8. The count is
+# Runs use 8 threads, one run at a time on the 15 cores beside the simulations. The count is
 # part of every stage's stamp, so results repeat exactly.
-NUM_CORES      ?= 4
+NUM_CORES      ?= 8
 BUILD          ?= build
 SLICE_FILELIST ?= rtl/slice.f
 TOP_FILELIST   ?= rtl/top.f
@@ -18,55 +18,81 @@ include $(wildcard mk/*.mk)
 # overwrites DONT_USE_CELLS. DFFHQx4 has no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# ORFS call for one block: $(call orfs,BLOCK) TARGETS
+# ORFS call for one block: $(call orfs,BLOCK[,SLICE_VIEW_DIR]) TARGETS
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	PROJECT_ROOT=$(CURDIR) \
 	SLICE_FILELIST=$(abspath $(SLICE_FILELIST)) \
 	TOP_FILELIST=$(abspath $(TOP_FILELIST)) \
-	SLICE_VIEWS=$(CURDIR)/$(BUILD)/zrop_slice/views \
+	SLICE_VIEWS=$(CURDIR)/$(if $(2),$(2),$(SLICE_VIEWS)) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stage   = STAGE_SETTINGS='$(NUM_CORES) $(DONT_USE_CELLS)' flow/stage.sh $(BUILD)/$(1) $(2) $(3) '$(4)' '$(5)' --
 
-FLOW_COMMON = flow/synth.mk flow/lib/synth.tcl
+FLOW_COMMON = flow/synth.mk
 SLICE_SDC   = constraints/zrop_slice.sdc constraints/zrop_slice_scan.sdc
 TOP_SDC     = constraints/zrop_top.sdc constraints/zrop_top_scan.sdc
 SLICE_RTL   = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(SLICE_FILELIST))
 TOP_RTL     = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh -x zrop_slice $(SLICE_FILELIST) $(TOP_FILELIST))
+# The top is floorplanned and placed against the placed slice's views, so
+# that it can start while the slice is routed; from the clock tree on it
+# reads the routed slice's views.
 SLICE_VIEWS = $(BUILD)/zrop_slice/views
+EARLY_VIEWS = $(BUILD)/zrop_slice/views/placed
 
 # Per-block stage inputs beyond the upstream stage
 synth_inputs_zrop_slice = $(FLOW_COMMON) flow/zrop_slice/config.mk $(SLICE_SDC) $(SLICE_FILELIST) $(SLICE_RTL)
 synth_inputs_zrop_top   = $(FLOW_COMMON) flow/zrop_top/config.mk $(TOP_SDC) $(SLICE_FILELIST) $(TOP_FILELIST) $(TOP_RTL) \
-	$(SLICE_VIEWS)/zrop_slice.lef $(SLICE_VIEWS)/zrop_slice_slow.lib $(SLICE_VIEWS)/zrop_slice_fast.lib
+	$(EARLY_VIEWS)/zrop_slice.lef $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_slice_fast.lib
 floorplan_inputs = flow/$(1)/outline.mk flow/$(1)/floorplan.tcl flow/lib/floorplan.tcl flow/scan_swap.tcl
 pdn_inputs       = flow/$(1)/pdn.tcl
+cts_inputs       = $(cts_views_$(1)) flow/backend.mk flow/$(1)/backend.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts.tcl flow/lib/sram_clock.tcl flow/lib/branches.tcl $(wildcard flow/$(1)/htree.tcl)
+route_inputs     = $(wildcard flow/$(1)/route.tcl)
+final_inputs     = $(wildcard flow/$(1)/final.tcl)
 place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.tcl
+
+cts_views_zrop_top = $(SLICE_VIEWS)/zrop_slice.lef $(SLICE_VIEWS)/zrop_slice_slow.lib $(SLICE_VIEWS)/zrop_slice_fast.lib
 
 # Stages of one block
 define block_stages
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-timing $(2)-image
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final \
+	$(2)-timing $(2)-image
 $(2)-synth: $(3)
 	@PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(4) > /dev/null
 	$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,,$(synth_inputs_$(1))) \
-	  $(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	  $(call orfs,$(1),$(EARLY_VIEWS)) do-yosys-canonicalize do-yosys do-1_synth
 
 $(2)-floorplan: $(2)-synth
 	$(call stage,$(1),floorplan,$(call results,$(1))/2_3_floorplan_tapcell.odb,synth,$(call floorplan_inputs,$(1)) $(call place_inputs,$(1))) \
-	  $(call orfs,$(1)) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	  $(call orfs,$(1),$(EARLY_VIEWS)) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
 $(2)-pdn: $(2)-floorplan
 	$(call stage,$(1),pdn,$(call results,$(1))/2_floorplan.odb,floorplan,$(call pdn_inputs,$(1))) \
-	  $(call orfs,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	  $(call orfs,$(1),$(EARLY_VIEWS)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(2)-place: $(2)-pdn
-	$(call stage,$(1),place,$(call results,$(1))/3_place.odb,pdn,$(call place_inputs,$(1))) \
-	  $(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	$(call stage,$(1),place,$(call results,$(1))/3_place.odb,pdn,$(call place_inputs,$(1)) flow/lib/scan_stitch.tcl flow/lib/branches.tcl) \
+	  $(call orfs,$(1),$(EARLY_VIEWS)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(2)-cts: $(2)-place
+	$(call stage,$(1),cts,$(call results,$(1))/4_cts.odb,place,$(call cts_inputs,$(1))) \
+	  $(call orfs,$(1)) do-4_1_cts do-4_cts
+
+$(2)-grt: $(2)-cts
+	$(call stage,$(1),grt,$(call results,$(1))/5_1_grt.odb,cts,$(call route_inputs,$(1))) \
+	  $(call orfs,$(1)) do-5_1_grt
+
+$(2)-route: $(2)-grt
+	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,) \
+	  $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(2)-final: $(2)-route
+	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,route,$(call final_inputs,$(1))) \
+	  $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(2)-timing: $(2)-place
 	$(call stage,$(1),timing,$(BUILD)/$(1)/reports/placed_timing_ss.txt,place,flow/lib/timing.tcl $(5)) \
@@ -80,20 +106,24 @@ $(2)-image: $(2)-place
 endef
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
-$(eval $(call block_stages,zrop_top,top,slice-views,$(TOP_FILELIST),$(TOP_SDC)))
+$(eval $(call block_stages,zrop_top,top,slice-views-placed,$(TOP_FILELIST),$(TOP_SDC)))
+top-cts: slice-views
 
-# Slice views for the top, one corner a session
-.PHONY: slice-views
-slice-views: slice-place
-	$(call stage,zrop_slice,views_slow,$(SLICE_VIEWS)/zrop_slice_slow.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
-	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=slow \
-	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
-	$(call stage,zrop_slice,views_fast,$(SLICE_VIEWS)/zrop_slice_fast.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
-	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=fast \
-	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
-	$(call stage,zrop_slice,views_typical,$(SLICE_VIEWS)/zrop_slice_typical.lib,place,flow/lib/views.tcl $(SLICE_SDC)) \
-	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=typical \
-	  VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS)
+# Slice views for the top, one corner a session: $(call views,SOURCE,DIR,UPSTREAM)
+define views_of
+	$(foreach corner,slow fast typical,
+	$(call stage,zrop_slice,views_$(3)_$(corner),$(2)/zrop_slice_$(corner).lib,$(3),flow/lib/views.tcl $(SLICE_SDC)) \
+	  $(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_CORNER=$(corner) \
+	  VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=views_$(3)_$(corner)
+	)
+endef
+
+.PHONY: slice-views-placed slice-views
+slice-views-placed: slice-place
+	$(call views_of,3_place,$(EARLY_VIEWS),place)
+
+slice-views: slice-final
+	$(call views_of,6_final,$(SLICE_VIEWS),final)
 
 # Both levels
 .PHONY: synth place timing images

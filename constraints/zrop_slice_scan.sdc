@@ -10,3 +10,12 @@ set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# The lockup latches launch scan_out on the falling edge, half a period late
+# for the functional clock. Outside shift, scan_out reaches only the next
+# slice's scan_in, whose loads are scan inputs that scan_en = 0 deselects, so
+# it carries no functional path. The scan shift simulation traces every chain
+# port to port.
+if { $mode != "shift" } {
+  set_false_path -to $scan_outputs
+}

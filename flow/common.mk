@@ -28,6 +28,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 
 # Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lib/scan_stitch.tcl
+export SCAN_SYNC_FIRST_STAGE = *.meta*
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS   = 0

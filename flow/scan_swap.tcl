@@ -51,3 +51,45 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 103 "scan swap: $swapped flops to SDFH, $kept other flops kept"
+
+# Clock gates from synthesis come with the test enable tied low. In shift every
+# gate must pass the clock, so the test enable goes to scan_en.
+set retied 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  set tied 1
+  if { $net != "NULL" } {
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] && ![string match TIELO* [[[$term getInst] getMaster] getName]] } {
+        set tied 0
+      }
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      set tied 0
+    }
+  }
+  if { $tied } {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr retied
+    if { $net != "NULL" } {
+      set loads 0
+      foreach term [$net getITerms] {
+        if { [$term isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads == 0 } {
+        foreach term [$net getITerms] {
+          odb::dbInst_destroy [$term getInst]
+        }
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+utl::info FLW 104 "scan swap: $retied clock gates take their test enable from scan_en"

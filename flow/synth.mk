@@ -2,15 +2,16 @@
 
 # Synthesis
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_SCRIPT           = $(FLOW_DIR)/lib/synth.tcl
 export SYNTH_HIERARCHICAL     = 0
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS            ?= -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 943.3
-export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R
-export CLOCK_GATE_MIN_FLOPS   = 4
+# Clock gating comes from the RTL's gate wrappers alone. Yosys's clockgate
+# pass also gated flops behind those wrappers, and the second gate in series
+# spread the slice's flop clocks over 104 ps at 480 ps of insertion in a trial
+# tree, against targets of 100 and 595 ps with the top's tree still to come.
 
 # SRAM views
 # The fakeram and fakeregfile Liberty files are typical only, so the same file

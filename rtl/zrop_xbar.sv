@@ -74,11 +74,18 @@ module zrop_xbar (
     end
   end
 
+  // The selects are reset because a slice's answer valid reads them before
+  // its first grant, while other slices are being answered.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (grant[b] != '0) begin
-        owner[b]                 <= grant_index[b];
-        slice_bank[grant_index[b]] <= 2'(b);
+    if (!rst_n) begin
+      owner      <= '0;
+      slice_bank <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (grant[b] != '0) begin
+          owner[b]                   <= grant_index[b];
+          slice_bank[grant_index[b]] <= 2'(b);
+        end
       end
     end
   end

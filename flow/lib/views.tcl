@@ -13,13 +13,18 @@ if { $corner == "typical" } {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source $::env(VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 
 # The SDC's driving cells would add the clock driver to every arc.
 set ::no_port_drivers 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $source == "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $::env(VIEW_DIR)
 set name $::env(DESIGN_NAME)

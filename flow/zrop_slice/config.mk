@@ -20,3 +20,11 @@ export MAX_ROUTING_LAYER   = M5
 
 # Placement
 export PLACE_DENSITY = 0.70
+
+# Scan: eight chains in horizontal bands, west to east, with a lockup latch
+# ahead of each scan output for the hop into the next slice
+export SCAN_CHAINS       = {core_clk 0 8 bands}
+export CLOCK_BRANCHES     =
+export CLOCK_BRANCH_ORDER = center
+export SCAN_OUT_LOCKUP   = 1
+include $(FLOW_DIR)/zrop_slice/backend.mk

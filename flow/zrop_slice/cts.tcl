@@ -1,4 +1,8 @@
-# After the clock tree: budgets against the built tree, then repair
+# After the clock tree: SRAM clocks, budgets against the built tree, repair
+
+join_sram_clocks
+report_clock_skew
+report_checks -path_delay max -format full_clock_expanded -digits 1
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again now. ORFS has unset SDC_FILE by this step, hence FLOW_SDC.

@@ -32,3 +32,13 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan: seven core_clk chains west to east by clock branch, with a lockup
+# latch wherever a chain changes branch, and one apb_pclk chain
+export SCAN_CHAINS        = {core_clk 8 7 branches} {apb_pclk 15 1 branches}
+export CLOCK_BRANCHES     = gen_port[0]. leaf0 gen_port[1]. leaf1 u_evict_merge_west. leaf1 \
+                            gen_port[2]. leaf2 u_evict_merge_east. leaf2 gen_port[3]. leaf3
+export CLOCK_BRANCH_ORDER = leaf0 leaf1 center leaf2 leaf3
+export SCAN_OUT_LOCKUP    = 0
+
+include $(FLOW_DIR)/zrop_top/backend.mk

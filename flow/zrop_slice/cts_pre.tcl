@@ -1,0 +1,7 @@
+# Before the clock tree: SRAM clock pins off, clock wires on M5
+
+source $::env(FLOW_DIR)/lib/sram_clock.tcl
+take_sram_clocks_off
+
+# The platform estimates clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5

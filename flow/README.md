@@ -11,8 +11,11 @@ every build lands under `build/` (`build/zrop_slice`, `build/zrop_top`).
 | target | what it does |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-pdn`, `slice-place` | the slice up to the named stage |
-| `make slice-views` | the slice's abstract LEF and its slow and fast Liberty views |
-| `make top-synth` ... `top-place` | the top, after `slice-views` |
+| `make slice-cts`, `slice-grt`, `slice-route`, `slice-final` | the slice's clock tree, global route, detailed route, and final report with GDS |
+| `make slice-views-placed` | the placed slice's abstract LEF and slow, fast and typical Liberty, in `build/zrop_slice/views/placed` |
+| `make slice-views` | the same views of the routed slice, in `build/zrop_slice/views` |
+| `make top-synth` ... `top-place` | the top against the placed slice's views |
+| `make top-cts` ... `top-final` | the top from its H-tree on, against the routed slice's views |
 | `make place` | both levels through placement |
 | `make slice-timing`, `top-timing`, `timing` | placed timing at SS in `build/<level>/reports/placed_timing_ss.txt` |
 | `make slice-image`, `top-image` | a PNG of the placed level in `build/` |
@@ -23,8 +26,9 @@ Each stage keeps a stamp in `build/<level>/stamps/`, which is a hash of the
 content of its inputs (scripts, configuration, constraints, RTL and the
 upstream stamps) and of the thread count and don't-use list. A stage runs
 again only when that hash changes, so a fresh checkout with new file dates
-rebuilds nothing. Runs use 4 threads (`NUM_CORES`), and two of them can go
-side by side. To try the flow on other sources, point `SLICE_FILELIST`,
+rebuilds nothing. Runs use 8 threads (`NUM_CORES`). The top starts from the
+placed slice's views, so that it can be placed while the slice is routed, and
+reads the routed slice's views from its clock tree on. To try the flow on other sources, point `SLICE_FILELIST`,
 `TOP_FILELIST` and `BUILD` elsewhere on the command line.
 
 `ci-place` fails on an unconstrained endpoint, on a constraint that matches
@@ -36,24 +40,59 @@ rejects.
 ## Stages
 
 Synthesis runs Yosys at the slow corner with LVT, RVT and SLVT cells (LVT
-first, so flops and clock buffers are LVT), no adder map and `-noabc`. Flops
-with a plain enable get an `ICGx1_ASAP7_75t_R` clock gate ahead of flop
-mapping (`flow/lib/synth.tcl`), while flops whose synchronous reset overrides
-the enable are left alone. `DFFHQx4` is kept out because it has no scan twin.
+first, so flops and clock buffers are LVT), no adder map and `-noabc`. Clock
+gating comes from the RTL's gate wrappers only. We tried Yosys's `clockgate`
+pass as well, but it put a second gate behind each wrapper, and in a trial
+tree of the slice the flops' clocks then spread over 104 ps at 480 ps of
+insertion. `DFFHQx4` is kept out because it has no scan twin.
 The top reads the slice sources too, for the helpers both levels share, but
 `zrop_slice` itself is a black box given by the slice's Liberty view.
 
 The floorplan step places the macros and every pin by script, then
 `flow/scan_swap.tcl` turns each DFFHQN into the SDFH of the same drive and Vt.
 SDFH has only QN, so chains will come out inverted. Until the chains are
-stitched after placement, every scan flop takes its own output on SI and all
-SE pins sit on `scan_en`. The power grid follows, then global placement,
-repair and legalization. Repair sees the slow and the fast corner
-(`CORNERS = slow fast`) with a hold margin of 10 ps.
+stitched, every scan flop takes its own output on SI, and all SE pins sit on
+`scan_en`, the clock gates' test enables too. The power grid follows, then
+global placement, repair and legalization. Repair sees the slow and the fast
+corner (`CORNERS = slow fast`) with a hold margin of 10 ps.
 
-The clock tree is not built yet. `cts.tcl` in each level's folder is already
-wired in as `POST_CTS_TCL`: it reads the SDC again once the tree exists, so
-that port budgets count from the tree's mean arrival, and then repairs timing.
+Right after global placement, `lib/scan_stitch.tcl` stitches the chains by
+location. The slice has eight chains, one per horizontal band, each running
+west to east from its `scan_in` pin to its `scan_out` pin, with a lockup
+latch (`DLLx1`, transparent while the clock is low) ahead of each scan output.
+The top has seven `core_clk` chains, taken branch by branch from west to east
+(leaf 0, leaf 1, center, leaf 2, leaf 3) in serpentine 20 um columns, with a
+lockup latch wherever a chain changes clock branch, and one `apb_pclk` chain.
+A chain never ends on a synchronizer's first stage.
+
+Before the clock tree, `lib/sram_clock.tcl` takes the SRAM clock pins off the
+net, so that the tree builder does not give them a macro tree of their own.
+The slice's tree is the stock one. At the top, `zrop_top/htree.tcl` builds
+the H-tree first (see below) and the tree builder works only below its port
+and center buffers, the clock gates and the APB clock. After the tree, each
+SRAM clock pin joins the tree net whose arrival is nearest to 40 ps ahead of
+the mean register arrival below the same root, with a penalty of 1 ps per um
+of wire beyond 20 um. The SDC is then read again, so that port budgets count
+from the tree's mean arrival, and timing is repaired.
+
+Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
+clock trunks on M6 and M7. The finishing stage writes `6_final.*` and the GDS.
+Before the top's final report, M8 and M9 get the extraction rules' resistance,
+which the platform leaves out.
+
+## Clock H-tree
+
+The top's root buffer stands at the `core_clk` pin in the middle of the south
+edge. The trunk runs up the center column to a row buffer 8 um under the slice
+row, which feeds a west and an east buffer over the midpoints of slices 0 and
+1 and of slices 2 and 3, and the center buffer. The west and east buffers each
+feed two leaf buffers 3 um under the slice centers. Each leaf drives its
+slice's clock pin and a port buffer, whose tree clocks the top's interface
+registers under that slice (`gen_port[s]`, and the evict merges under slices 1
+and 2). The crossbar, metadata banks, L2 arbiter and the rest hang on the
+center buffer. The H-tree nets carry a non-default rule of double width and
+spacing on M6 and M7 and are kept out of repair. All tree buffers are
+`BUFx24_ASAP7_75t_L`.
 
 ## Constraints
 
