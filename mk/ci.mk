@@ -30,10 +30,10 @@ ci-lock:
 	@$(call ci_step,lock,signoff lock)
 
 ci-top-function:
-	@$(call ci_step,top_function,signoff run signoff/zrop_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function)
+	@$(call ci_step,top_function,signoff run signoff/zrop_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function)
 
 ci-slice-function:
-	@$(call ci_step,slice_function,signoff run signoff/zrop_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice_function)
+	@$(call ci_step,slice_function,signoff run signoff/zrop_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice_function)
 
 ci-flow:
 	@$(call ci_step,slice_place,$(MAKE) --no-print-directory -j1 ci-place)

@@ -35,6 +35,9 @@ FLAG_FLUSH = 2
 FLAG_SOFTWARE = 4
 FLAG_READS = 8
 FLAG_CONTEND = 16
+FLAG_SLOW_WRITES = 32
+
+TILE_PAIRS = 4096
 
 
 def clamp(value, bits):
@@ -53,6 +56,7 @@ class Case:
         self.tags = [self.rng.randrange(1024) for _ in range(SLICES)]
         self.l2_init = {}
         self.written_config = None
+        self.md_span = TILE_PAIRS
 
     # initial L2 image
 
@@ -124,20 +128,26 @@ class Case:
 
     # phases
 
-    def begin(self, flush=False, force_config=False, first_slice=None, **config):
+    def begin(self, flush=False, force_config=False, first_slice=None, slow_writes=False, md_span=None, **config):
         if len(self.phases) == MAX_PHASES:
             raise ValueError(f"{self.name}: too many phases")
         self.model.configure(**config)
+        # The bench sorts L2 addresses into the metadata and raw areas, and
+        # the metadata area holds md_span tile pairs from MD_BASE.
+        self.md_span = md_span or self.md_span
         snapshot = dict(vars(self.model.config))
         flags = FLAG_FLUSH if flush else 0
         if first_slice is not None:
             flags |= FLAG_CONTEND
-        if force_config or snapshot != self.written_config:
+        if slow_writes:
+            flags |= FLAG_SLOW_WRITES
+        if force_config or (snapshot, self.md_span) != self.written_config:
             flags |= FLAG_CONFIG
-            self.written_config = snapshot
+            self.written_config = (snapshot, self.md_span)
         self.phases.append({
             "flags": flags,
             "config": Config(**snapshot),
+            "md_span": self.md_span,
             "start": [len(stream) for stream in self.streams],
             "software": {},
             "image": None,
@@ -211,7 +221,7 @@ class Case:
         for index, phase in enumerate(self.phases):
             config = phase["config"]
             words = [phase["flags"], config.zcfg(), config.clear_depth, config.md_base, config.raw_base]
-            words += phase["start"] + phase["end"] + [phase["reads"], phase["first"]]
+            words += phase["start"] + phase["end"] + [phase["reads"], phase["first"], phase["md_span"]]
             head[8 + 16 * index: 8 + 16 * index + len(words)] = words
         write_hex(f"{prefix}_head.hex", enumerate(head), 8, dense=True)
 
@@ -610,7 +620,69 @@ def lookup():
         for tp_addr in addrs[16:] + case.rng.sample(addrs, 20):
             case.send_near(slice_index, tp_addr)
     case.end()
+
+    high_addresses(case)
     return case
+
+
+def high_addresses(case):
+    """Each slice holds a family of 16 tile pairs that differ only in the
+    address bits 12 to 15, so every slot's tag has a partner one bit away in
+    each of those bits. Members with an odd number of these bits set stand far
+    above the probe depth and the others far below it, so a quad-pair that
+    matches a partner's slot gives the wrong result. A second pass installs
+    the complements in the same slots, which flips every tag bit under test."""
+    low_depth, high_depth, probe = 0x200000, 0xC00000, 0x600000
+    families = []
+    for slice_index in range(SLICES):
+        # the last metadata line of bank s, whose flush write-back comes last
+        index = 1020 + slice_index | case.rng.randrange(4) << 10
+        families.append([index | bits << 12 for bits in range(16)])
+
+    # MD_BASE 0 keeps the metadata of addresses up to 0xFFFF inside the bench
+    # memory. Raw records of these tile pairs would lie outside it, so none
+    # may be read or written.
+    case.begin(flush=True, zfunc=1, zwrite=0, md_base=0x0000, raw_base=0x10000, md_span=1 << 16)
+    for family in families:
+        for tp_addr in family:
+            depth = high_depth if bin(tp_addr >> 12).count("1") & 1 else low_depth
+            gradients = [case.rng.randint(-40, 40) for _ in range(4)]
+            meta = Metadata(mode0=MODE_PLANE, mode1=MODE_PLANE, mbase0=depth, mgx0=gradients[0], mgy0=gradients[1],
+                            mbase1=depth + 0x1000, mgx1=gradients[2], mgy1=gradients[3], mtag=tp_addr >> 10)
+            case.put(case.model.config.md_base + tp_addr, meta.pack())
+
+    def probe_family(slice_index, first_touch):
+        family = families[slice_index]
+        for tp_addr in first_touch + [case.rng.choice(family) for _ in range(160)]:
+            cover = [0xF, case.rng.choice([0xF, case.rng.randrange(1, 16)])]
+            case.send(slice_index, tp_addr, case.rng.randrange(16), cover, [(probe, 0, 0), (probe, 0, 0)])
+
+    orders = [case.rng.sample(family, 16) for family in families]
+    for slice_index, order in enumerate(orders):
+        probe_family(slice_index, order)
+    case.end()
+
+    case.begin()
+    for slice_index, order in enumerate(orders):
+        probe_family(slice_index, [tp_addr ^ 0xF000 for tp_addr in order])
+    case.end()
+
+    # Whole planes over every quad leave plane or offset form for the flush,
+    # and all 16 members of a family meet on one metadata line, so each
+    # write-back to the cache evicts the one before it.
+    case.begin(flush=True, slow_writes=True, zfunc=7, zwrite=1)
+    for slice_index, family in enumerate(families):
+        for tp_addr in case.rng.sample(family, 16):
+            base = case.rng.randrange(0x100000, 0xF00000)
+            gx, gy = case.rng.randint(-3000, 3000), case.rng.randint(-3000, 3000)
+            if case.rng.random() < 0.5:
+                view1 = (base + case.rng.randint(-8192, 8191), gx, gy)
+            else:
+                view1 = (case.rng.randrange(0x100000, 0xF00000), case.rng.randint(-3000, 3000),
+                         case.rng.randint(-3000, 3000))
+            for quad in range(16):
+                case.send(slice_index, tp_addr, quad, (0xF, 0xF), [(base, gx, gy), view1])
+    case.end()
 
 
 def frame():

@@ -23,6 +23,7 @@ module zrop_tb;
   localparam int FLAG_SOFTWARE = 4;
   localparam int FLAG_READS = 8;
   localparam int FLAG_CONTEND = 16;
+  localparam int FLAG_SLOW_WRITES = 32;
 
   localparam int CORE_GRACE = 6;
   localparam int APB_GRACE = 3;
@@ -299,6 +300,7 @@ module zrop_tb;
   bit wr_hold = 1'b0;
 
   logic [31:0] md_base = 32'h1000;
+  logic [31:0] md_span = TILE_PAIRS;
   logic [31:0] raw_base = 32'h2000;
 
   logic [255:0] beat_data [$];
@@ -325,7 +327,7 @@ module zrop_tb;
   endfunction
 
   function automatic string l2_place(input logic [31:0] addr);
-    if (addr >= md_base && addr < md_base + TILE_PAIRS)
+    if (addr >= md_base && addr < md_base + md_span)
       return $sformatf("0x%0h (metadata of tile pair 0x%0h)", addr, addr - md_base);
     if (addr >= raw_base && addr < raw_base + RAW_WORDS * TILE_PAIRS)
       return $sformatf("0x%0h (raw word %0d of tile pair 0x%0h)", addr, (addr - raw_base) % RAW_WORDS,
@@ -336,7 +338,7 @@ module zrop_tb;
   function automatic void check_write(input logic [31:0] addr, input logic [255:0] data);
     int tp_addr;
     int word;
-    if (addr >= md_base && addr < md_base + TILE_PAIRS) begin
+    if (addr >= md_base && addr < md_base + md_span) begin
       tp_addr = int'(addr - md_base);
       if (data[255:128] != 0)
         fail($sformatf("l2_wr_data to %s has bits [255:128] = %h, expected zero", l2_place(addr), data[255:128]));
@@ -385,12 +387,12 @@ module zrop_tb;
         fail($sformatf("l2_rd_req_addr 0x%0h is beyond the L2 model", l2_rd_req_addr));
         beat_data.push_back({8{32'hDEAD_BEEF}});
       end else begin
-        if (!(l2_rd_req_addr >= md_base && l2_rd_req_addr < md_base + TILE_PAIRS)
+        if (!(l2_rd_req_addr >= md_base && l2_rd_req_addr < md_base + md_span)
             && !(l2_rd_req_addr >= raw_base && l2_rd_req_addr < raw_base + RAW_WORDS * TILE_PAIRS))
           fail($sformatf("l2_rd_req_addr %s", l2_place(l2_rd_req_addr)));
         if (l2_rd_req_addr >= raw_base && l2_rd_req_addr < raw_base + RAW_WORDS * TILE_PAIRS)
           raw_reads <= raw_reads + 1;
-        if (watch_bank && l2_rd_req_addr >= md_base && l2_rd_req_addr < md_base + TILE_PAIRS
+        if (watch_bank && l2_rd_req_addr >= md_base && l2_rd_req_addr < md_base + md_span
             && 2'(l2_rd_req_addr - md_base) == 2'd3)
           bank_reads.push_back(int'(l2_rd_req_addr - md_base));
         beat_data.push_back(l2_mem[l2_rd_req_addr[15:0]]);
@@ -522,11 +524,12 @@ module zrop_tb;
         end
       end
 
-      // res_data holds between results, also through a reset
-      if (res_valid[s]) begin
+      // res_data holds between results, also through a reset, but the
+      // outputs mean nothing before the first reset has acted
+      if (judged && res_valid[s]) begin
         held_result[s] <= res_data[s];
         result_seen[s] <= 1'b1;
-      end else if (result_seen[s] && res_data[s] !== held_result[s]) begin
+      end else if (judged && result_seen[s] && res_data[s] !== held_result[s]) begin
         fail($sformatf("north%0d_res_data changed from 0x%05h to 0x%05h while north%0d_res_valid is low", s,
                        held_result[s], res_data[s], s));
         held_result[s] <= res_data[s];
@@ -688,6 +691,7 @@ module zrop_tb;
     clear_value = 32'(phase_word(phase, 2));
     md_base = 32'(phase_word(phase, 3));
     raw_base = 32'(phase_word(phase, 4));
+    md_span = 32'(phase_word(phase, 15));
     // The bases go in halves, with the other lanes inverted, and CLEAR_DEPTH
     // last, so that a write that strays into another copy shows in traffic.
     reg_write(REG_ZCFG, zcfg_value);
@@ -904,9 +908,19 @@ module zrop_tb;
   endtask
 
   task automatic run_phase_body(input int phase, input int limit = 60000);
+    bit stretched = wr_stretch;
+    int ready_percent = wr_ready_percent;
+    // L2 takes a write in one cycle of ten, so that the last metadata
+    // write-backs of a flush are still waiting when the walk ends.
+    if (phase_word(phase, 0) & FLAG_SLOW_WRITES) begin
+      wr_stretch = 1'b0;
+      wr_ready_percent = 10;
+    end
     phase_begin_body(phase);
     phase_wait_body(phase, limit);
     phase_finish_body(phase);
+    wr_stretch = stretched;
+    wr_ready_percent = ready_percent;
   endtask
 
   // Bank 3 contention. One slice's lookup holds the bank while L2 holds its
