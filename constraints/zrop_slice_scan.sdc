@@ -19,3 +19,11 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 if { $mode != "shift" } {
   set_false_path -to $scan_outputs
 }
+
+# Sign-off holds scan_en and test_mode constant in both of its modes, so no
+# timed path starts at them there. The flow leaves them free, for hold repair
+# of the shift paths, and cuts only their setup, which would otherwise have
+# the repair buffer the scan enable's fanout for the functional period.
+if { $mode == "flow" } {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

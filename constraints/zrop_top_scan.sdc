@@ -34,3 +34,11 @@ if { $mode != "shift" } {
   set_false_path -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 }
+
+# Sign-off holds scan_en and test_mode constant in both of its modes, so no
+# timed path starts at them there. The flow leaves them free, for hold repair
+# of the shift paths, and cuts only their setup, which would otherwise have
+# the repair buffer the scan enable's fanout for the functional period.
+if { $mode == "flow" } {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -3,6 +3,8 @@ design = "designs/zrop_slice.json"
 
 [files]
 synth = "build/zrop_slice/results/asap7/zrop_slice/base/1_2_yosys.v"
+odb = "build/zrop_slice/results/asap7/zrop_slice/base/6_final.odb"
+gds = "build/zrop_slice/results/asap7/zrop_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

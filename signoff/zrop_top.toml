@@ -3,6 +3,8 @@ design = "designs/zrop_top.json"
 
 [files]
 synth = "build/zrop_top/results/asap7/zrop_top/base/1_2_yosys.v"
+odb = "build/zrop_top/results/asap7/zrop_top/base/6_final.odb"
+gds = "build/zrop_top/results/asap7/zrop_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -24,4 +26,5 @@ sdc = ["constraints/zrop_top.sdc"]
 [[macro]]
 name = "zrop_slice"
 lef = "build/zrop_slice/views/zrop_slice.lef"
+gds = "build/zrop_slice/results/asap7/zrop_slice/base/6_final.gds"
 lib = { slow = "build/zrop_slice/views/zrop_slice_slow.lib", typical = "build/zrop_slice/views/zrop_slice_typical.lib", fast = "build/zrop_slice/views/zrop_slice_fast.lib" }

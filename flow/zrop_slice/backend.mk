@@ -6,3 +6,12 @@ include $(FLOW_DIR)/backend.mk
 export PRE_CTS_TCL        = $(FLOW_DIR)/zrop_slice/cts_pre.tcl
 export SRAM_CLOCK_MASTERS = fakeregfile_*
 export SRAM_CLOCK_PINS    = wclk rclk
+# Clustering by the buffer's load alone left leaves of about 22 flops with up
+# to 171 ps of delay, and the flops' clocks spread over 167 ps.
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 15
+
+# Hold margin inside the slice: flat timing reads hold inside a block a few ps
+# worse than the block alone, and the scan chains' 4,300 hold buffers at the
+# shared 10 ps margin crowded the macro channels.
+export HOLD_SLACK_MARGIN = 6

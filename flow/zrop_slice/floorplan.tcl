@@ -1,17 +1,18 @@
 # zrop_slice floorplan: macros and pins
 
 # Outline
-# The first synthesis of the slice (LANES = 8) gave 18,356 cells and
-# 4,206.7 um2, of which the six fakeregfile_128x64 take 1,685.4 um2
-# (8.36 x 33.6 um each), so the standard cells are 2,521.3 um2. The scan swap
-# adds 0.073 um2 to each of the 3,766 flops (SDFHx1 against DFFHQNx1), 274.5 um2
-# in all, and taps and endcaps come to about 51 um2 (1,756 cells on a core of
-# this size). At 54% utilization the core needs
-#   (2,521.3 + 274.5 + 51 + 1,685.4) / 0.54 = 8,393 um2.
-# The height is set by the macros along the north edge (33.6 um) and a 15.5 um
-# logic band under them: 182 rows, 49.14 um of core. The core is then
-# 8,393 / 49.14 = 170.8 um wide, and with 0.54 um margins the die is
-# 171.90 x 50.22 um, which gives 54.0%.
+# Synthesis of the slice (LANES = 8, clock gating from the RTL's wrappers only)
+# gives 27,469 cells and 5,240.7 um2, of which the six fakeregfile_128x64 take
+# 1,650 um2 by their Liberty area, so the standard cells are 3,590.7 um2. The
+# macros cover 1,685.4 um2 by their LEF outline (8.36 x 33.6 um each). The scan
+# swap adds 0.073 um2 to each of the 4,247 flops (SDFHx1 against DFFHQNx1),
+# 310.0 um2 in all, and taps and endcaps come to about 60 um2. At 54%
+# utilization the core needs
+#   (3,590.7 + 310.0 + 60 + 1,685.4) / 0.54 = 10,456 um2.
+# Its height follows from the strip: the top is 4 slices plus 38.3 um wide and
+# the slice plus 92.1 um tall, and a 5:1 strip then needs a core of 58.5 um.
+# We take 217 rows (58.59 um) and 3,305 sites (178.47 um), 10,457 um2, and with
+# 0.54 um margins the die is 179.55 x 59.67 um.
 
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 

@@ -3,8 +3,8 @@
 # Outline from the first synthesis at 54% utilization (see floorplan.tcl);
 # placement, resizing and scan may add some points before the tree
 array set target {
-  width 171.90
-  height 50.22
+  width 179.55
+  height 59.67
   utilization_min 50
   utilization_max 62
   macros 6

@@ -13,3 +13,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zrop_top/route.tcl
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/zrop_top/final.tcl
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 15

@@ -115,24 +115,31 @@ foreach inst [concat [list $root $row $west $east] $leaves] {
 lappend htree_nets [$clock_net getName]
 foreach name $htree_nets {
   assign_ndr -ndr htree -net $name
-  [$block findNet $name] setDoNotTouch 1
 }
 set ::htree_nets $htree_nets
 
 # The tree builder works below the port buffers, the center buffer and every
-# clock gate, and builds the APB clock's tree whole.
+# clock gate, and builds the APB clock's tree whole. Its long-wire repair is
+# left off, because it buffered one H-tree branch and not the other.
 set tree_roots [list [[output_net $center] getName]]
 foreach port $ports {
   lappend tree_roots [[output_net $port] getName]
 }
+# Gated nets get plain names, because the tree builder cannot find a net
+# whose name holds escaped brackets.
+set gated_count 0
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
     if { $gated != "NULL" } {
+      $gated rename gated_clk_$gated_count
+      incr gated_count
       lappend tree_roots [$gated getName]
     }
   }
 }
 lappend tree_roots [[[$block findBTerm apb_pclk] getNet] getName]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_roots]
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -clk_nets $tree_roots]
 utl::info FLW 302 "H-tree: the tree builder works below [llength $tree_roots] nets"

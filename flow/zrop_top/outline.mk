@@ -1,4 +1,4 @@
 # zrop_top outline, derived in floorplan.tcl
 # The core keeps 0.54 um (two rows) inside the die on every side.
-export DIE_AREA  = 0 0 721.60 141.21
-export CORE_AREA = 0.54 0.54 721.06 140.67
+export DIE_AREA  = 0 0 752.22 150.66
+export CORE_AREA = 0.54 0.54 751.68 150.12

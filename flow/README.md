@@ -91,7 +91,7 @@ slice's clock pin and a port buffer, whose tree clocks the top's interface
 registers under that slice (`gen_port[s]`, and the evict merges under slices 1
 and 2). The crossbar, metadata banks, L2 arbiter and the rest hang on the
 center buffer. The H-tree nets carry a non-default rule of double width and
-spacing on M6 and M7 and are kept out of repair. All tree buffers are
+spacing on M6 and M7. Repair leaves clock nets alone. All tree buffers are
 `BUFx24_ASAP7_75t_L`.
 
 ## Constraints
@@ -132,7 +132,7 @@ slice 3's `flush_out` by the same 75 ps.
 
 The outline follows from the first synthesis at 54% utilization (cells, taps
 and macros over the core), as worked out in `zrop_slice/floorplan.tcl`: the
-die is 171.90 x 50.22 um. The six `fakeregfile_128x64` stand along the north
+die is 179.55 x 59.67 um. The six `fakeregfile_128x64` stand along the north
 edge, bank 0 in the west third mirrored so that its pins face east, bank 1 in
 the east third at R0 with its pins facing west. Each macro has a 6 um channel
 on its pin side for the buffers at its inputs. The north ports sit between the
@@ -146,7 +146,7 @@ SRAMs' M4 rails.
 
 ## Top floorplan
 
-The strip is 721.60 x 141.21 um (5.1 to 1): a 3 um north margin, the slice row
+The strip is 752.22 x 150.66 um (5.0 to 1): a 3 um north margin, the slice row
 and an 88 um band, as derived in `zrop_top/floorplan.tcl`. The slices stand in
 a row at R0 with 8 um channels and 5 um edge margins. The four
 `fakeram_256x128` stand in the band at the center, two on each side of a
