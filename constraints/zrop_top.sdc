@@ -137,10 +137,4 @@ if { $mode == "shift" } {
   set_false_path -hold -from [get_ports apb_presetn] -to $async_pins
 }
 
-# Flush return
-# Slice 3's flush_out comes back to the top over a path that shares only the
-# clock root, like the flush hop between slices, so its capture carries the
-# same 75 ps hold margin and hold repair pads it.
-set_min_delay 75 -from [get_pins u_slice3/flush_out]
-
 source constraints/zrop_top_scan.sdc

@@ -42,10 +42,12 @@ module zrop_md_bank #(
     READ_EVAL,
     WB_ADDR,
     WB_SEND,
+    WB_DONE,
     L2_ADDR,
     L2_REQ,
     L2_WAIT,
     WRITE,
+    FLUSH_LOOK,
     FLUSH_SCAN,
     FLUSH_WAIT,
     FLUSH_EVAL,
@@ -80,7 +82,6 @@ module zrop_md_bank #(
   logic         clear_all;
 
   assign accept     = ready_q && req_valid;
-  assign scan_dirty = valid_bits[index] && dirty_bits[index];
   assign tag_match  = (sram_data[127:116] == req_tag);
   assign hit        = line_valid && tag_match;
   assign conflict   = line_valid && line_dirty && !tag_match;
@@ -110,7 +111,7 @@ module zrop_md_bank #(
         if (accept) begin
           state_next = READ_WAIT;
         end else if (flush_walk) begin
-          state_next = FLUSH_SCAN;
+          state_next = FLUSH_LOOK;
         end
       end
       READ_WAIT: state_next = READ_EVAL;
@@ -128,13 +129,16 @@ module zrop_md_bank #(
       WB_ADDR: state_next = WB_SEND;
       WB_SEND: begin
         if (wb_ready) begin
-          if (flushing) begin
-            state_next = last_index ? FLUSH_DONE : FLUSH_SCAN;
-          end else if (req_write) begin
-            state_next = WRITE;
-          end else begin
-            state_next = L2_ADDR;
-          end
+          state_next = WB_DONE;
+        end
+      end
+      WB_DONE: begin
+        if (flushing) begin
+          state_next = last_index ? FLUSH_DONE : FLUSH_LOOK;
+        end else if (req_write) begin
+          state_next = WRITE;
+        end else begin
+          state_next = L2_ADDR;
         end
       end
       L2_ADDR: state_next = L2_REQ;
@@ -149,11 +153,14 @@ module zrop_md_bank #(
         end
       end
       WRITE: state_next = IDLE;
+      FLUSH_LOOK: state_next = FLUSH_SCAN;
       FLUSH_SCAN: begin
         if (scan_dirty) begin
           state_next = FLUSH_WAIT;
         end else if (last_index) begin
           state_next = FLUSH_DONE;
+        end else begin
+          state_next = FLUSH_LOOK;
         end
       end
       FLUSH_WAIT: state_next = FLUSH_EVAL;
@@ -201,13 +208,22 @@ module zrop_md_bank #(
     end
   end
 
+  // The flush walk looks a line's flags up in FLUSH_LOOK and acts on them in
+  // FLUSH_SCAN, because the 256-to-1 lookup and the SRAM enable behind it
+  // missed the clock by 248 ps in one cycle.
+  always_ff @(posedge clk) begin
+    if (state == FLUSH_LOOK) begin
+      scan_dirty <= valid_bits[index] && dirty_bits[index];
+    end
+  end
+
   // Line index and the line's flags
   always_ff @(posedge clk) begin
     if (accept) begin
       index <= req_index;
     end else if (state == IDLE && flush_walk) begin
       index <= 8'd0;
-    end else if ((state == FLUSH_SCAN && !scan_dirty) || (state == WB_SEND && wb_ready && flushing)) begin
+    end else if ((state == FLUSH_SCAN && !scan_dirty) || (state == WB_DONE && flushing)) begin
       index <= index + 8'd1;
     end
     if (state == READ_WAIT) begin
@@ -224,7 +240,7 @@ module zrop_md_bank #(
       line <= {req_tag, req_entry};
     end else if (state == FLUSH_EVAL) begin
       line <= sram_data;
-    end else if (state == WB_SEND && wb_ready && !flushing && req_write) begin
+    end else if (state == WB_DONE && !flushing && req_write) begin
       line <= {req_tag, req_entry};
     end else if (state == L2_WAIT && word_valid) begin
       line <= {req_tag, word_data};

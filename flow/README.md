@@ -125,8 +125,10 @@ side of every slice port, and we add the spread of the slice clock taps
 20 ps), rounded up to 5% of the period. `flush_in` may arrive 75 ps early
 (`set_input_delay -min -75`), because the flush hop between slices shares only
 the clock root: 5% OCV each way on 545 ps of unshared insertion is 55 ps,
-plus 15 ps of tap spread and 6 ps for flat timing. The top pads its capture of
-slice 3's `flush_out` by the same 75 ps.
+plus 15 ps of tap spread and 6 ps for flat timing. The top's capture of slice
+3's `flush_out` is not padded in the SDC, because a minimum delay from the
+slice pin is not a valid start point (STA-1554) and was dropped. Flat timing
+reports the hold of that hop.
 
 ## Slice floorplan
 
