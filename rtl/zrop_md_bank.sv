@@ -74,6 +74,9 @@ module zrop_md_bank #(
   logic [127:0] sram_data;
 
   logic         accept;
+  logic         held_write;
+  logic [11:0]  held_tag;
+  logic [115:0] held_entry;
   logic         scan_dirty;
   logic         tag_match;
   logic         hit;
@@ -82,7 +85,7 @@ module zrop_md_bank #(
   logic         clear_all;
 
   assign accept     = ready_q && req_valid;
-  assign tag_match  = (sram_data[127:116] == req_tag);
+  assign tag_match  = (sram_data[127:116] == held_tag);
   assign hit        = line_valid && tag_match;
   assign conflict   = line_valid && line_dirty && !tag_match;
   assign last_index = (index == 8'hff);
@@ -116,11 +119,11 @@ module zrop_md_bank #(
       end
       READ_WAIT: state_next = READ_EVAL;
       READ_EVAL: begin
-        if (!req_write && hit) begin
+        if (!held_write && hit) begin
           state_next = IDLE;
         end else if (conflict) begin
           state_next = WB_ADDR;
-        end else if (req_write) begin
+        end else if (held_write) begin
           state_next = WRITE;
         end else begin
           state_next = L2_ADDR;
@@ -135,7 +138,7 @@ module zrop_md_bank #(
       WB_DONE: begin
         if (flushing) begin
           state_next = last_index ? FLUSH_DONE : FLUSH_LOOK;
-        end else if (req_write) begin
+        end else if (held_write) begin
           state_next = WRITE;
         end else begin
           state_next = L2_ADDR;
@@ -184,7 +187,7 @@ module zrop_md_bank #(
     end else begin
       state       <= state_next;
       ready_q     <= (state_next == IDLE);
-      rsp_valid_q <= (state == READ_EVAL && !req_write && hit) || (state == WRITE);
+      rsp_valid_q <= (state == READ_EVAL && !held_write && hit) || (state == WRITE);
       if (state == IDLE && !accept && flush_walk) begin
         flushing <= 1'b1;
       end else if (state == FLUSH_DONE) begin
@@ -204,7 +207,20 @@ module zrop_md_bank #(
       dirty_bits <= '0;
     end else if (state == WRITE) begin
       valid_bits[index] <= 1'b1;
-      dirty_bits[index] <= req_write;
+      dirty_bits[index] <= held_write;
+    end
+  end
+
+  // The request's write flag, tag and entry come from the slice's port
+  // registers across half the strip. They hold until the answer, so the bank
+  // takes them in READ_WAIT, while the SRAM read is under way, and uses its
+  // own copy from READ_EVAL on. Used straight, they missed the clock by
+  // 255 ps into the line register.
+  always_ff @(posedge clk) begin
+    if (state == READ_WAIT) begin
+      held_write <= req_write;
+      held_tag   <= req_tag;
+      held_entry <= req_entry;
     end
   end
 
@@ -234,23 +250,23 @@ module zrop_md_bank #(
 
   // Line register: read data, write-back data and the answer
   always_ff @(posedge clk) begin
-    if (state == READ_EVAL && ((!req_write && hit) || conflict)) begin
+    if (state == READ_EVAL && ((!held_write && hit) || conflict)) begin
       line <= sram_data;
-    end else if (state == READ_EVAL && req_write) begin
-      line <= {req_tag, req_entry};
+    end else if (state == READ_EVAL && held_write) begin
+      line <= {held_tag, held_entry};
     end else if (state == FLUSH_EVAL) begin
       line <= sram_data;
-    end else if (state == WB_DONE && !flushing && req_write) begin
-      line <= {req_tag, req_entry};
+    end else if (state == WB_DONE && !flushing && held_write) begin
+      line <= {held_tag, held_entry};
     end else if (state == L2_WAIT && word_valid) begin
-      line <= {req_tag, word_data};
+      line <= {held_tag, word_data};
     end
   end
 
   // L2 address, MD_BASE + tile-pair address of the old or the new entry
   always_ff @(posedge clk) begin
     if (state == WB_ADDR || state == L2_ADDR) begin
-      l2_addr <= md_base + {10'd0, (state == WB_ADDR) ? line[127:116] : req_tag, index, BANK};
+      l2_addr <= md_base + {10'd0, (state == WB_ADDR) ? line[127:116] : held_tag, index, BANK};
     end
   end
 
