@@ -26,6 +26,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_FILELIST=$(abspath $(SLICE_FILELIST)) \
 	TOP_FILELIST=$(abspath $(TOP_FILELIST)) \
 	SLICE_VIEWS=$(CURDIR)/$(if $(2),$(2),$(SLICE_VIEWS)) \
+	SLICE_GDS=$(CURDIR)/$(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -37,24 +38,29 @@ SLICE_SDC   = constraints/zrop_slice.sdc constraints/zrop_slice_scan.sdc
 TOP_SDC     = constraints/zrop_top.sdc constraints/zrop_top_scan.sdc
 SLICE_RTL   = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(SLICE_FILELIST))
 TOP_RTL     = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh -x zrop_slice $(SLICE_FILELIST) $(TOP_FILELIST))
-# The top is floorplanned and placed against the placed slice's views, so
-# that it can start while the slice is routed; from the clock tree on it
-# reads the routed slice's views.
+# The top is floorplanned and placed against the placed slice's views, and
+# from its clock tree on it reads the views of the slice with its tree built,
+# so that it can go ahead while the slice is routed. Sign-off reads the
+# routed slice's views.
 SLICE_VIEWS = $(BUILD)/zrop_slice/views
 EARLY_VIEWS = $(BUILD)/zrop_slice/views/placed
+TREE_VIEWS  = $(BUILD)/zrop_slice/views/cts
 
 # Per-block stage inputs beyond the upstream stage
 synth_inputs_zrop_slice = $(FLOW_COMMON) flow/zrop_slice/config.mk $(SLICE_SDC) $(SLICE_FILELIST) $(SLICE_RTL)
 synth_inputs_zrop_top   = $(FLOW_COMMON) flow/zrop_top/config.mk $(TOP_SDC) $(SLICE_FILELIST) $(TOP_FILELIST) $(TOP_RTL) \
-	$(EARLY_VIEWS)/zrop_slice.lef $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_slice_fast.lib
+	$(EARLY_VIEWS)/zrop_slice.lef
 floorplan_inputs = flow/$(1)/outline.mk flow/$(1)/floorplan.tcl flow/lib/floorplan.tcl flow/scan_swap.tcl
 pdn_inputs       = flow/$(1)/pdn.tcl
 cts_inputs       = $(cts_views_$(1)) flow/backend.mk flow/$(1)/backend.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts.tcl flow/lib/sram_clock.tcl flow/lib/branches.tcl $(wildcard flow/$(1)/htree.tcl)
 route_inputs     = $(wildcard flow/$(1)/route.tcl)
-final_inputs     = $(wildcard flow/$(1)/final.tcl)
+final_inputs     = $(wildcard flow/$(1)/final.tcl) $(final_views_$(1))
 place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.tcl
 
-cts_views_zrop_top = $(SLICE_VIEWS)/zrop_slice.lef $(SLICE_VIEWS)/zrop_slice_slow.lib $(SLICE_VIEWS)/zrop_slice_fast.lib
+# Synthesis and the floorplan read only the slice's LEF, placement its timing too
+place_views_zrop_top = $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_slice_fast.lib
+cts_views_zrop_top = $(TREE_VIEWS)/zrop_slice.lef $(TREE_VIEWS)/zrop_slice_slow.lib $(TREE_VIEWS)/zrop_slice_fast.lib
+final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds
 
 # Stages of one block
 define block_stages
@@ -74,25 +80,25 @@ $(2)-pdn: $(2)-floorplan
 	  $(call orfs,$(1),$(EARLY_VIEWS)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(2)-place: $(2)-pdn
-	$(call stage,$(1),place,$(call results,$(1))/3_place.odb,pdn,$(call place_inputs,$(1)) flow/lib/scan_stitch.tcl flow/lib/branches.tcl) \
+	$(call stage,$(1),place,$(call results,$(1))/3_place.odb,pdn,$(call place_inputs,$(1)) flow/lib/scan_stitch.tcl flow/lib/branches.tcl $(place_views_$(1))) \
 	  $(call orfs,$(1),$(EARLY_VIEWS)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(2)-cts: $(2)-place
 	$(call stage,$(1),cts,$(call results,$(1))/4_cts.odb,place,$(call cts_inputs,$(1))) \
-	  $(call orfs,$(1)) do-4_1_cts do-4_cts
+	  $(call orfs,$(1),$(TREE_VIEWS)) do-4_1_cts do-4_cts
 
 $(2)-grt: $(2)-cts
 	$(call stage,$(1),grt,$(call results,$(1))/5_1_grt.odb,cts,$(call route_inputs,$(1))) \
-	  $(call orfs,$(1)) do-5_1_grt
+	  $(call orfs,$(1),$(TREE_VIEWS)) do-5_1_grt
 
 $(2)-route: $(2)-grt
 	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,) \
-	  $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(call orfs,$(1),$(TREE_VIEWS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)-final: $(2)-route
 	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,route,$(call final_inputs,$(1))) \
-	  $(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  $(call orfs,$(1),$(TREE_VIEWS)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(2)-timing: $(2)-place
 	$(call stage,$(1),timing,$(BUILD)/$(1)/reports/placed_timing_ss.txt,place,flow/lib/timing.tcl $(5)) \
@@ -107,7 +113,8 @@ endef
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
 $(eval $(call block_stages,zrop_top,top,slice-views-placed,$(TOP_FILELIST),$(TOP_SDC)))
-top-cts: slice-views
+top-cts: slice-views-cts
+top-final: slice-final
 
 # Slice views for the top, one corner a session: $(call views,SOURCE,DIR,UPSTREAM)
 define views_of
@@ -118,12 +125,15 @@ define views_of
 	)
 endef
 
-.PHONY: slice-views-placed slice-views
+.PHONY: slice-views-placed slice-views slice-views-cts
 slice-views-placed: slice-place
 	$(call views_of,3_place,$(EARLY_VIEWS),place)
 
 slice-views: slice-final
 	$(call views_of,6_final,$(SLICE_VIEWS),final)
+
+slice-views-cts: slice-cts
+	$(call views_of,4_cts,$(TREE_VIEWS),cts)
 
 # Both levels
 .PHONY: synth place timing images

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding was worked through as a concrete case, and only faults that could
 be shown with a failing case were kept. The fixes are in the plan and in the
-Interface document. Every bench run, flow run and script named below is still
-to be run, and each is marked "not yet run" until it passes. Bench runs
+Interface document. Every bench run, flow run and script named below is marked
+"not yet run" until it has run, with its result and commit once it has. Bench runs
 marked as passing passed in ``signoff run --only bench`` at both levels.
 
 Findings on the plan
@@ -49,7 +49,10 @@ Findings on the plan
      - high
      - Valid and dirty for the 1,024 entries are flops cleared by the core
        reset, and the SRAM wrapper models overwrite a row.
-     - four-state reset simulation (not yet run), ``test=core_reset`` (passes at fd0a567)
+     - four-state reset simulation (passes at both levels at b3b183c, on a
+       Yosys netlist of the RTL; it first found slice 2's ``md_rsp_valid``
+       unknown after a cold reset, fixed by resetting the crossbar selects in
+       6c91578), ``test=core_reset`` (passes at b3b183c)
    * - R4
      - Seven L2 read beats are due when the core reset is asserted. A counter
        cleared by the same reset reads zero afterwards, and the first old beat
@@ -77,7 +80,7 @@ Findings on the plan
        950 data wires, routed on M6 over the banks and the slice row. If the
        route overflows at a bank pair, the pairs move to x = W/4 and 3W/4.
      - first global route of the top and its congestion map, recorded in
-       ``runs/`` (not yet run)
+       ``runs/`` (not yet run; the top stopped at its tree in T4)
    * - R7
      - With one feed point per bump, the top grid's drop exceeds a 2% share
        at the expected power density.
@@ -105,8 +108,10 @@ Findings on the plan
        595 ps insertion cap it needs 54.5 ps for OCV, 15 ps of tap spread and
        about 6 ps of flat against block hold, while 55 ps was planned.
      - medium
-     - ``flush_in`` is padded by 75 ps at SS, sized from the limits, and the
-       top pads its capture of slice 3's ``flush_out``.
+     - ``flush_in`` is padded by 75 ps at SS, sized from the limits. The
+       top's pad of its capture of slice 3's ``flush_out`` is not in place:
+       its minimum delay named a slice pin, which STA rejects as a start
+       point, and it was removed.
      - flat timing script over all slice hops and the top hop at SS and FF
        (not yet run)
    * - R11
@@ -117,7 +122,10 @@ Findings on the plan
      - Only ``flush_in`` is padded, the SRAMs are clocked about 40 ps early,
        the write mask is tied high, and the top's interface registers are
        balanced to the slice's clock latency.
-     - hold-buffer area script at each level (not yet run)
+     - hold-buffer area script at each level (slice 6.0% after the tree in
+       S3; the SRAM clocks joined about 40 ps early at their drivers, but
+       283 of the slice's hold buffers still sit on SRAM inputs; top not
+       yet built)
    * - R12
      - The first estimate stacked to 143 um of height against 140, and
        702 um of slice row against 700.
@@ -135,8 +143,10 @@ Findings on the plan
      - Lockup latches wherever a chain changes clock branch and at slice
        outputs, hold repair with ``scan_en`` and ``test_mode`` free and the
        scan ports in a second SDC, and a slice Liberty written the same way.
-     - ``signoff`` timing in ``shift`` at both levels, flat shift timing,
-       scan shift simulation (not yet run)
+     - ``signoff`` timing in ``shift`` at both levels and flat shift timing
+       (not yet run), scan shift simulation (passes on the slice after its
+       tree and on the placed top at 6c91578; it first showed that the
+       synthesized clock gates held their test enable low, fixed there)
    * - R14
      - 40% of 943.3 ps is 377.32 ps, so a north budget written as 377 ps is
        below 40%.

@@ -4,8 +4,9 @@ Runs
 Every run that decided something, in order. Slack is setup at SS in
 functional mode after global placement, with scan flops, clock gates, 5%
 derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
-clocks are ideal, so hold is before any tree or repair. Nothing has been routed
-yet, so overflow and DRC counts do not exist.
+clocks are ideal, so hold is before any tree or repair, unless the row says
+otherwise. No run has reached detailed routing yet, so there are no DRC
+counts; overflow is that of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +77,36 @@ yet, so overflow and DRC counts do not exist.
      - not routed
      - as T2
      - `T3 <t3_top_flush_clear.rst>`_
+   * - S3
+     - slice
+     - b9f2b5e
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 2,338, then 3,527 at density 0.60
+     - not routed
+     - 5,240.7 at synthesis
+     - `S3 <s3_slice_first_route.rst>`_
+   * - S4
+     - slice
+     - 4191923
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 2,033 (groups, 9 um channels); 6,864 (even pitch); 13,269 (pairs)
+     - not routed
+     - as S3
+     - `S4 <s4_slice_macro_rows.rst>`_
+   * - T4
+     - top
+     - b3b183c
+     - clock tree (stopped in repair)
+     - -65.0 (placed)
+     - -6,297 (placed)
+     - +8.0 (placed)
+     - not routed
+     - not routed
+     - 57,073 cells at synthesis
+     - `T4 <t4_top_htree.rst>`_

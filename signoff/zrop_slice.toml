@@ -41,3 +41,16 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Scan is stitched in the layout: lockup latches between chain segments, and
+# every scan input and output rewired
+[[allow]]
+what = "latch"
+names = ["*scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a slice or changes clock branch"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement"

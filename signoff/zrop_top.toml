@@ -28,3 +28,16 @@ name = "zrop_slice"
 lef = "build/zrop_slice/views/zrop_slice.lef"
 gds = "build/zrop_slice/results/asap7/zrop_slice/base/6_final.gds"
 lib = { slow = "build/zrop_slice/views/zrop_slice_slow.lib", typical = "build/zrop_slice/views/zrop_slice_typical.lib", fast = "build/zrop_slice/views/zrop_slice_fast.lib" }
+
+# Scan is stitched in the layout: lockup latches between chain segments, and
+# every scan input and output rewired
+[[allow]]
+what = "latch"
+names = ["*scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a slice or changes clock branch"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement"

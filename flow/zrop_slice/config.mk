@@ -19,11 +19,7 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 
 # Placement
-# At 0.70 the placer packed the logic and left the east macro channels to the
-# hold repair, whose 340 buffers there then routed over the macros (2,338
-# global-route overflows, all over bank 1). At 0.60 the logic spreads over the
-# core and the repair finds room next to its flops.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70
 
 # Scan: eight chains in horizontal bands, west to east, with a lockup latch
 # ahead of each scan output for the hop into the next slice

@@ -27,26 +27,63 @@ set middle [expr { ($core_x0 + $core_x1) / 2 }]
 # Tile store macros
 # Sorted by name, the first three instances are bank 0. Bank 0 is mirrored
 # (MY) so that its pins on the east edge face the channel to its right, and
-# bank 1 stays R0 with its pins facing the channel to its left. Each channel is
-# left wide enough for about five hold buffers on every macro input. The rows
-# keep 1 um clear of every macro (MACRO_ROWS_HALO). A partial blockage in the
-# channels was tried and dropped, because detailed placement treats it as a
-# full one and then cannot legalize the buffers at the macro pins.
+# bank 1 stays R0 with its pins facing the channel to its left. The rows keep
+# 1 um clear of every macro (MACRO_ROWS_HALO). Each channel is 9 um wide: a
+# 4 um strip on the pin side takes the buffers at the macro pins, and the
+# other 5 um has no rows, so it stays free for the wires that run down the
+# channel. With 6 um channels open to every cell, the hold repair filled them
+# and global routing sent 3,527 wires across the macros. A placement blockage
+# in place of the cut rows left the tap step's endcaps inside it. Six macros
+# at an even pitch and three back-to-back pairs were both worse (runs S4).
 set sram_width 8.36
 set sram_height 33.6
-set channel 6.0
+set channel 9.0
+set pin_strip 4.0
 set memories [insts_of_master fakeregfile_128x64]
 if { [llength $memories] != 6 } {
   utl::error FLW 201 "expected 6 fakeregfile_128x64, found [llength $memories]"
 }
 set sram_y [expr { $core_y1 - $sram_height }]
+set free_y0 [expr { $sram_y - 1.0 }]
+
+# Rows that cross [x0, x1] above y0 lose that stretch
+proc cut_rows_between { x0 x1 y0 } {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < [dbu $y0] || [$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] } {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr { ([dbu $x0] - $row_x0) / $step }]
+    if { $left_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $y $orient HORIZONTAL $left_sites $step
+    }
+    set right_x0 [expr { $row_x0 + (([dbu $x1] - $row_x0 + $step - 1) / $step) * $step }]
+    set right_sites [expr { ($row_x1 - $right_x0) / $step }]
+    if { $right_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $right_x0 $y $orient HORIZONTAL $right_sites $step
+    }
+  }
+}
+
 foreach inst [lrange $memories 0 2] index {0 1 2} {
   set x [expr { $core_x0 + $index * ($sram_width + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation MY
+  set pin_edge [expr { $x + $sram_width }]
+  cut_rows_between [expr { $pin_edge + $pin_strip }] [expr { $pin_edge + $channel }] $free_y0
 }
 foreach inst [lrange $memories 3 5] index {2 1 0} {
   set x [expr { $core_x1 - $sram_width - $index * ($sram_width + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
+  cut_rows_between [expr { $x - $channel }] [expr { $x - $pin_strip }] $free_y0
 }
 
 # Pins

@@ -15,3 +15,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zrop_top/route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/zrop_top/final.tcl
 export CTS_CLUSTER_SIZE     = 12
 export CTS_CLUSTER_DIAMETER = 15
+
+# The slices' layout for the GDS merge
+export ADDITIONAL_GDS += $(SLICE_GDS)

@@ -16,31 +16,37 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes, the review table and the
 protocol models. Run records are in `runs/`.
 
-**Status: not signed off.** Both levels are synthesized, floorplanned and
-placed at full size. The clock tree, routing, GDS and the full sign-off run come
-next, so every target that needs a routed layout is still open.
+**Status: not signed off.** Both levels are synthesized and placed at full
+size, with scan chains stitched and the top's clock H-tree scripted. The slice
+does not yet route cleanly: every arrangement of its six macros tried so far
+left global-route overflow over and beside them (runs S3 and S4), so no level
+has reached detailed routing, GDS or a full sign-off run, and RTL freeze is not
+declared. Every target that needs a routed layout is still open.
 
 ## Targets and results
 
-Figures are from the runs named in `runs/index.rst`, at the commit given there.
+Figures are from the runs named in `runs/index.rst` or from the script named,
+at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS | 943.3 ps | placed WNS: slice +163.3 ps, top -38.8 ps (one endpoint) | S2, T3 |
-| throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at fd0a567 |
-| metadata lookup | at most 7 cycles | 6 cycles, held by an RTL assertion | bench lookup |
+| clock at SS | 943.3 ps | placed top WNS -65.0 ps (TNS -6,297 ps); slice not read since S2 | T4 (b3b183c) |
+| throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
+| metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
 | lanes | 4 to 8 | 8 | bench workload |
-| slice cells | about 22,000 | 20,226 at synthesis | S2 |
-| top cells | about 15,000 | 53,106 at synthesis, over plan and over sign-off's 45,000 (pending) | T2 |
-| slice utilization | 54% | 54.0% at floorplan (S1 outline) | S1 |
-| strip | about 5:1, channels at most 10 um | 721.60 x 141.21 um, 8 um channels | T2 |
-| SLVT share | at most 25% of cells | slice 13.6%, top 3.8% (placed) | S2, T3 |
-| mutants | 26 of 30, 14 of 20 | top 30/30 and 19/20, slice 27/30 and 20/20 | `signoff --only mutants` at fd0a567 |
-| coverage | 90% lines and branches | top 99.6% / 99.1%, slice 99.6% / 99.5% | `signoff --only coverage` at fd0a567 |
+| slice cells | about 22,000 | 27,469 at synthesis (clock gates from the RTL only) | S3 |
+| top cells | about 15,000 | 57,073 at synthesis, over plan and over sign-off's 45,000 (pending) | T4 |
+| slice utilization | 54% | 53% at floorplan on the 179.55 x 59.67 um outline | S3 |
+| strip | about 5:1, channels at most 10 um | 752.22 x 150.66 um outline (5.0:1), 8.01 um channels | outline at b9f2b5e |
+| SLVT share | at most 25% of cells | slice 8.6% after the tree, top 5.9% placed | S3, T4 |
+| hold-buffer area | under 10% of cell area | slice 6.0% after the tree (3,650 buffers); top not built | `check_layout_targets.tcl` on S3 |
+| mutants | 26 of 30, 14 of 20 | top 30/30 and 19/20, slice 29/30 and 20/20 | `signoff --only mutants` at c6a2ae6 |
+| coverage | 90% lines and branches | top 99.64% / 99.26%, slice 99.58% / 99.55% | `signoff --only coverage` at c6a2ae6 |
+| four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
+| scan shift | every chain shifts | slice 8 chains (4,247 flops) after the tree, top 16 chains placed, all pass | `scripts/scan_shift.py` at 6c91578 |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| hold at SS and FF, 5% OCV, flat timing | no violation | not run (no clock tree yet) | |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not run (H-tree not built) | |
-| hold-buffer area | under 10% of cell area | not run | |
+| hold at SS and FF, 5% OCV, flat timing | no violation | not run (not routed) | |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not measured on a routed top; H-tree trial reached the slice taps at 247 ps | T4 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
 
 ## Building and testing
@@ -54,8 +60,8 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs, side by side: the lock, design, bench and mutant
-checks of `signoff` at both levels; the slice through global placement with the
+which `.ci/run` calls. It runs, side by side: the lock, design, bench, coverage
+and mutant checks of `signoff` at both levels; the slice through global placement with the
 flow's own gate (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies); `signoff --early` on the placed slice and on the
 synthesized top; and `scripts/check_floorplan.tcl`, which holds the placed
@@ -64,21 +70,48 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 steps.
 
 Other targets: `make place` (both levels through placement), `make timing`,
-`make images`, `make model`. The flow is described in `flow/README.md`.
+`make images`, `make model`, and the project's own checks, each with a
+self-test on a broken input in `tests/cases/`: `make targets` (hold-buffer
+area, SLVT share, utilization, slice row and strip), `make clock-targets`
+(slice tap spread, insertion, skew at every corner), `make flat-timing` (both
+levels flat in sta), `make scan-shift`, `make reset-sim` (four-state, Icarus)
+and `make lookup-count`; `make targets-selftest` and the like run the
+self-tests. `make signoff` builds both levels to GDS from the checkout, runs
+`signoff` at each and then every project check; it takes hours and runs
+outside CI. The flow is described in `flow/README.md`.
 Build results go to `build/`, which is never committed.
 
 ## Open items
 
 Each miss found by a sign-off run is listed in `signoff/pending` with its
-figure. The top misses setup after placement by 38.8 ps at one endpoint (T3), the
-flush scan's lookup into the SRAM chip enable. Mutants that survive today:
-at the slice, a stuck tile-pair address bit in the skid-buffer match
-(`zrop_intake.sv:110`), the miss-expansion state in `i1_slot` (`:196`) and the
-flush condition in `service_slot` (`:265`); at the top, `take_diagonal` in the
-compressor's gradient check (`zrop_tile_comp.sv:245`). Each still needs a
-better test. Not yet done: the scan stitch and shift simulation, the clock H-tree
-and its measurements, routing and GDS, the full sign-off run at both levels,
-flat timing, the four-state reset simulation and the hold-buffer and IR checks.
-The count of due L2 read beats is cleared by a cold reset, so the integration
-notes require that L2 owes the unit nothing then; a fix that needs no such rule
-would need a separate power-on reset (see the review table, S2).
+figure; so far only the top's size is there, because no full run has been
+made.
+
+- The slice does not route at its outline (S3, S4). The best arrangement
+  (two groups of three macros, 9 um channels) still overflows 2,033 times in
+  global routing. A run with the overflow allowed is the next step, so that
+  detailed routing, GDS and the full sign-off run can be seen once; a clean
+  route needs more room under or beside the macros, which changes the
+  outline.
+- The top's tree reaches the slice taps at 247 ps but its own registers at
+  443 ps on average and its interface registers at up to 665 ps (T4), against
+  a skew target of 100 ps, and the interface registers are not yet balanced to
+  the slice's latency.
+- The top's capture of slice 3's `flush_out` carries no extra hold margin; the
+  minimum delay that was meant to pad it named a slice pin, which STA rejects
+  as a start point. Flat timing is to report that hop.
+- Not run yet: routing and GDS at both levels, the full `signoff run`, flat
+  timing (`make flat-timing`), the clock targets (`make clock-targets`), the
+  layout targets on final databases (`make targets`), the scan shift on final
+  netlists (`make scan-shift`), IR drop, and `make signoff` as a whole.
+- Three mutants survive as equivalent (`zrop_intake.sv:195`, `:264`,
+  `zrop_tile_comp.sv:245`); the reasons are in the commit message of c6a2ae6.
+  The top's mutants were last run before the metadata bank changes.
+- Icarus cannot parse the RTL (explicit casts, variable indices in constant
+  expressions), so the four-state reset and lookup simulations run on a Yosys
+  netlist of it, whose X handling is more pessimistic than the RTL's.
+- The count of due L2 read beats is cleared by a cold reset, so the
+  integration notes require that L2 owes the unit nothing then; a fix that
+  needs no such rule would need a separate power-on reset (see the review
+  table, S2).
+- LANES = 4 is implemented but not simulated by the bench.
