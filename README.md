@@ -10,7 +10,7 @@ with a joint metadata cache of 1,024 tile pairs, a 4x4 crossbar, an L2 fill and
 evict arbiter and APB registers. It is built in ASAP7 for 1.06 GHz (943.3 ps) at
 SS, 0.63 V and 100 C.
 
-![zrop_slice, placed](runs/zrop_slice.png)
+![zrop_slice, placed with its macros in two groups and 9 um channels (run S4, 2407ec8)](runs/zrop_slice.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes, the review table and the
