@@ -76,7 +76,10 @@ of wire beyond 20 um. The SDC is then read again, so that port budgets count
 from the tree's mean arrival, and timing is repaired.
 
 Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
-clock trunks on M6 and M7. The finishing stage writes `6_final.*` and the GDS.
+clock trunks on M6 and M7. The slice's global route runs ten rounds and then
+allows its remaining overflow, and skips the repair after it
+(`zrop_slice/route.tcl`), because its overflow over the macros has not yet
+been cleared (runs S3 and S4). The finishing stage writes `6_final.*` and the GDS.
 Before the top's final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
@@ -136,8 +139,9 @@ The outline follows from the first synthesis at 54% utilization (cells, taps
 and macros over the core), as worked out in `zrop_slice/floorplan.tcl`: the
 die is 179.55 x 59.67 um. The six `fakeregfile_128x64` stand along the north
 edge, bank 0 in the west third mirrored so that its pins face east, bank 1 in
-the east third at R0 with its pins facing west. Each macro has a 6 um channel
-on its pin side for the buffers at its inputs. The north ports sit between the
+the east third at R0 with its pins facing west. Each macro has a 9 um channel
+on its pin side: rows only in the 4 um next to the pins, for the buffers at its
+inputs, and none in the other 5 um, which stays free for wires (run S4). The north ports sit between the
 two groups over the intake, the south ports fill the south edge with
 `core_clk` at its center, the flush and scan inputs are on the west edge and
 the outputs on the east edge, all below the macros.
