@@ -43,7 +43,9 @@ set memories [insts_of_master fakeregfile_128x64]
 if { [llength $memories] != 6 } {
   utl::error FLW 201 "expected 6 fakeregfile_128x64, found [llength $memories]"
 }
-set sram_y [expr { $core_y1 - $sram_height }]
+# place_macro puts the macro on the 0.048 um pin grid, so its top is kept on
+# that grid inside the core.
+set sram_y [expr { floor(($core_y1 - $sram_height) / 0.048) * 0.048 }]
 set free_y0 [expr { $sram_y - 1.0 }]
 
 # Rows that cross [x0, x1] above y0 lose that stretch
