@@ -11,8 +11,11 @@ array set target {
   macro_orients {R0 MY}
   halo 1.0
   max_layer M5
-  plain_flops {}
+  plain_flops {*scan_lockup_*}
 }
+
+# The only sequential cells without scan are the lockup latches that the
+# stitch adds ahead of each scan output.
 
 # Port edges, first match wins
 set target(pin_sides) {
