@@ -7,3 +7,14 @@
 # 30 minutes without ending.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -allow_congestion -verbose"
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# The stock script's incremental reroutes after the repair stop on the same
+# overflow, since they are called without -allow_congestion, so they get it
+# here too.
+rename global_route global_route_stock
+proc global_route { args } {
+  if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+    lappend args -allow_congestion
+  }
+  global_route_stock {*}$args
+}
