@@ -53,7 +53,7 @@ synth_inputs_zrop_top   = $(FLOW_COMMON) flow/zrop_top/config.mk $(TOP_SDC) $(SL
 floorplan_inputs = flow/$(1)/outline.mk flow/$(1)/floorplan.tcl flow/lib/floorplan.tcl flow/scan_swap.tcl
 pdn_inputs       = flow/$(1)/pdn.tcl
 cts_inputs       = $(cts_views_$(1)) flow/backend.mk flow/$(1)/backend.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts.tcl flow/lib/sram_clock.tcl flow/lib/branches.tcl $(wildcard flow/$(1)/htree.tcl)
-route_inputs     = $(wildcard flow/$(1)/route.tcl)
+route_inputs     = $(wildcard flow/$(1)/route.tcl flow/$(1)/grt.tcl)
 final_inputs     = $(wildcard flow/$(1)/final.tcl) $(final_views_$(1))
 place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.tcl
 
@@ -61,6 +61,9 @@ place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.
 place_views_zrop_top = $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_slice_fast.lib
 cts_views_zrop_top = $(TREE_VIEWS)/zrop_slice.lef $(TREE_VIEWS)/zrop_slice_slow.lib $(TREE_VIEWS)/zrop_slice_fast.lib
 final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds
+
+# The slice routes globally with its own script (see zrop_slice/grt.tcl)
+grt_run_zrop_slice = run RUN_SCRIPT=$(CURDIR)/flow/zrop_slice/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Stages of one block
 define block_stages
@@ -90,7 +93,7 @@ $(2)-cts: $(2)-place
 
 $(2)-grt: $(2)-cts
 	$(call stage,$(1),grt,$(call results,$(1))/5_1_grt.odb,cts,$(call route_inputs,$(1))) \
-	  $(call orfs,$(1),$(TREE_VIEWS)) do-5_1_grt
+	  $(call orfs,$(1),$(TREE_VIEWS)) $(or $(grt_run_$(1)),do-5_1_grt)
 
 $(2)-route: $(2)-grt
 	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,) \

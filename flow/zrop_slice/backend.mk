@@ -15,6 +15,3 @@ export CTS_CLUSTER_DIAMETER = 15
 # worse than the block alone, and the scan chains' 4,300 hold buffers at the
 # shared 10 ps margin crowded the macro channels.
 export HOLD_SLACK_MARGIN = 6
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zrop_slice/route.tcl

@@ -78,8 +78,8 @@ from the tree's mean arrival, and timing is repaired.
 Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
 clock trunks on M6 and M7. The slice's global route runs ten rounds and then
 allows its remaining overflow, and skips the repair after it
-(`zrop_slice/route.tcl`), because its overflow over the macros has not yet
-been cleared (runs S3 and S4). The finishing stage writes `6_final.*` and the GDS.
+(`zrop_slice/grt.tcl` in place of the stock step), because its overflow over
+the macros has not yet been cleared (runs S3 and S4). The finishing stage writes `6_final.*` and the GDS.
 Before the top's final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
