@@ -12,7 +12,7 @@ PYTHON_EXE     ?= python3
 .PHONY: all
 all: place
 
-include $(wildcard mk/*.mk)
+include $(wildcard mk/*.mk) $(wildcard flow/*/route.mk)
 
 # Flow settings given on make's command line, because the platform
 # overwrites DONT_USE_CELLS. DFFHQx4 has no scan twin.
@@ -96,8 +96,8 @@ $(2)-grt: $(2)-cts
 	  $(call orfs,$(1),$(TREE_VIEWS)) $(or $(grt_run_$(1)),do-5_1_grt)
 
 $(2)-route: $(2)-grt
-	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,) \
-	  $(call orfs,$(1),$(TREE_VIEWS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,$(wildcard flow/$(1)/route.mk)) \
+	  $(call orfs,$(1),$(TREE_VIEWS)) $(route_settings_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(2)-final: $(2)-route
 	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,route,$(call final_inputs,$(1))) \
