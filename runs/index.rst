@@ -110,3 +110,14 @@ counts; overflow is that of global routing.
      - not routed
      - 57,073 cells at synthesis
      - `T4 <t4_top_htree.rst>`_
+   * - T5
+     - top
+     - 8fd764f
+     - clock tree (failed in hold repair, RSZ-0060)
+     - -251.0 (after the tree)
+     - -2,143 (after the tree)
+     - -175.9 after 14,368 hold buffers
+     - not routed
+     - not routed
+     - as T4
+     - `T5 <t5_top_tree_hold.rst>`_

@@ -46,7 +46,7 @@ at the commit given.
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) after the tree, top 16 chains placed, all pass | `scripts/scan_shift.py` at 6c91578 |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | hold at SS and FF, 5% OCV, flat timing | no violation | not run (not routed) | |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not measured on a routed top; H-tree trial reached the slice taps at 247 ps | T4 |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not measured on a routed top; the slice taps were reached at 248 ps, the top's interface registers at up to 700 ps | T5 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
 
 ## Building and testing
@@ -88,15 +88,19 @@ figure; so far only the top's size is there, because no full run has been
 made.
 
 - The slice does not route at its outline (S3, S4). The best arrangement
-  (two groups of three macros, 9 um channels) still overflows 2,033 times in
-  global routing. A run with the overflow allowed is the next step, so that
-  detailed routing, GDS and the full sign-off run can be seen once; a clean
-  route needs more room under or beside the macros, which changes the
-  outline.
-- The top's tree reaches the slice taps at 247 ps but its own registers at
-  443 ps on average and its interface registers at up to 665 ps (T4), against
-  a skew target of 100 ps, and the interface registers are not yet balanced to
-  the slice's latency.
+  (two groups of three macros, 9 um channels) still overflows 2,314 times in
+  global routing (ten rounds). The flow now routes it with the overflow
+  allowed and detailed routing bounded to six rounds, so that GDS and the
+  full sign-off run can be seen once; its first detailed round ended with
+  8,116 violations. A clean route needs more room under or beside the macros,
+  which changes the outline.
+- The top's tree reaches the slice taps at 248 ps and its interface registers
+  at up to 700 ps (T5), where about 490 ps would match the slice's latency.
+  Hold repair then ran out of buffers (14,368 inserted, -175.9 ps left), so
+  the top has no tree database and has not been routed; its port branches
+  need to be shallower. The top's `scan_in[0..7]` also need the same
+  functional-mode exception as the scan outputs, because the slice's view
+  times its scan inputs whatever `scan_en` is (-251.0 ps in T5).
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.
