@@ -27,12 +27,15 @@ set_output_delay {*}$apb_outside -max $scan_apb_budget [get_ports {scan_out[15]}
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # Chains 0 to 7 leave slice 3 through its lockup latches, which launch on the
-# falling edge. Outside shift these ports carry no functional path, since the
-# chains only shift with scan_en = 1. The scan shift simulation traces every
-# chain port to port.
+# falling edge, and enter slice 0 at scan inputs whose timing view checks
+# them whatever scan_en is. Outside shift these ports carry no functional
+# path, since the chains only shift with scan_en = 1. The scan shift
+# simulation traces every chain port to port.
 if { $mode != "shift" } {
   set_false_path -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+  set_false_path -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 }
 
 # Sign-off holds scan_en and test_mode constant in both of its modes, so no

@@ -39,3 +39,11 @@ exception in the top's scan constraints.
 Nothing was written: the step failed, so the top has no tree database and
 global routing of the top (and with it the review's bank decision, R6) has
 still not run.
+
+A probe on the same placement hung the port FIFOs' clock gates straight on
+the leaves. The taps then came at 278.6 to 283.5 ps at SS (a spread of 4.9
+ps, with placement parasitics), but the interface registers still reached
+697 ps: the ungated interface registers, about 1,200 under each slice, sit on
+the port buffer's own tree, which is as deep. Hold stayed at -232.2 ps before
+repair, so the probe was not kept. The next tree gives the port buffers
+several drivers along the slice's width, so that their trees stay shallow.
