@@ -1,6 +1,7 @@
 # Scan shift simulation on the final netlists, and its self-test on a broken chain
 
-SCAN_OUT         ?= $(BUILD)/scan
+# Absolute, because the simulator runs from inside the work folder
+SCAN_OUT         ?= $(abspath $(BUILD)/scan)
 SCAN_SIMULATOR   ?= icarus
 SCAN_THREADS     ?= 2
 SLICE_FINAL_V    ?= $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.v
