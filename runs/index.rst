@@ -121,3 +121,14 @@ counts; overflow is that of global routing.
      - not routed
      - as T4
      - `T5 <t5_top_tree_hold.rst>`_
+   * - S5
+     - slice
+     - 8fd764f
+     - GDS, full sign-off (FAIL)
+     - -84.0
+     - -652
+     - -74.7 (FF)
+     - 2,314 (allowed)
+     - 962 router, 45 DRC
+     - 4,378.6 cells, 1,685.4 macros
+     - `S5 <s5_slice_first_signoff.rst>`_

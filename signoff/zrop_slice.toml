@@ -54,3 +54,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# Bits the interface carries but this slice does not use
+[[allow]]
+what = "constant_output"
+names = ["md_req_data[0]"]
+reason = "bit 0 of every metadata entry the slice writes is 0; the top holds it by case analysis"
+
+[[allow]]
+what = "unread_input"
+names = ["md_rsp_data[116]", "md_rsp_data[117]", "md_rsp_data[118]", "md_rsp_data[119]", "md_rsp_data[120]", "md_rsp_data[121]", "md_rsp_data[122]", "md_rsp_data[123]", "md_rsp_data[124]", "md_rsp_data[125]", "md_rsp_data[126]", "md_rsp_data[127]"]
+reason = "the tag bits of an answer are not read by the slice (Interface document, slice ports)"

@@ -19,9 +19,11 @@ protocol models. Run records are in `runs/`.
 **Status: not signed off.** Both levels are synthesized and placed at full
 size, with scan chains stitched and the top's clock H-tree scripted. The slice
 does not yet route cleanly: every arrangement of its six macros tried so far
-left global-route overflow over and beside them (runs S3 and S4), so no level
-has reached detailed routing, GDS or a full sign-off run, and RTL freeze is not
-declared. Every target that needs a routed layout is still open.
+left global-route overflow over and beside them (runs S3 and S4). Routed with
+that overflow allowed, it reached GDS and went through its first full
+`signoff run`, which gave SIGNOFF FAIL (run S5; each miss is in
+`signoff/pending`). The top has not got past its clock tree (T5), so it has
+no GDS and no full sign-off run, and RTL freeze is not declared.
 
 ## Targets and results
 
@@ -30,24 +32,27 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS | 943.3 ps | placed top WNS -65.0 ps (TNS -6,297 ps); slice not read since S2 | T4 (b3b183c) |
+| clock at SS, setup | 943.3 ps | slice routed -84.0 ps (34 endpoints, sign-off); top placed -65.0 ps | S5 (8fd764f), T4 (b3b183c) |
+| hold at SS and FF | no violation | slice routed -74.7 ps at FF (140 SRAM inputs), -4.8 ps at SS | S5 |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
 | lanes | 4 to 8 | 8 | bench workload |
 | slice cells | about 22,000 | 27,469 at synthesis (clock gates from the RTL only) | S3 |
 | top cells | about 15,000 | 57,073 at synthesis, over plan and over sign-off's 45,000 (pending) | T4 |
-| slice utilization | 54% | 53% at floorplan on the 179.55 x 59.67 um outline | S3 |
+| slice utilization | 54% | 53% at floorplan, 58.67% routed, on the 179.55 x 59.67 um outline (pending) | S3, S5 |
 | strip | about 5:1, channels at most 10 um | 752.22 x 150.66 um outline (5.0:1), 8.01 um channels | outline at b9f2b5e |
-| SLVT share | at most 25% of cells | slice 8.6% after the tree, top 5.9% placed | S3, T4 |
-| hold-buffer area | under 10% of cell area | slice 6.0% after the tree (3,650 buffers); top not built | `check_layout_targets.tcl` on S3 |
+| SLVT share | at most 25% of cells | slice 8.68% routed, top 5.9% placed | S5, T4 |
+| hold-buffer area | under 10% of cell area | slice 5.89% routed (3,535 buffers); top not built | `check_layout_targets.tcl` on S5 |
 | mutants | 26 of 30, 14 of 20 | top 30/30 and 19/20, slice 29/30 and 20/20 | `signoff --only mutants` at c6a2ae6 |
 | coverage | 90% lines and branches | top 99.64% / 99.26%, slice 99.58% / 99.55% | `signoff --only coverage` at c6a2ae6 |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
-| scan shift | every chain shifts | slice 8 chains (4,247 flops) after the tree, top 16 chains placed, all pass | `scripts/scan_shift.py` at 6c91578 |
+| scan shift | every chain shifts | slice 8 chains (4,247 flops) routed, top 16 chains placed, all pass | `make scan-slice-shift` on S5; placed top at 6c91578 |
+| slice routing, DRC, LVS | clean | 962 router violations, 45 DRC markers, 46 shorts | S5 (pending) |
+| gate-level simulation | passes | 0 of 24 runs, all on a bench assertion at reset | S5 (pending) |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| hold at SS and FF, 5% OCV, flat timing | no violation | not run (not routed) | |
+| flat timing across both levels | no violation | not run (the top is not routed) | |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not measured on a routed top; the slice taps were reached at 248 ps, the top's interface registers at up to 700 ps | T5 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | not run | |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice passes sign-off's ir check; top not run | S5 |
 
 ## Building and testing
 
@@ -88,12 +93,14 @@ figure; so far only the top's size is there, because no full run has been
 made.
 
 - The slice does not route at its outline (S3, S4). The best arrangement
-  (two groups of three macros, 9 um channels) still overflows 2,314 times in
-  global routing (ten rounds). The flow now routes it with the overflow
-  allowed and detailed routing bounded to six rounds, so that GDS and the
-  full sign-off run can be seen once; its first detailed round ended with
-  8,116 violations. A clean route needs more room under or beside the macros,
-  which changes the outline.
+  (two groups of three macros, 9 um channels) overflows 2,314 times in global
+  routing; routed with that overflow allowed and six detailed rounds, it
+  leaves 962 router violations, 45 DRC markers and 46 shorts (S5). A clean
+  route needs more room under or beside the macros, which changes the
+  outline. Its other sign-off misses (S5): setup -84.0 ps into a register
+  file's write data, hold -74.7 ps at FF on register-file inputs, 12 slew
+  misses, scan outputs without a port buffer, and every gate-level run stopped
+  by the fill unpacker's assertion during reset.
 - The top's tree reaches the slice taps at 248 ps and its interface registers
   at up to 700 ps (T5), where about 490 ps would match the slice's latency.
   Hold repair then ran out of buffers (14,368 inserted, -175.9 ps left), so
@@ -104,7 +111,7 @@ made.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.
-- Not run yet: routing and GDS at both levels, the full `signoff run`, flat
+- Not run yet: routing and GDS of the top, its full `signoff run`, flat
   timing (`make flat-timing`), the clock targets (`make clock-targets`), the
   layout targets on final databases (`make targets`), the scan shift on final
   netlists (`make scan-shift`), IR drop, and `make signoff` as a whole.
