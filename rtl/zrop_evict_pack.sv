@@ -186,10 +186,18 @@ module zrop_evict_pack (
   assign busy     = (state != IDLE);
 
   // Beats arrive only against credits, so a row never lands on a busy slot
+  // As in the fill unpacker, the check starts once the synchronized reset has
+  // been seen low at a clock edge.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && beat_valid) begin
       credited_beat: assert ((state == RUN) && (!header_seen || rows < rows_credited));
     end
   end
+`endif
 
 endmodule

@@ -188,10 +188,20 @@ module zrop_fill_unpack (
   // A new word must never land on a slot that a later row still reads. The row
   // sent on this edge still reads its slot, and every row but the first of a
   // group of four moves the low word on by one.
+  // The check starts once the synchronized reset has been seen low at a clock
+  // edge: before that, the registers and the reset synchronizer hold their
+  // power-up values, and the gate-level run from all ones stopped here at the
+  // first edge.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && word_valid) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && word_valid) begin
       ring_room: assert ((state == RUN) && ((words - low_word < 4'd4) || (emit && rows[1:0] != 2'd0)));
     end
   end
+`endif
 
 endmodule

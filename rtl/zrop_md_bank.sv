@@ -280,11 +280,19 @@ module zrop_md_bank #(
   assign rd_addr    = l2_addr;
   assign flush_done = (state == FLUSH_DONE);
 
-  // No access in the cycle after a read
+  // No access in the cycle after a read. The check starts once the
+  // synchronized reset has been seen low at a clock edge, as in the fill
+  // unpacker.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && (state == READ_WAIT || state == FLUSH_WAIT)) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && (state == READ_WAIT || state == FLUSH_WAIT)) begin
       read_gap: assert (!sram_enable);
     end
   end
+`endif
 
 endmodule

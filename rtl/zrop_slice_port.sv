@@ -178,11 +178,19 @@ module zrop_slice_port (
 
   assign beat_data = fifo[send_pointer];
 
-  // Every beat that arrives has a free entry
+  // Every beat that arrives has a free entry. The check starts once the
+  // synchronized reset has been seen low at a clock edge, as in the fill
+  // unpacker.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && evict_valid) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && evict_valid) begin
       fifo_room: assert (count != 3'(DEPTH) || send);
     end
   end
+`endif
 
 endmodule

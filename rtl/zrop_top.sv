@@ -538,10 +538,22 @@ module zrop_top (
           age <= age + 3'd1;
         end
       end
-      if (center_rst_n && rsp_valid[s] && active && clean) begin
+    end
+
+    // The check starts once the synchronized reset has been seen low at a
+    // clock edge: from the all-ones start of the gate-level runs it fired on
+    // the first edge.
+`ifndef SYNTHESIS
+    logic checks_armed = 1'b0;
+    always_ff @(posedge core_clk) begin
+      if (!center_rst_n) begin
+        checks_armed <= 1'b1;
+      end
+      if (checks_armed && center_rst_n && rsp_valid[s] && active && clean) begin
         lookup_latency: assert (age <= 3'd4);
       end
     end
+`endif
   end
 
 endmodule
