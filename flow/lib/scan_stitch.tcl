@@ -7,13 +7,16 @@
 # west to east) or "branches" (clock branches west to east, serpentine columns
 # inside a branch). A lockup latch (DLLx1, transparent while the clock is low)
 # goes wherever a chain changes clock branch and, with SCAN_OUT_LOCKUP = 1,
-# ahead of every scan output.
+# ahead of every scan output. Every scan output then gets a port buffer
+# (BUFx2) beside its pin, as the flow's buffer_ports gave the other outputs
+# before the chains existed.
 
 source $::env(FLOW_DIR)/lib/branches.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set ::port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 proc stitch_dbu_x { inst } {
   return [lindex [$inst getLocation] 0]
@@ -138,6 +141,28 @@ proc port_net { block name } {
   return [$bterm getNet]
 }
 
+# Buffer between a net and an output port, placed inside the core beside the
+# pin; detailed placement legalizes it.
+proc add_port_buffer { block bterm net } {
+  set name "[$bterm getName]_buffer"
+  regsub -all {[][]} $name _ name
+  set buffer [odb::dbInst_create $block $::port_buffer_master $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [$::port_buffer_master getWidth]
+  set height [$::port_buffer_master getHeight]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - $width) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - $height) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm disconnect
+  $bterm connect $port_net
+  return $buffer
+}
+
 # Chain from a scan_in port through the flops to a scan_out port
 proc stitch_chain { block index chain use_branches out_lockup } {
   set net [port_net $block "scan_in\[$index\]"]
@@ -166,7 +191,7 @@ proc stitch_chain { block index chain use_branches out_lockup } {
   set out_bterm [$block findBTerm "scan_out\[$index\]"]
   set old_net [$out_bterm getNet]
   $out_bterm disconnect
-  $out_bterm connect $net
+  add_port_buffer $block $out_bterm $net
   if { $old_net != "NULL" } {
     set tie_loads 0
     foreach term [$old_net getITerms] {

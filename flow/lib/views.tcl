@@ -18,6 +18,14 @@ read_db $::env(RESULTS_DIR)/$source.odb
 
 # The SDC's driving cells would add the clock driver to every arc.
 set ::no_port_drivers 1
+# Once the tree is built, the clock is propagated, so that every arc holds the
+# slice's own clock latency. With the ideal clock of the flow's SDC, the
+# views of runs S5 and T5 gave a clock-to-output of about 130 ps at SS where
+# the outputs leave about 240 ps later, behind the slice's tree, and the top's
+# tree was then balanced against the wrong figure.
+if { $source != "3_place" } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $source == "6_final" } {

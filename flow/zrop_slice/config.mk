@@ -19,7 +19,11 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 
 # Placement
-export PLACE_DENSITY = 0.70
+# At 0.70 the placer packed the logic into the middle at that density and left
+# the band under the macro groups half empty; global routing then overflowed
+# across the middle and at the groups' inner corners (run S5). At 0.62 on the
+# taller core the cells spread over most of the free area.
+export PLACE_DENSITY = 0.62
 
 # Scan: eight chains in horizontal bands, west to east, with a lockup latch
 # ahead of each scan output for the hop into the next slice

@@ -11,8 +11,16 @@
 #   (3,590.7 + 310.0 + 60 + 1,685.4) / 0.54 = 10,456 um2.
 # Its height follows from the strip: the top is 4 slices plus 38.3 um wide and
 # the slice plus 92.1 um tall, and a 5:1 strip then needs a core of 58.5 um.
-# We take 217 rows (58.59 um) and 3,305 sites (178.47 um), 10,457 um2, and with
-# 0.54 um margins the die is 179.55 x 59.67 um.
+# The first outline took 217 rows (58.59 um) and 3,305 sites (178.47 um),
+# 10,457 um2. Routed (run S5), the tree, the hold buffers and the repairs had
+# taken the cells, taps and macros to 58.67% of that core, 6,135 um2, and
+# global routing overflowed over the inner macros and in the band under each
+# group, where every wire from the channels turns toward the center. For 54%
+# of the routed area the core needs 6,135 / 0.54 = 11,361 um2. The width stays
+# with the strip, so the core grows in height to 236 rows (63.72 um):
+# 3,305 sites x 236 rows = 11,372 um2, 53.95% at S5's cell area. The band
+# under the macros grows from 25.5 to 30.6 um. With 0.54 um margins the die is
+# 179.55 x 64.80 um.
 
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 
@@ -28,17 +36,20 @@ set middle [expr { ($core_x0 + $core_x1) / 2 }]
 # Sorted by name, the first three instances are bank 0. Bank 0 is mirrored
 # (MY) so that its pins on the east edge face the channel to its right, and
 # bank 1 stays R0 with its pins facing the channel to its left. The rows keep
-# 1 um clear of every macro (MACRO_ROWS_HALO). Each channel is 9 um wide: a
-# 4 um strip on the pin side takes the buffers at the macro pins, and the
-# other 5 um has no rows, so it stays free for the wires that run down the
-# channel. With 6 um channels open to every cell, the hold repair filled them
-# and global routing sent 3,527 wires across the macros. A placement blockage
-# in place of the cut rows left the tap step's endcaps inside it. Six macros
-# at an even pitch and three back-to-back pairs were both worse (runs S4).
+# 1 um clear of every macro (MACRO_ROWS_HALO). Each channel is 9 um wide and
+# has no rows beside the macros, so it carries only the wires that run down
+# from the macro pins to the band under the group. With 6 um channels open to
+# every cell, the hold repair filled them and global routing sent 3,527 wires
+# across the macros (run S3). With a 4 um strip of rows kept on the pin side,
+# logic and hold buffers filled the strip, and their wires to the middle
+# crossed the inner macros, where the macros leave no horizontal track: 1,592
+# of the 1,658 overflows of run S6's first global route sat there, most of
+# them over the east group. A placement blockage in place of the cut rows
+# left the tap step's endcaps inside it. Six macros at an even pitch and three
+# back-to-back pairs were both worse (runs S4).
 set sram_width 8.36
 set sram_height 33.6
 set channel 9.0
-set pin_strip 4.0
 set memories [insts_of_master fakeregfile_128x64]
 if { [llength $memories] != 6 } {
   utl::error FLW 201 "expected 6 fakeregfile_128x64, found [llength $memories]"
@@ -80,12 +91,12 @@ foreach inst [lrange $memories 0 2] index {0 1 2} {
   set x [expr { $core_x0 + $index * ($sram_width + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation MY
   set pin_edge [expr { $x + $sram_width }]
-  cut_rows_between [expr { $pin_edge + $pin_strip }] [expr { $pin_edge + $channel }] $free_y0
+  cut_rows_between $pin_edge [expr { $pin_edge + $channel }] $free_y0
 }
 foreach inst [lrange $memories 3 5] index {2 1 0} {
   set x [expr { $core_x1 - $sram_width - $index * ($sram_width + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
-  cut_rows_between [expr { $x - $channel }] [expr { $x - $pin_strip }] $free_y0
+  cut_rows_between [expr { $x - $channel }] $x $free_y0
 }
 
 # Pins

@@ -1,20 +1,59 @@
-# zrop_slice global route, with its overflow allowed
+# zrop_slice global route, with repair on its parasitics
 
-# The slice's global routes end with overflow over and beside its macros
-# (runs S3 and S4), and the stock script stops on it, also in the incremental
-# reroutes after its repairs. This step routes once, keeps what is left for
-# detailed routing and skips the repair after global routing.
+# The slice's global routes of runs S3 to S5 ended with overflow over and
+# beside its macros, and the stock script stops on overflow, also in the
+# incremental reroutes after its repairs. This step allows the overflow, so
+# that what is left reaches detailed routing and sign-off, and repairs slew,
+# setup and hold on the global-route parasitics as the stock step does. In S5,
+# which skipped that repair, sign-off found hold misses of up to 75 ps at the
+# register files' inputs at FF, where the wire to the register files' clock
+# pins took back part of their early clock, and 12 slew misses on long nets.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# The tree builder gives the slice's clock nets double spacing. With the
+# overflow nearly gone, global routing then took one clock net's rule off at
+# a time, each after another 50 rounds, and had not ended after 25 minutes
+# (run S6). The slice's clock wires are short, so they route without it.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 141 "non-default rule taken off $ndr_nets clock nets"
+
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -4,7 +4,7 @@
 # placement, resizing and scan may add some points before the tree
 array set target {
   width 179.55
-  height 59.67
+  height 64.80
   utilization_min 50
   utilization_max 62
   macros 6

@@ -2,13 +2,13 @@
 
 # Outline
 # The strip's height is the stack of a 3 um north margin for the north port
-# buffers, the slice (59.67 um) and the band on the L2 side, which the 84 um
+# buffers, the slice (64.80 um) and the band on the L2 side, which the 84 um
 # metadata banks set to about 88 um. We take 87.99 um so that the core holds a
-# whole number of rows (554): 3 + 59.67 + 87.99 = 150.66 um.
+# whole number of rows (573): 3 + 64.80 + 87.99 = 155.79 um.
 # The width is four slices (179.55 um each), three channels of about 8 um (at
 # most 10 um) and two 5 um edge margins, rounded so that the core holds a
 # whole number of sites: 752.22 um, which leaves channels of 8.01 um and makes
-# the strip 5.0 to 1. The channel below is computed back from the die and the
+# the strip 4.8 to 1. The channel below is computed back from the die and the
 # slice's LEF, so a new slice outline shows up as an error here.
 
 source $::env(FLOW_DIR)/lib/floorplan.tcl

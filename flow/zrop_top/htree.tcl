@@ -3,9 +3,28 @@
 # The root buffer stands at the clock port in the middle of the south edge.
 # The trunk runs up the center column to the row buffer, which feeds the
 # west and east buffers at W/4 and 3W/4 and the center branch. Each of those
-# feeds two leaf buffers over the slice centers. A leaf drives its slice's
-# clock pin and the buffer of the top's interface registers under that slice.
-# Paths from the root to the four slice pins have equal wires and equal cells.
+# feeds two leaf buffers over the slice centers. A leaf drives, through
+# HTREE_SLICE_DELAY delay buffers, its slice's clock pin, and a buffer for
+# each half of the slice's width, which drives the clock gates of the top's
+# interface in that half. The few ungated registers of the interface join the
+# center branch, which the row buffer feeds through HTREE_CENTER_DELAY delay
+# buffers. Paths from the root to the four slice pins have equal wires and
+# equal cells.
+#
+# The interface registers exchange data with the slice's registers, which sit
+# about 240 ps below the slice's clock pin, and with the center's, about 250
+# ps below the row buffer, and the insertion delay may not pass 595 ps at SS.
+# With one port buffer a slice, whose tree fed the clock gates, they came at
+# up to 700 ps against 248 ps at the slice pins (run T5). Run T6's probes then
+# found: the gates straight on the leaf, 242 ps of wire and gate ahead of each
+# gated tree (684 ps); one buffer a quarter, 29 gates and registers each (623
+# to 664 ps); one buffer an eighth under one a half, 89 ps of wire and gate
+# where most gates shared a buffer with some 20 registers; a buffer for each
+# gate under one a half, gated registers at 618 ps and the ungated ones, on
+# buffers of their own, at 360 ps; a buffer for each gate on the leaf, up to
+# 208 ps of wire to the far gates. The gated trees take about 160 ps in four
+# levels below the gate, so the interface comes last, and the delay buffers
+# bring the slices and the center toward it.
 
 source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/branches.tcl
@@ -42,6 +61,22 @@ proc tree_buffer { name x y } {
   return $inst
 }
 
+# A chain of count delay buffers from net, beside (x, y); returns its output
+proc delay_chain { name count x y net } {
+  set master [[ord::get_db] findMaster $::env(HTREE_DELAY_BUFFER)]
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master ${name}_$stage]
+    $inst setLocation [dbu [expr { $x + $stage }]] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${stage}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+  }
+  return $net
+}
+
 proc feed { inst net } {
   [$inst findITerm A] connect $net
 }
@@ -66,45 +101,71 @@ set east_x [expr { ([lindex $slice_centers 2] + [lindex $slice_centers 3]) / 2 }
 set west [tree_buffer htree_west $west_x $row_y]
 set east [tree_buffer htree_east $east_x $row_y]
 set leaves {}
-set ports {}
 foreach x $slice_centers index {0 1 2 3} {
   lappend leaves [tree_buffer htree_leaf$index $x $leaf_y]
-  lappend ports [tree_buffer htree_ports$index [expr { $x + 2.0 }] $leaf_y]
 }
 
 feed $root $clock_net
 feed $row [output_net $root]
-foreach inst [list $west $east $center] {
+foreach inst [list $west $east] {
   feed $inst [output_net $row]
 }
-foreach leaf $leaves port $ports index {0 1 2 3} {
+feed $center [delay_chain htree_center_delay $::env(HTREE_CENTER_DELAY) \
+  [expr { $middle + 4.0 }] $row_y [output_net $row]]
+set slice_nets {}
+foreach leaf $leaves x $slice_centers index {0 1 2 3} {
   feed $leaf [output_net [expr { $index < 2 ? $west : $east }]]
-  feed $port [output_net $leaf]
+  lappend slice_nets [delay_chain htree_slice${index}_delay $::env(HTREE_SLICE_DELAY) \
+    [expr { $x + 2.0 }] $leaf_y [output_net $leaf]]
 }
 
-# Sinks to their branch: a slice to its leaf, the interface registers under
-# it to its port buffer, the rest to the center branch
-set moved [dict create leaf 0 ports 0 center 0]
+# Sinks to their branch: a slice to its leaf's delay chain, the interface
+# clock gates by half of the slice's width to a port buffer, the rest to the
+# center branch
+set half_gates [dict create]
+set moved [dict create leaf 0 gates 0 center 0]
 foreach term $sinks {
   set inst [$term getInst]
   set name [$inst getName]
   $term disconnect
   if { [[$inst getMaster] getName] == "zrop_slice" } {
     set index [lsearch -exact [lmap slice $slices { $slice getName }] $name]
-    $term connect [output_net [lindex $leaves $index]]
+    $term connect [lindex $slice_nets $index]
     dict incr moved leaf
     continue
   }
   set branch [clock_branch $name]
-  if { [regexp {^leaf([0-3])$} $branch -> index] } {
-    $term connect [output_net [lindex $ports $index]]
-    dict incr moved ports
+  if { [regexp {^leaf([0-3])$} $branch -> index] && [string match ICG* [[$inst getMaster] getName]] } {
+    set x [microns [lindex [$inst getLocation] 0]]
+    set half [expr { $x < [lindex $slice_centers $index] ? 0 : 1 }]
+    dict lappend half_gates "$index $half" $term
+    dict incr moved gates
   } else {
     $term connect [output_net $center]
     dict incr moved center
   }
 }
-utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved ports] interface sinks, [dict get $moved center] center sinks"
+
+# A half's port buffer stands at the mean location of its clock gates
+set ports {}
+dict for {key terms} $half_gates {
+  lassign $key index half
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    set sum_x [expr { $sum_x + [microns $x] }]
+    set sum_y [expr { $sum_y + [microns $y] }]
+  }
+  set count [llength $terms]
+  set port [tree_buffer htree_ports${index}_$half [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  feed $port [output_net [lindex $leaves $index]]
+  foreach term $terms {
+    $term connect [output_net $port]
+  }
+  lappend ports $port
+}
+utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved gates] interface clock gates on [llength $ports] port buffers, [dict get $moved center] sinks on the center branch"
 
 # Double width and spacing on M6 and M7 for the H-tree nets
 create_ndr -name htree -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
@@ -118,13 +179,10 @@ foreach name $htree_nets {
 }
 set ::htree_nets $htree_nets
 
-# The tree builder works below the port buffers, the center buffer and every
-# clock gate, and builds the APB clock's tree whole. Its long-wire repair is
-# left off, because it buffered one H-tree branch and not the other.
+# The tree builder works below the center buffer and every clock gate, and
+# builds the APB clock's tree whole. Its long-wire repair is left off, because
+# it buffered one H-tree branch and not the other.
 set tree_roots [list [[output_net $center] getName]]
-foreach port $ports {
-  lappend tree_roots [[output_net $port] getName]
-}
 # Gated nets get plain names, because the tree builder cannot find a net
 # whose name holds escaped brackets.
 set gated_count 0

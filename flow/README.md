@@ -68,18 +68,30 @@ A chain never ends on a synchronizer's first stage.
 Before the clock tree, `lib/sram_clock.tcl` takes the SRAM clock pins off the
 net, so that the tree builder does not give them a macro tree of their own.
 The slice's tree is the stock one. At the top, `zrop_top/htree.tcl` builds
-the H-tree first (see below) and the tree builder works only below its port
-and center buffers, the clock gates and the APB clock. After the tree, each
-SRAM clock pin joins the tree net whose arrival is nearest to 40 ps ahead of
-the mean register arrival below the same root, with a penalty of 1 ps per um
-of wire beyond 20 um. The SDC is then read again, so that port budgets count
-from the tree's mean arrival, and timing is repaired.
+the H-tree first (see below) and the tree builder works only below its center
+buffer, the clock gates and the APB clock. After the tree, each SRAM gets a
+clock buffer of its own (`BUFx24_ASAP7_75t_L`) beside its clock pins, or just
+under the macro where no row is beside them, and that buffer joins the tree
+net whose arrival is nearest to 40 ps ahead of the mean register arrival
+below the same root, less the buffer's delay, with a penalty of 0.3 ps per um
+of wire beyond 20 um; up to four rounds then measure the arrival at the pins
+and move the buffer's input by the error. A register file's two clock pins
+take 50 fF, and joined straight to a tree net in run S6 they came 390 ps late
+on global-route parasitics. The SDC is then read again, so that port budgets
+count from the tree's mean arrival, and timing is repaired.
 
 Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
-clock trunks on M6 and M7. The slice's global route runs ten rounds and then
-allows its remaining overflow, and skips the repair after it
-(`zrop_slice/grt.tcl` in place of the stock step), because its overflow over
-the macros has not yet been cleared (runs S3 and S4). The finishing stage writes `6_final.*` and the GDS.
+clock trunks on M6 and M7. The slice's global route (`zrop_slice/grt.tcl` in
+place of the stock step) takes the tree builder's double-spacing rule off the
+slice's clock nets, runs 50 rounds, allows what overflow is left, and then
+repairs slew, setup and hold on the global-route parasitics as the stock step
+does. The finishing stage writes `6_final.*` and the GDS.
+
+The slice's views for the top are written one corner a session
+(`lib/views.tcl`), from an SDC without driving cells, and, once the slice has
+its tree, with the clock propagated, so that every arc holds the slice's own
+clock latency. Run S5's views had the ideal clock, which left about 240 ps of
+the slice's tree out of every clock-to-output arc.
 Before the top's final report, M8 and M9 get the extraction rules' resistance,
 which the platform leaves out.
 
@@ -90,11 +102,17 @@ edge. The trunk runs up the center column to a row buffer 8 um under the slice
 row, which feeds a west and an east buffer over the midpoints of slices 0 and
 1 and of slices 2 and 3, and the center buffer. The west and east buffers each
 feed two leaf buffers 3 um under the slice centers. Each leaf drives its
-slice's clock pin and a port buffer, whose tree clocks the top's interface
-registers under that slice (`gen_port[s]`, and the evict merges under slices 1
-and 2). The crossbar, metadata banks, L2 arbiter and the rest hang on the
-center buffer. The H-tree nets carry a non-default rule of double width and
-spacing on M6 and M7. Repair leaves clock nets alone. All tree buffers are
+slice's clock pin through two delay buffers, and a port buffer for each half
+of the slice's width that holds clock gates of the top's interface under that
+slice (`gen_port[s]`, and the evict merges under slices 1 and 2); the gates
+hang on it directly and the tree builder works below each gate. The ungated
+interface registers, the crossbar, metadata banks, L2 arbiter and the rest
+hang on the center buffer, which the row buffer feeds through two delay
+buffers. The delay buffers (`BUFx12_ASAP7_75t_L`, `HTREE_SLICE_DELAY` and
+`HTREE_CENTER_DELAY`) bring the slices' and the center's registers toward the
+gated interface registers, which sit below a gate and its tree of up to four
+levels. The H-tree nets carry a non-default rule of double width and spacing
+on M6 and M7. Repair leaves clock nets alone. The tree buffers are
 `BUFx24_ASAP7_75t_L`.
 
 ## Constraints
@@ -135,13 +153,15 @@ reports the hold of that hop.
 
 ## Slice floorplan
 
-The outline follows from the first synthesis at 54% utilization (cells, taps
-and macros over the core), as worked out in `zrop_slice/floorplan.tcl`: the
-die is 179.55 x 59.67 um. The six `fakeregfile_128x64` stand along the north
-edge, bank 0 in the west third mirrored so that its pins face east, bank 1 in
-the east third at R0 with its pins facing west. Each macro has a 9 um channel
-on its pin side: rows only in the 4 um next to the pins, for the buffers at its
-inputs, and none in the other 5 um, which stays free for wires (run S4). The north ports sit between the
+The outline follows from the routed slice of run S5 at 54% utilization
+(cells, taps and macros over the core), as worked out in
+`zrop_slice/floorplan.tcl`: the die is 179.55 x 64.80 um. The six
+`fakeregfile_128x64` stand along the north edge, bank 0 in the west third
+mirrored so that its pins face east, bank 1 in the east third at R0 with its
+pins facing west. Each macro has a 9 um channel on its pin side without rows,
+so that it carries only the wires from the macro pins down to the band under
+the group (run S6; with rows in the 4 um next to the pins, logic and hold
+buffers filled them and their wires crossed the inner macros). The north ports sit between the
 two groups over the intake, the south ports fill the south edge with
 `core_clk` at its center, the flush and scan inputs are on the west edge and
 the outputs on the east edge, all below the macros.
@@ -152,7 +172,7 @@ SRAMs' M4 rails.
 
 ## Top floorplan
 
-The strip is 752.22 x 150.66 um (5.0 to 1): a 3 um north margin, the slice row
+The strip is 752.22 x 155.79 um (4.8 to 1): a 3 um north margin, the slice row
 and an 88 um band, as derived in `zrop_top/floorplan.tcl`. The slices stand in
 a row at R0 with 8 um channels and 5 um edge margins. The four
 `fakeram_256x128` stand in the band at the center, two on each side of a
