@@ -62,8 +62,9 @@ place_views_zrop_top = $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_sl
 cts_views_zrop_top = $(TREE_VIEWS)/zrop_slice.lef $(TREE_VIEWS)/zrop_slice_slow.lib $(TREE_VIEWS)/zrop_slice_fast.lib
 final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds
 
-# The slice routes globally with its own script (see zrop_slice/grt.tcl)
+# Both levels route globally with their own scripts (see zrop_*/grt.tcl)
 grt_run_zrop_slice = run RUN_SCRIPT=$(CURDIR)/flow/zrop_slice/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+grt_run_zrop_top   = run RUN_SCRIPT=$(CURDIR)/flow/zrop_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Stages of one block
 define block_stages

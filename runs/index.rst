@@ -132,3 +132,14 @@ counts; overflow is that of global routing.
      - 962 router, 45 DRC
      - 4,378.6 cells, 1,685.4 macros
      - `S5 <s5_slice_first_signoff.rst>`_
+   * - S6
+     - slice
+     - 4fdcc04
+     - GDS, full sign-off (FAIL: routing, LVS, slack, electrical)
+     - -14.7
+     - -17.7
+     - -0.7 (FF)
+     - 369 (allowed)
+     - 66 router, 0 DRC
+     - 4,344.5 cells, 1,685.4 macros
+     - `S6 <s6_slice_routable.rst>`_
