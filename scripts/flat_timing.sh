@@ -21,10 +21,10 @@ case ${FLAT_SOURCE:-signoff} in
     slice_folder=$build/signoff/zrop_slice
     top_netlist=$top_folder/layout/final.v
     slice_netlist=$slice_folder/layout/final.v
-    top_spef_ss=$top_folder/parasitics/slow.spef
-    top_spef_ff=$top_folder/parasitics/fast.spef
-    slice_spef_ss=$slice_folder/parasitics/slow.spef
-    slice_spef_ff=$slice_folder/parasitics/fast.spef
+    top_spef_ss=$top_folder/parasitics/SS.spef
+    top_spef_ff=$top_folder/parasitics/FF.spef
+    slice_spef_ss=$slice_folder/parasitics/SS.spef
+    slice_spef_ff=$slice_folder/parasitics/FF.spef
     ;;
   flow)
     top_folder=$build/zrop_top/results/asap7/zrop_top/base
