@@ -29,11 +29,15 @@ ci-steps: ci-lock ci-top-function ci-slice-function ci-flow
 ci-lock:
 	@$(call ci_step,lock,signoff lock)
 
+# The check list goes in through a variable: written out in the call, its
+# commas split make's arguments, and only the lock check was run.
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
 ci-top-function:
-	@$(call ci_step,top_function,signoff run signoff/zrop_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top_function)
+	@$(call ci_step,top_function,signoff run signoff/zrop_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/top_function)
 
 ci-slice-function:
-	@$(call ci_step,slice_function,signoff run signoff/zrop_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice_function)
+	@$(call ci_step,slice_function,signoff run signoff/zrop_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/slice_function)
 
 ci-flow:
 	@$(call ci_step,slice_place,$(MAKE) --no-print-directory -j1 ci-place)
