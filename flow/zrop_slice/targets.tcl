@@ -1,12 +1,14 @@
 # Floorplan and scan targets of zrop_slice, held by scripts/check_floorplan.tcl
 
-# Outline from the first synthesis at 54% utilization (see floorplan.tcl);
-# placement, resizing and scan may add some points before the tree
+# Outline from the routed slice at 54% utilization (see floorplan.tcl). The
+# placed slice sits below that, since the tree, the hold buffers and the
+# repairs after placement add about 3.5 points (run S6: 49.8% placed, 53.3%
+# routed).
 array set target {
   width 179.55
   height 64.80
-  utilization_min 50
-  utilization_max 62
+  utilization_min 47
+  utilization_max 56
   macros 6
   macro_orients {R0 MY}
   halo 1.0
