@@ -79,8 +79,11 @@ Findings on the plan
      - One fill bus per half and evicts merged per half bring a half to about
        950 data wires, routed on M6 over the banks and the slice row. If the
        route overflows at a bank pair, the pairs move to x = W/4 and 3W/4.
-     - first global route of the top and its congestion map, recorded in
-       ``runs/`` (not yet run; the top stopped at its tree in T4)
+     - first global route of the top and its congestion map (run T6): 74,841
+       overflows, all in the band over the two bank pairs (x = 310 to 351
+       and 401 to 443 um), none over the center column between them. The
+       decision is the planned one, to move the pairs to x = W/4 and 3W/4
+       and split the crossbar beside them; it is not yet made
    * - R7
      - With one feed point per bump, the top grid's drop exceeds a 2% share
        at the expected power density.
@@ -122,10 +125,12 @@ Findings on the plan
      - Only ``flush_in`` is padded, the SRAMs are clocked about 40 ps early,
        the write mask is tied high, and the top's interface registers are
        balanced to the slice's clock latency.
-     - hold-buffer area script at each level (slice 6.0% after the tree in
-       S3; the SRAM clocks joined about 40 ps early at their drivers, but
-       283 of the slice's hold buffers still sit on SRAM inputs; top not
-       yet built)
+     - hold-buffer area script at each level: slice 3.55% routed (run S6),
+       with each register file clocked through a buffer of its own 38 to
+       51 ps ahead of the registers; joined straight to a tree net (S5) the
+       clock pins lost the early clock to the wire, and sign-off found hold
+       at -74.7 ps on their inputs; the top's banks come 19 to 43 ps ahead
+       (T6); the top's figure waits for its routed database
    * - R12
      - The first estimate stacked to 143 um of height against 140, and
        702 um of slice row against 700.

@@ -1,0 +1,89 @@
+T6: top tree against the slice's true latency, first global route (review R6)
+=============================================================================
+
+The top was synthesized and placed against the placed slice of S6 and built
+its tree against the slice's views after its tree (commits 4fdcc04 and
+656651b).
+
+Slice views
+-----------
+
+The views that S5 and T5 used were written with the ideal clock of the flow's
+SDC, so that every clock-to-output arc left out the slice's own tree: 128 ps
+at SS for ``md_req_data[41]``. Written with the clock propagated once the
+slice has its tree, the same arc is 379 ps. T5's conclusion that the
+interface registers should sit about 490 ps down the tree was right, but the
+hold misses it measured against the views were partly the views' fault.
+
+Interface branch
+----------------
+
+Probes on the same placement, each built with the tree builder and the
+SRAM joins and then timed with placement parasitics at SS::
+
+    interface structure                                   interface registers
+    one port buffer a slice, tree builder below (T5)      up to 700 ps
+    gates straight on the leaf                            684 ps (242 ps of wire and gate)
+    one port buffer a quarter                             623 to 664 ps
+    buffers by eighth under one a half                    89 ps of wire and gate ahead of
+                                                          each gated tree
+    a buffer a gate under one a half                      gated 618 ps, ungated 360 ps
+    a buffer a gate on the leaf, ungated on the center    up to 208 ps of wire to the far gates
+    a port buffer a half, gates on it; ungated and the    taps 335.1 to 337.2 ps; interface
+      center behind two delay buffers, slice pins behind   429 to 610 ps, center 454 to 554 ps
+      two delay buffers (kept)                             (10th percentile to max); 2,045 hold
+                                                          misses before repair, worst -128.6 ps
+
+The gated trees below the interface's clock gates take up to four levels,
+about 160 ps, which the tree builder sets and this flow does not; that is what
+keeps the interface last. The kept structure misses the 595 ps insertion
+limit by about 15 ps at placement, and its spread of registers is about 180
+ps; the clock target script is to measure both on the routed top.
+
+The hold repair after the tree first stopped at its 20% cap (14,334 buffers,
+-50.9 ps left); most misses were scan shift hops between chain neighbours
+whose clocks differ. With the HB delay cells allowed and a 40% cap it ended
+with 8,974 hold buffers and no hold miss at placement parasitics. The metadata
+banks' clock pins came 19 to 43 ps ahead of the registers (480 to 504 ps
+against 524 ps).
+
+First global route (review R6)
+------------------------------
+
+Clock nets on M4 to M7 (on M6 and M7 only, global routing took the spacing
+rule off one H-tree net after 15 passes and went on), the double-spacing
+rule on the H-tree's nets, ten passes, overflow allowed. It took 19 minutes
+and left::
+
+    layer   usage    overflow
+    M2      25.3%     5,466
+    M3      21.1%        35
+    M4      31.1%    44,843
+    M5      13.9%       233
+    M6      26.9%    24,166
+    M7       3.4%        98
+    total   19.9%    74,841
+    slack on its parasitics: setup -583.9 ps, hold -442.5 ps
+
+The congestion report places all of it in the band between x = 280 and 480
+um, below the slice row: horizontal overflow per 40 x 16 um window, rows from
+y = 0 (bottom) to 96 um::
+
+    x (um)    280-320  320-360  360-400  400-440  440-480
+    y  96        21      126        9      194        5
+    y  80       626    1,501       33    1,942      225
+    y  64       815    2,043        0    2,804      231
+    y  48       835    2,161        0    2,889      185
+    y  32       882    2,154        0    3,038      164
+    y  16       808    2,305        0    3,214      204
+    y   0       868    2,401        0    3,535      202
+
+The two bank pairs stand at x = 309.7 to 351.1 um and 401.1 to 442.6 um.
+Their macros block M1 to M4, so every horizontal wire across a pair needs
+M6, and the wires between the slices' halves and the center column cross
+the pairs; the center column between them (351.1 to 401.1 um) is clear. This is
+the case the review foresaw: the decision recorded under R6 is to move the
+bank pairs to x = W/4 and 3W/4, under slices 0/1 and 2/3, and to split the
+crossbar beside them, so that each half's wires reach its bank pair without
+crossing the other. The move is not yet made; this run goes on with the
+banks where they are, without repair on these parasitics.

@@ -10,20 +10,25 @@ with a joint metadata cache of 1,024 tile pairs, a 4x4 crossbar, an L2 fill and
 evict arbiter and APB registers. It is built in ASAP7 for 1.06 GHz (943.3 ps) at
 SS, 0.63 V and 100 C.
 
-![zrop_slice, placed with its macros in two groups and 9 um channels (run S4, 2407ec8)](runs/zrop_slice.png)
+![zrop_slice, placed at the 179.55 x 64.80 um outline with free macro channels (run S6, 4fdcc04)](runs/zrop_slice.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes, the review table and the
 protocol models. Run records are in `runs/`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size, with scan chains stitched and the top's clock H-tree scripted. The slice
-does not yet route cleanly: every arrangement of its six macros tried so far
-left global-route overflow over and beside them (runs S3 and S4). Routed with
-that overflow allowed, it reached GDS and went through its first full
-`signoff run`, which gave SIGNOFF FAIL (run S5; each miss is in
-`signoff/pending`). The top has not got past its clock tree (T5), so it has
-no GDS and no full sign-off run, and RTL freeze is not declared.
+**Status: not signed off; RTL frozen.** Both levels are built at full size
+from committed scripts, with scan chains stitched, the top's clock H-tree
+scripted, and both levels routed to GDS. The slice (run S6) went through a
+full `signoff run`: SIGNOFF FAIL, with 22 checks passing and routing, LVS,
+slack and electrical open, each in `signoff/pending` with its figure; what is
+left sits at one macro of its east group. The top's first global route
+overflows over its metadata bank pairs (run T6), which review R6 answers by
+moving the pairs; until then the top is routed as it stands, in two detailed
+rounds without repair (run T6), and its full sign-off run is still to come. RTL freeze is declared on the RTL
+of commit 755f70d: the outlines below are derived from it in the plan
+(section "Outline at RTL freeze"), the die is 752.22 x 155.79 um (117,188
+um2), and from here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Targets and results
 
@@ -32,27 +37,27 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed -84.0 ps (34 endpoints, sign-off); top placed -65.0 ps | S5 (8fd764f), T4 (b3b183c) |
-| hold at SS and FF | no violation | slice routed -74.7 ps at FF (140 SRAM inputs), -4.8 ps at SS | S5 |
+| clock at SS, setup | 943.3 ps | slice routed -14.7 ps (2 endpoints, sign-off) | S6 (4fdcc04) |
+| hold at SS and FF | no violation | slice routed -0.7 ps at FF (one scan input), none at SS | S6 |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
 | lanes | 4 to 8 | 8 | bench workload |
-| slice cells | about 22,000 | 27,469 at synthesis (clock gates from the RTL only) | S3 |
-| top cells | about 15,000 | 57,073 at synthesis, over plan and over sign-off's 45,000 (pending) | T4 |
-| slice utilization | 54% | 53% at floorplan, 58.67% routed, on the 179.55 x 59.67 um outline (pending) | S3, S5 |
-| strip | about 5:1, channels at most 10 um | 752.22 x 150.66 um outline (5.0:1), 8.01 um channels | outline at b9f2b5e |
-| SLVT share | at most 25% of cells | slice 8.68% routed, top 5.9% placed | S5, T4 |
-| hold-buffer area | under 10% of cell area | slice 5.89% routed (3,535 buffers); top not built | `check_layout_targets.tcl` on S5 |
-| mutants | 26 of 30, 14 of 20 | top 30/30 and 19/20, slice 29/30 and 20/20 | `signoff --only mutants` at c6a2ae6 |
-| coverage | 90% lines and branches | top 99.64% / 99.26%, slice 99.58% / 99.55% | `signoff --only coverage` at c6a2ae6 |
+| slice cells | about 22,000 | 27,463 at synthesis (sign-off's count; clock gates from the RTL only), 30,530 placed and routed | S6 |
+| top cells | about 15,000 | 57,878 at synthesis, over plan and over sign-off's 45,000 (pending) | T6 |
+| slice utilization | 54% | 53.28% routed on the 179.55 x 64.80 um outline | S6, `check_layout_targets.tcl` |
+| strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
+| SLVT share | at most 25% of cells | slice 8.98% routed | S6 |
+| hold-buffer area | under 10% of cell area | slice 3.55% routed (2,118 buffers) | `check_layout_targets.tcl` on S6 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (2 more proved equivalent) and 20 of 20; top 30 of 30 and 19 of 20 (the survivor is `zrop_tile_comp.sv:245`, equivalent, see below) | CI's `signoff --only ...,mutants` at 21aed12 |
+| coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
-| scan shift | every chain shifts | slice 8 chains (4,247 flops) routed, top 16 chains placed, all pass | `make scan-slice-shift` on S5; placed top at 6c91578 |
-| slice routing, DRC, LVS | clean | 962 router violations, 45 DRC markers, 46 shorts | S5 (pending) |
-| gate-level simulation | passes | 0 of 24 runs, all on a bench assertion at reset | S5 (pending) |
+| scan shift | every chain shifts | slice 8 chains (4,247 flops) routed, all pass; top 16 chains placed at 6c91578 | `make scan-slice-shift` on S6 |
+| slice routing, DRC, LVS | clean | 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro | S6 (pending) |
+| gate-level simulation | passes | slice 24 of 24 | S6 |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | not run (the top is not routed) | |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not measured on a routed top; the slice taps were reached at 248 ps, the top's interface registers at up to 700 ps | T5 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice passes sign-off's ir check; top not run | S5 |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice passes sign-off's ir check | S6 |
 
 ## Building and testing
 
@@ -89,35 +94,39 @@ Build results go to `build/`, which is never committed.
 ## Open items
 
 Each miss found by a sign-off run is listed in `signoff/pending` with its
-figure; so far only the top's size is there, because no full run has been
-made.
+figure and run.
 
-- The slice does not route at its outline (S3, S4). The best arrangement
-  (two groups of three macros, 9 um channels) overflows 2,314 times in global
-  routing; routed with that overflow allowed and six detailed rounds, it
-  leaves 962 router violations, 45 DRC markers and 46 shorts (S5). A clean
-  route needs more room under or beside the macros, which changes the
-  outline. Its other sign-off misses (S5): setup -84.0 ps into a register
-  file's write data, hold -74.7 ps at FF on register-file inputs, 12 slew
-  misses, scan outputs without a port buffer, and every gate-level run stopped
-  by the fill unpacker's assertion during reset.
-- The top's tree reaches the slice taps at 248 ps and its interface registers
-  at up to 700 ps (T5), where about 490 ps would match the slice's latency.
-  Hold repair then ran out of buffers (14,368 inserted, -175.9 ps left), so
-  the top has no tree database and has not been routed; its port branches
-  need to be shallower. The top's `scan_in[0..7]` also need the same
-  functional-mode exception as the scan outputs, because the slice's view
-  times its scan inputs whatever `scan_en` is (-251.0 ps in T5).
+- The slice's global route leaves 369 overflows over and beside the east
+  macro group's inner macro (S6), and detailed routing leaves 66 violations
+  and one short (VDD to VSS through two signal nets) there; a routing ECO of
+  four more rounds did not remove them, because they follow their global
+  routes over the macro. The west group routes clean. The east side also
+  holds the logic of the south fill and evict ports; the next floorplan round
+  has to clear that corner inside the frozen outline.
+- The slice misses setup by 14.7 ps on two register-file write-data inputs,
+  hold by 0.7 ps on one scan input at FF, and the slew limit by 6 ps on two
+  pins (S6); an ECO on the routed database is still to be written.
+- The top's first global route overflows 74,841 times over the two metadata
+  bank pairs (T6). As review R6 planned, the bank pairs are to move to x =
+  W/4 and 3W/4 with the crossbar split beside them; until then the top is
+  routed in one detailed round without repair, and its sign-off run shows
+  that layout as it stands.
+- The top's clock: the interface registers sit below a clock gate and a tree
+  of up to four levels that the tree builder chooses, and at placement they
+  reach 610 ps against the 595 ps insertion limit, with about 180 ps between
+  the earliest and latest registers (T6). The H-tree's nets carry their
+  double-spacing rule, but the router may place them on M4 to M7, not only on
+  M6 and M7 as specified.
+- In functional mode the top times the scan hops between slices
+  (`u_slice*/scan_out` to the next `scan_in`), which the slice's view checks
+  whatever `scan_en` is: -75.6 ps of setup after the top's tree (T6). They
+  need the functional-mode exception that the top's own scan ports have.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.
-- Not run yet: routing and GDS of the top, its full `signoff run`, flat
-  timing (`make flat-timing`), the clock targets (`make clock-targets`), the
-  layout targets on final databases (`make targets`), the scan shift on final
-  netlists (`make scan-shift`), IR drop, and `make signoff` as a whole.
 - Three mutants survive as equivalent (`zrop_intake.sv:195`, `:264`,
   `zrop_tile_comp.sv:245`); the reasons are in the commit message of c6a2ae6.
-  The top's mutants were last run before the metadata bank changes.
+  CI ran both levels' mutants again at 21aed12, with the same survivors.
 - Icarus cannot parse the RTL (explicit casts, variable indices in constant
   expressions), so the four-state reset and lookup simulations run on a Yosys
   netlist of it, whose X handling is more pessimistic than the RTL's.

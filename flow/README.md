@@ -81,11 +81,18 @@ on global-route parasitics. The SDC is then read again, so that port budgets
 count from the tree's mean arrival, and timing is repaired.
 
 Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
-clock trunks on M6 and M7. The slice's global route (`zrop_slice/grt.tcl` in
+clock nets on M4 to M7. The slice's global route (`zrop_slice/grt.tcl` in
 place of the stock step) takes the tree builder's double-spacing rule off the
 slice's clock nets, runs 50 rounds, allows what overflow is left, and then
 repairs slew, setup and hold on the global-route parasitics as the stock step
-does. The finishing stage writes `6_final.*` and the GDS.
+does; detailed routing runs twelve rounds (`zrop_slice/route.mk`). The top's
+global route (`zrop_top/grt.tcl`) keeps the rule on the H-tree's nets only,
+runs ten rounds, allows the overflow and repairs nothing, because its first
+route overflowed 74,841 times over the metadata bank pairs (run T6, review
+R6) and repair on those detours would be wasted; its detailed routing runs
+one round (`zrop_top/route.mk`), so that the top reaches GDS and sign-off as
+it stands until the banks move. The finishing stage writes `6_final.*` and
+the GDS.
 
 The slice's views for the top are written one corner a session
 (`lib/views.tcl`), from an SDC without driving cells, and, once the slice has
@@ -112,7 +119,10 @@ buffers. The delay buffers (`BUFx12_ASAP7_75t_L`, `HTREE_SLICE_DELAY` and
 `HTREE_CENTER_DELAY`) bring the slices' and the center's registers toward the
 gated interface registers, which sit below a gate and its tree of up to four
 levels. The H-tree nets carry a non-default rule of double width and spacing
-on M6 and M7. Repair leaves clock nets alone. The tree buffers are
+(defined on M6 and M7), and the global router places them among M4 to M7,
+where the clock nets may run; the specification puts the H-tree on M6 and
+M7, which the flow does not yet hold to (run T6). Repair leaves clock nets
+alone. The tree buffers are
 `BUFx24_ASAP7_75t_L`.
 
 ## Constraints
