@@ -5,8 +5,9 @@ Every run that decided something, in order. Slack is setup at SS in
 functional mode after global placement, with scan flops, clock gates, 5%
 derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
-otherwise. No run has reached detailed routing yet, so there are no DRC
-counts; overflow is that of global routing.
+otherwise; for runs that reached GDS (S5, S6, T6) slack is sign-off's, on
+the extracted layout. Overflow is that of global routing, DRC that of
+detailed routing and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,14 @@ counts; overflow is that of global routing.
      - 66 router, 0 DRC
      - 4,344.5 cells, 1,685.4 macros
      - `S6 <s6_slice_routable.rst>`_
+   * - T6
+     - top
+     - 656651b
+     - GDS, full sign-off (FAIL)
+     - -553.4
+     - sign-off: 2,039 endpoints
+     - -385.4 (SS)
+     - 74,841 (allowed, over the bank pairs)
+     - 43,441 router, 213 shorts
+     - 57,878 cells at synthesis
+     - `T6 <t6_top_first_route.rst>`_

@@ -87,3 +87,36 @@ bank pairs to x = W/4 and 3W/4, under slices 0/1 and 2/3, and to split the
 crossbar beside them, so that each half's wires reach its bank pair without
 crossing the other. The move is not yet made; this run goes on with the
 banks where they are, without repair on these parasitics.
+
+Detailed route, finish and sign-off
+-----------------------------------
+
+Detailed routing ran rounds 0 and 1 (32 and 35 minutes on 8 threads, 27 GB):
+168,194 and then 56,334 violations. The finishing stage wrote the GDS in 8
+minutes. The full ``signoff run --record`` (every mode and corner) gave
+SIGNOFF FAIL, 19 checks passing; each miss is in ``signoff/pending``::
+
+    FAIL  routing      43,441 router violations, 19,246 shorts, over the bank pairs
+    FAIL  drc          14 rules, mostly over the bank pairs; part of V6 in the grid's vias
+    FAIL  lvs          213 shorts, one of them VDD to VSS
+    FAIL  slack        setup -553.4 ps at SS (2,039 endpoints), hold -385.4 ps at SS,
+                       shift-mode setup -4.05 ns and recovery -3.79 ns from core_rst_n
+    FAIL  clocks       port register skew 196 ps (limit 47 ps), clock slew 687 ps at TT
+    FAIL  electrical   1,924 slew pins (1.60 ns), 19 capacitance pins, two scan inputs
+                       without a port buffer
+    FAIL  gatesim      0 of 24: the slice RTL's tile store assertion from the all-ones start
+    FAIL  crossings    563 reset and handshake crossings without a [[crossing]] entry
+    FAIL  levels       the slice's own run says FAIL
+    OPEN  size         52,252 cells against at most 45,000
+    PASS  among others: lock, design, bench, coverage, mutants, equiv, rtl,
+          structure, placement, macros, grid, ir, power (266.5 mW), corners,
+          parasitics, sdc, constrained, exceptions, goals
+
+The project's checks on the final top: layout targets all pass (hold buffers
+8,974 cells, 914.8 um2, 8.63% of cell area; SLVT 3.26%; utilization 54.25%;
+slices in one row at R0; channels 7.99 to 8.03 um; strip 4.83:1); the scan
+shift simulation passes all 16 chains (30,076 flops, 2,188 cycles); the clock
+targets fail at every corner on the routed top (SS: tap spread 50.1 ps,
+insertion 990.8 ps, skew 498.3 ps), where after the tree, on placement
+parasitics, the spread was 3.5 ps and insertion 768.9 ps: the routed detours
+through the overflowed band reach the clock nets too.

@@ -24,7 +24,8 @@ slack and electrical open, each in `signoff/pending` with its figure; what is
 left sits at one macro of its east group. The top's first global route
 overflows over its metadata bank pairs (run T6), which review R6 answers by
 moving the pairs; until then the top is routed as it stands, in two detailed
-rounds without repair (run T6), and its full sign-off run is still to come. RTL freeze is declared on the RTL
+rounds without repair, and its full `signoff run` gave SIGNOFF FAIL with 19
+checks passing (run T6). RTL freeze is declared on the RTL
 of commit 755f70d: the outlines below are derived from it in the plan
 (section "Outline at RTL freeze"), the die is 752.22 x 155.79 um (117,188
 um2), and from here an RTL change needs a reason from a report, a review or a
@@ -37,8 +38,8 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed -14.7 ps (2 endpoints, sign-off) | S6 (4fdcc04) |
-| hold at SS and FF | no violation | slice routed -0.7 ps at FF (one scan input), none at SS | S6 |
+| clock at SS, setup | 943.3 ps | slice routed -14.7 ps (2 endpoints); top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs) | S6 (4fdcc04), T6 (656651b), sign-off |
+| hold at SS and FF | no violation | slice routed -0.7 ps at FF (one scan input), none at SS; top -385.4 ps | S6, T6 |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
 | lanes | 4 to 8 | 8 | bench workload |
@@ -46,18 +47,18 @@ at the commit given.
 | top cells | about 15,000 | 57,878 at synthesis, over plan and over sign-off's 45,000 (pending) | T6 |
 | slice utilization | 54% | 53.28% routed on the 179.55 x 64.80 um outline | S6, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
-| SLVT share | at most 25% of cells | slice 8.98% routed | S6 |
-| hold-buffer area | under 10% of cell area | slice 3.55% routed (2,118 buffers) | `check_layout_targets.tcl` on S6 |
+| SLVT share | at most 25% of cells | slice 8.98%, top 3.26%, routed | S6, T6, `check_layout_targets.tcl` |
+| hold-buffer area | under 10% of cell area | slice 3.55% (2,118 buffers), top 8.63% (8,974), routed | `check_layout_targets.tcl` on S6 and T6 |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 (2 more proved equivalent) and 20 of 20; top 30 of 30 and 19 of 20 (the survivor is `zrop_tile_comp.sv:245`, equivalent, see below) | CI's `signoff --only ...,mutants` at 21aed12 |
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
-| scan shift | every chain shifts | slice 8 chains (4,247 flops) routed, all pass; top 16 chains placed at 6c91578 | `make scan-slice-shift` on S6 |
-| slice routing, DRC, LVS | clean | 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro | S6 (pending) |
-| gate-level simulation | passes | slice 24 of 24 | S6 |
+| scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
+| routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro; top: 43,441 router violations, 213 shorts, over the bank pairs | S6, T6 (pending) |
+| gate-level simulation | passes | slice 24 of 24; top 0 of 24, stopped by a slice assertion from the all-ones start (pending) | S6, T6 |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | not run (the top is not routed) | |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not measured on a routed top; the slice taps were reached at 248 ps, the top's interface registers at up to 700 ps | T5 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice passes sign-off's ir check | S6 |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (all fail, every corner); after the tree on placement parasitics 3.5, 768.9 and 300.7 ps | `make clock-targets` on T6 |
+| static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
 ## Building and testing
 
@@ -121,6 +122,20 @@ figure and run.
   (`u_slice*/scan_out` to the next `scan_in`), which the slice's view checks
   whatever `scan_en` is: -75.6 ps of setup after the top's tree (T6). They
   need the functional-mode exception that the top's own scan ports have.
+- The top's gate-level runs (T6) stop from the all-ones start on the slice
+  RTL's tile store assertion (`zrop_tile_store.sv:73`), which, like the top's
+  own assertions before 755f70d, samples before reset has been seen. The
+  fix is the same arming, an RTL change after freeze whose reason is this
+  report; it is not yet made.
+- The top's reset and APB handshake crossings (563) have no `[[crossing]]`
+  entry in its sign-off configuration (T6); sign-off's drafts are the start.
+- The top's other sign-off misses (T6) follow mostly from its routing over
+  the bank pairs: setup -553.4 ps, hold -385.4 ps, 1,924 slew pins, port
+  register skew 196 ps and clock slew 687 ps. Two are not routing: in shift
+  mode `core_rst_n` reaches the APB side's synchronizers and request register
+  with -4.05 ns of setup and -3.79 ns of recovery, and `scan_in[9]` and
+  `scan_in[14]` meet logic without a port buffer, since their chains are
+  stitched after the port buffers are placed.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.
