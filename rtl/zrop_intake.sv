@@ -357,12 +357,25 @@ module zrop_intake (
   // one request outstanding
   logic outstanding;
 
+  // The check starts once the synchronized reset has been seen low at a
+  // clock edge, as in the tile store.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && request_send) begin
+      one_outstanding: assert (!outstanding || response_valid);
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 1'b0;
     end else begin
       if (request_send) begin
-        assert (!outstanding || response_valid);
         outstanding <= 1'b1;
       end else if (response_valid || expand_done) begin
         outstanding <= 1'b0;

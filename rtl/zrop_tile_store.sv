@@ -66,13 +66,21 @@ module zrop_tile_store (
 
   assign read_data = bank_data[read_bank];
 
-  // port rules
+  // port rules. The checks start once the synchronized reset has been seen
+  // low at a clock edge: before that, the registers hold their power-up
+  // values, and the top's gate-level runs from all ones stopped here.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n) begin
       assert (!(pipe_read && comp_read));
       assert (!(pipe_write && decomp_write));
       assert (!(read_enable && write_enable && (read_address == write_address)));
     end
   end
+`endif
 
 endmodule

@@ -54,7 +54,7 @@ at the commit given.
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
 | routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro; top: 43,441 router violations, 213 shorts, over the bank pairs | S6, T6 (pending) |
-| gate-level simulation | passes | slice 24 of 24; top 0 of 24, stopped by a slice assertion from the all-ones start (pending) | S6, T6 |
+| gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of the commit after 1f66c73 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | not run (the top is not routed) | |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (all fail, every corner); after the tree on placement parasitics 3.5, 768.9 and 300.7 ps | `make clock-targets` on T6 |
@@ -122,11 +122,12 @@ figure and run.
   (`u_slice*/scan_out` to the next `scan_in`), which the slice's view checks
   whatever `scan_en` is: -75.6 ps of setup after the top's tree (T6). They
   need the functional-mode exception that the top's own scan ports have.
-- The top's gate-level runs (T6) stop from the all-ones start on the slice
-  RTL's tile store assertion (`zrop_tile_store.sv:73`), which, like the top's
-  own assertions before 755f70d, samples before reset has been seen. The
-  fix is the same arming, an RTL change after freeze whose reason is this
-  report; it is not yet made.
+- The top's gate-level runs of T6 stopped from the all-ones start on the
+  slice RTL's tile store assertion (`zrop_tile_store.sv:73`). Its checks, and
+  the intake's, now start once reset has been seen (an RTL change after
+  freeze, for that report): `signoff --only gatesim` on the T6 netlists then
+  passes 24 of 24. The slice's layout is not rebuilt from it yet; the
+  assertions stay out of synthesis.
 - The top's reset and APB handshake crossings (563) have no `[[crossing]]`
   entry in its sign-off configuration (T6); sign-off's drafts are the start.
 - The top's other sign-off misses (T6) follow mostly from its routing over
