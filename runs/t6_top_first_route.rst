@@ -120,3 +120,24 @@ targets fail at every corner on the routed top (SS: tap spread 50.1 ps,
 insertion 990.8 ps, skew 498.3 ps), where after the tree, on placement
 parasitics, the spread was 3.5 ps and insertion 768.9 ps: the routed detours
 through the overflowed band reach the clock nets too.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' netlists from the two sign-off runs
+(S6 and T6) with their SS and FF SPEFs, every slice copy by its path, and
+timed the top's SDC in one session a corner and mode: 195,292 loaded drivers
+annotated of 195,292. It fails 32 of its 124 items. Excerpt, SS, functional
+mode (ps)::
+
+    design                 setup -553.4, hold -385.4
+    flush hops             slice 0>1, 1>2, 2>3, top>0 and 3>top: setup +224.4 to
+                           +279.8, hold +368.3 to +822.9 (FF: hold +147.5 to +567.4)
+    scan hops between      setup -128.0, -174.5, -180.6 (timed at the functional
+      slices               period through the slice views; +4,353.8 and more in shift)
+    slice to top           setup -125.7 to -328.4; hold -115.1 (slice 1), -199.2 (slice 2)
+    top to slice           setup -237.6 to +279.9; hold -44.6 (slice 2)
+
+Review R10's flush hops hold at every corner and mode that was run. The
+slice-to-top and top-to-slice misses follow from the routed top's clock
+(taps 508 to 558 ps at SS) and its routing over the bank pairs.

@@ -54,9 +54,9 @@ at the commit given.
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
 | routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro; top: 43,441 router violations, 213 shorts, over the bank pairs | S6, T6 (pending) |
-| gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of the commit after 1f66c73 (0 of 24 in the T6 run) | `signoff --only gatesim` |
+| gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| flat timing across both levels | no violation | not run (the top is not routed) | |
+| flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (all fail, every corner); after the tree on placement parasitics 3.5, 768.9 and 300.7 ps | `make clock-targets` on T6 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
