@@ -11,6 +11,10 @@ export HTREE_BUFFER       = BUFx24_ASAP7_75t_L
 export HTREE_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export HTREE_SLICE_DELAY  = 2
 export HTREE_CENTER_DELAY = 2
+# The bank branches start at the west and east buffers, which the center
+# branch reaches only through the row buffer, so they take one delay buffer
+# less than the center.
+export HTREE_BANK_DELAY   = 1
 export SRAM_CLOCK_MASTERS = fakeram_*
 export SRAM_CLOCK_PINS    = clk
 

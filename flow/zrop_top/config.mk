@@ -34,11 +34,14 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY = 0.60
 
 # Scan: seven core_clk chains west to east by clock branch, with a lockup
-# latch wherever a chain changes branch, and one apb_pclk chain
+# latch wherever a chain changes branch, and one apb_pclk chain. The bank
+# pairs at W/4 and 3W/4 have branches of their own (see htree.tcl).
 export SCAN_CHAINS        = {core_clk 8 7 branches} {apb_pclk 15 1 branches}
 export CLOCK_BRANCHES     = gen_port[0]. leaf0 gen_port[1]. leaf1 u_evict_merge_west. leaf1 \
-                            gen_port[2]. leaf2 u_evict_merge_east. leaf2 gen_port[3]. leaf3
-export CLOCK_BRANCH_ORDER = leaf0 leaf1 center leaf2 leaf3
+                            gen_port[2]. leaf2 u_evict_merge_east. leaf2 gen_port[3]. leaf3 \
+                            u_md_cache.gen_bank[0]. bankw u_md_cache.gen_bank[1]. bankw \
+                            u_md_cache.gen_bank[2]. banke u_md_cache.gen_bank[3]. banke
+export CLOCK_BRANCH_ORDER = leaf0 bankw leaf1 center leaf2 banke leaf3
 export SCAN_OUT_LOCKUP    = 0
 
 include $(FLOW_DIR)/zrop_top/backend.mk

@@ -47,25 +47,35 @@ foreach inst $slices index {0 1 2 3} {
 }
 
 # Metadata banks
-# Two banks stand either side of the center column, all pins facing the
-# middle: the western pair is mirrored (pins east), the eastern pair is R0
-# (pins west). The channel between the banks of a pair takes the hold buffers
-# of the outer bank.
+# The banks are 84 um tall in the 88 um band, so each one is a wall across
+# the band: a wire that passes it has only M6, over the band and over the
+# slice row. Standing either side of the center column (run T6), both pairs
+# sat in the way of every wire between a half's slices and the center, and
+# global routing overflowed 74,841 times over them, M4 44,843 and M6 24,166
+# (review R6). The pairs now stand at W/4 and 3W/4, under the channel between
+# slices 0 and 1 and between slices 2 and 3, each pair back to back with its
+# pins facing out: bank 0 (R0) and bank 2 (R0) face west, bank 1 (MY) and
+# bank 3 (MY) face east. Each bank's share of the crossbar and its own logic
+# sit beside its pins, under the slice next to it, so that only one slice's
+# requests and answers, its fill and evict buses and one bank's L2 traffic
+# cross a pair, and none crosses the center column.
 set bank_width 16.72
 set bank_height 84.0
-set column 50.0
-set bank_channel 8.0
 set banks [insts_of_master fakeram_256x128]
 if { [llength $banks] != 4 } {
   utl::error FLW 303 "expected 4 fakeram_256x128, found [llength $banks]"
 }
 set bank_y [expr { ($slice_y - $bank_height) / 2 }]
-set inner_west [expr { $middle - $column / 2 - $bank_width }]
-set inner_east [expr { $middle + $column / 2 }]
-set bank_x [list \
-  [expr { $inner_west - $bank_channel - $bank_width }] $inner_west \
-  $inner_east [expr { $inner_east + $bank_width + $bank_channel }]]
-foreach inst $banks x $bank_x orientation {MY MY R0 R0} {
+set pair_centers {}
+foreach left {0 2} {
+  set right [expr { $left + 1 }]
+  lappend pair_centers [expr { ([lindex $slice_x $left] + $slice_width + [lindex $slice_x $right]) / 2 }]
+}
+set bank_x {}
+foreach center $pair_centers {
+  lappend bank_x [expr { $center - $bank_width }] $center
+}
+foreach inst $banks x $bank_x orientation {R0 MY R0 MY} {
   place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation
 }
 

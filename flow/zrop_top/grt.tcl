@@ -3,25 +3,49 @@
 # With the stock step, the top's first global routes looped through rounds of
 # 50 passes of about a minute each, taking the tree builder's spacing rule
 # off one clock net a round, and had not ended after 30 minutes (run T6). This
-# step routes with 10 passes, keeps what overflow is left for detailed
-# routing, and writes the congestion report that review R6 reads.
+# step keeps what overflow is left for detailed routing and writes the
+# congestion report that review R6 reads.
 #
 # The first such route left 74,841 overflows over the metadata bank pairs,
-# and setup at -583.9 ps and hold at -442.5 ps on its parasitics (run T6).
-# Repair on those parasitics would chase detours that the banks' placement
-# is to remove (R6), so this step repairs nothing until the overflow is gone.
+# and setup at -583.9 ps and hold at -442.5 ps on its parasitics (run T6),
+# where the pairs stood beside the center column. With the pairs at W/4 and
+# 3W/4 (review R6), this step routes with up to 30 passes and then repairs
+# slew, setup and hold on the global-route parasitics, as the slice's does.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_DIR)/zrop_top/route.tcl
 
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

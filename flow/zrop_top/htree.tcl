@@ -11,6 +11,12 @@
 # buffers. Paths from the root to the four slice pins have equal wires and
 # equal cells.
 #
+# The metadata bank pairs stand under the west and east buffers (review R6).
+# Each bank's registers hang on a buffer of their own at their mean location,
+# fed from the west or east buffer through HTREE_BANK_DELAY delay buffers, so
+# that they need not reach back to the center branch. The west and east
+# buffers stand just above the pairs, between the banks' top and the slices.
+#
 # The interface registers exchange data with the slice's registers, which sit
 # about 240 ps below the slice's clock pin, and with the center's, about 250
 # ps below the row buffer, and the insertion delay may not pass 595 ps at SS.
@@ -45,9 +51,11 @@ foreach inst $slices {
 }
 
 # Heights: the row trunk runs in the band 8 um under the slices, the leaves
-# stand 3 um under them, next to the slice clock pins.
+# stand 3 um under them, next to the slice clock pins. The west and east
+# buffers stand 2 um under the slices, above the bank pairs.
 set row_y [expr { $slice_y - 8.0 }]
 set leaf_y [expr { $slice_y - 3.0 }]
+set pair_y [expr { $slice_y - 2.0 }]
 set root_y 1.5
 
 proc tree_buffer { name x y } {
@@ -98,8 +106,8 @@ set row [tree_buffer htree_row $middle $row_y]
 set center [tree_buffer htree_center [expr { $middle + 2.0 }] $row_y]
 set west_x [expr { ([lindex $slice_centers 0] + [lindex $slice_centers 1]) / 2 }]
 set east_x [expr { ([lindex $slice_centers 2] + [lindex $slice_centers 3]) / 2 }]
-set west [tree_buffer htree_west $west_x $row_y]
-set east [tree_buffer htree_east $east_x $row_y]
+set west [tree_buffer htree_west $west_x $pair_y]
+set east [tree_buffer htree_east $east_x $pair_y]
 set leaves {}
 foreach x $slice_centers index {0 1 2 3} {
   lappend leaves [tree_buffer htree_leaf$index $x $leaf_y]
@@ -120,10 +128,11 @@ foreach leaf $leaves x $slice_centers index {0 1 2 3} {
 }
 
 # Sinks to their branch: a slice to its leaf's delay chain, the interface
-# clock gates by half of the slice's width to a port buffer, the rest to the
-# center branch
+# clock gates by half of the slice's width to a port buffer, a bank's
+# registers to its bank buffer, the rest to the center branch
 set half_gates [dict create]
-set moved [dict create leaf 0 gates 0 center 0]
+set bank_sinks [dict create]
+set moved [dict create leaf 0 gates 0 bank 0 center 0]
 foreach term $sinks {
   set inst [$term getInst]
   set name [$inst getName]
@@ -140,6 +149,12 @@ foreach term $sinks {
     set half [expr { $x < [lindex $slice_centers $index] ? 0 : 1 }]
     dict lappend half_gates "$index $half" $term
     dict incr moved gates
+  } elseif { $branch == "bankw" || $branch == "banke" } {
+    if { ![regexp {gen_bank\\?\[([0-3])\\?\]} $name -> bank] } {
+      utl::error FLW 305 "no bank index in $name"
+    }
+    dict lappend bank_sinks "$branch $bank" $term
+    dict incr moved bank
   } else {
     $term connect [output_net $center]
     dict incr moved center
@@ -165,7 +180,33 @@ dict for {key terms} $half_gates {
   }
   lappend ports $port
 }
-utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved gates] interface clock gates on [llength $ports] port buffers, [dict get $moved center] sinks on the center branch"
+
+# A bank's buffer stands at the mean location of its registers, behind the
+# delay chain of its pair
+set bank_buffers {}
+set bank_chains [dict create]
+foreach branch {bankw banke} pair [list $west $east] x [list $west_x $east_x] {
+  dict set bank_chains $branch [delay_chain htree_${branch}_delay $::env(HTREE_BANK_DELAY) \
+    [expr { $x + 2.0 }] $pair_y [output_net $pair]]
+}
+dict for {key terms} $bank_sinks {
+  lassign $key branch bank
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    set sum_x [expr { $sum_x + [microns $x] }]
+    set sum_y [expr { $sum_y + [microns $y] }]
+  }
+  set count [llength $terms]
+  set buffer [tree_buffer htree_bank$bank [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  [$buffer findITerm A] connect [dict get $bank_chains $branch]
+  foreach term $terms {
+    $term connect [output_net $buffer]
+  }
+  lappend bank_buffers $buffer
+}
+utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved gates] interface clock gates on [llength $ports] port buffers, [dict get $moved bank] bank sinks on [llength $bank_buffers] bank buffers, [dict get $moved center] sinks on the center branch"
 
 # Double width and spacing on M6 and M7 for the H-tree nets
 create_ndr -name htree -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
@@ -179,10 +220,14 @@ foreach name $htree_nets {
 }
 set ::htree_nets $htree_nets
 
-# The tree builder works below the center buffer and every clock gate, and
+# The tree builder works below the center buffer, the bank buffers and every
+# clock gate, and
 # builds the APB clock's tree whole. Its long-wire repair is left off, because
 # it buffered one H-tree branch and not the other.
 set tree_roots [list [[output_net $center] getName]]
+foreach buffer $bank_buffers {
+  lappend tree_roots [[output_net $buffer] getName]
+}
 # Gated nets get plain names, because the tree builder cannot find a net
 # whose name holds escaped brackets.
 set gated_count 0

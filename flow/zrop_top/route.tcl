@@ -11,7 +11,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # with the signals over the slices, global routing then took one of those
 # rules off at a time, each after another round of up to 50 passes of about
 # a minute, and still overflowed after 30 minutes (run T6). The rule stays on
-# the H-tree's own nets (htree_*, and the clock port's net) only.
+# the H-tree's own nets only: the outputs of the root, row, west, east and
+# leaf buffers, and the clock port's net. A match on htree_* also kept it on
+# the tree builder's net below the center buffer (htree_center_clk_regs).
 set clock_port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
 set kept 0
 set removed 0
@@ -19,7 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] == "NULL" } {
     continue
   }
-  if { [string match htree_* [$net getName]] || $net == $clock_port_net } {
+  if { [regexp {^htree_(root|row|west|east|leaf[0-3])_clk$} [$net getName]] || $net == $clock_port_net } {
     incr kept
   } else {
     $net setNonDefaultRule NULL
@@ -27,3 +29,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 311 "non-default rule kept on $kept H-tree nets, taken off $removed tree nets"
+
+# The platform derates every layer's capacity by a quarter. M3 to M7 carry
+# only the router's own wires here (the slices block M1 to M5 under them, and
+# the grid's straps are blockages of their own), so they are derated by a
+# tenth, as in the slice, where that took run S6's tree from 369 overflows to
+# none; M2, which the cells' pins crowd, keeps the quarter.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.10
