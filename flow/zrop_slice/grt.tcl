@@ -24,6 +24,16 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 141 "non-default rule taken off $ndr_nets clock nets"
 
+# The platform derates every routing layer's capacity by a quarter. With that,
+# 24 nets crossed the east group's inner macro, where M2 to M4 have no track,
+# and left 369 overflows and the 58 M4 shorts of run S6, because the band
+# under the group was full at the channels' mouths. M3 to M5 carry only the
+# router's own wires in the slice, so they are derated by a tenth; M2, which
+# the cells' pins crowd, keeps the quarter. A probe on S6's tree left no
+# overflow at all, with 6% less wire demand.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M5 0.10
+
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
