@@ -163,9 +163,34 @@ proc add_port_buffer { block bterm net } {
   return $buffer
 }
 
-# Chain from a scan_in port through the flops to a scan_out port
+# Buffer between an input port and the net it drives, placed the same way
+proc add_input_port_buffer { block bterm } {
+  set name "[$bterm getName]_buffer"
+  regsub -all {[][]} $name _ name
+  set buffer [odb::dbInst_create $block $::port_buffer_master $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [$::port_buffer_master getWidth]
+  set height [$::port_buffer_master getHeight]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - $width) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - $height) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set chain_net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $chain_net
+  return $chain_net
+}
+
+# Chain from a scan_in port through the flops to a scan_out port. The scan
+# input gets a port buffer of its own: the flow's port buffering left two of
+# the top's scan inputs on a flop's SI pin without one (run T6).
 proc stitch_chain { block index chain use_branches out_lockup } {
-  set net [port_net $block "scan_in\[$index\]"]
+  set in_bterm [$block findBTerm "scan_in\[$index\]"]
+  if { $in_bterm == "NULL" || [$in_bterm getNet] == "NULL" } {
+    utl::error FLW 111 "scan port scan_in\[$index\] not found or not connected"
+  }
+  set net [add_input_port_buffer $block $in_bterm]
   set previous ""
   set lockups 0
   foreach flop $chain {
