@@ -38,6 +38,17 @@ if { $mode != "shift" } {
     scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 }
 
+# Between slices the chains hop from one slice's scan outputs, launched by its
+# lockup latches on the falling edge, to the next slice's scan inputs, which
+# its timing view checks whatever scan_en is: half a functional period, which
+# the hops missed by up to 180.6 ps in flat timing (run T6). The scan shift
+# simulation's chain trace shows that each of those nets reaches one scan
+# input and nothing else, and inside the slice one SI pin, which scan_en = 0
+# deselects; outside shift the hops carry no functional path.
+if { $mode != "shift" } {
+  set_false_path -to [get_pins -of_objects [get_cells {u_slice1 u_slice2 u_slice3}] -filter "name =~ scan_in*"]
+}
+
 # Sign-off holds scan_en and test_mode constant in both of its modes, so no
 # timed path starts at them there. The flow leaves them free, for hold repair
 # of the shift paths, and cuts only their setup, which would otherwise have
