@@ -53,6 +53,7 @@ module zrop_apb_regs (
   logic        hold_write;
   logic [31:0] hold_data;
   logic [3:0]  hold_strobe;
+  logic [1:0]  status_core;
   logic [1:0]  status_sync;
   logic        access;
   logic        listed;
@@ -85,12 +86,20 @@ module zrop_apb_regs (
   assign crossing = listed && (select != 3'd5);
   assign status   = {29'd0, status_sync[1], status_sync[0], !core_reset_seen_n};
 
+  // The status bits leave core_clk from a register of their own, so that each
+  // synchronizer stage sees one flop and no logic of several core registers.
+  // It has no reset: reads-due outlasts a core reset (only a cold reset clears
+  // it), and STATUS shows it during the reset.
+  always_ff @(posedge core_clk) begin
+    status_core <= {reads_due, flush_busy};
+  end
+
   zrop_sync #(
     .WIDTH (2)
   ) u_status_sync (
     .clk   (apb_pclk),
     .rst_n (apb_rst_n),
-    .d     ({reads_due, flush_busy}),
+    .d     (status_core),
     .q     (status_sync)
   );
 

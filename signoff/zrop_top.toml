@@ -41,3 +41,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# Clock-domain crossings between core_clk and apb_pclk, and the asynchronous
+# inputs (interface specification, "Clocks and resets" and "APB registers")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.request"]
+reason = "request and acknowledge of the APB handshake, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_core"]
+reason = "flush-busy and reads-due status, registered in core_clk and read in apb_pclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_data", "u_apb_regs.hold_select", "u_apb_regs.hold_strobe", "u_apb_regs.hold_write"]
+reason = "the APB access held in apb_pclk until the core takes it, which it does only once the request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_data"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "read data held in core_clk until the access ends, taken into apb_prdata only once the acknowledge synchronizer shows it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in test mode each reset goes straight to its reset tree, and the tester drives it in step with the clocks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice0.scan_in"]
+modes = ["func"]
+reason = "outside shift the scan inputs carry no functional path: scan_en = 0 deselects the slices' scan inputs, which the chains alone reach"
