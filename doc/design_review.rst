@@ -83,7 +83,11 @@ Findings on the plan
        overflows, all in the band over the two bank pairs (x = 310 to 351
        and 401 to 443 um), none over the center column between them. The
        decision is the planned one, to move the pairs to x = W/4 and 3W/4
-       and split the crossbar beside them; it is not yet made
+       and split the crossbar beside them. Made in run T7 (4bd453c): the
+       first global route there has no overflow (18.1% usage, M6 28.6%).
+       The crossbar is not yet split: with flat synthesis the placer packs
+       the banks' and interfaces' logic into the middle 250 um (T7), which
+       fences on a hierarchical netlist are to fix
    * - R7
      - With one feed point per bump, the top grid's drop exceeds a 2% share
        at the expected power density.

@@ -5,8 +5,9 @@ Every run that decided something, in order. Slack is setup at SS in
 functional mode after global placement, with scan flops, clock gates, 5%
 derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
-otherwise; for runs that reached GDS (S5, S6, T6) slack is sign-off's, on
-the extracted layout. Overflow is that of global routing, DRC that of
+otherwise; for runs that went through sign-off (S5, S6, T6) slack is
+sign-off's, on the extracted layout; S7's is the flow's finishing report and
+T7's that of global routing after its repair. Overflow is that of global routing, DRC that of
 detailed routing and sign-off.
 
 .. list-table::
@@ -155,3 +156,25 @@ detailed routing and sign-off.
      - 43,441 router, 213 shorts
      - 57,878 cells at synthesis
      - `T6 <t6_top_first_route.rst>`_
+   * - S7
+     - slice
+     - 6fe0ed4
+     - GDS, flow only (no sign-off run)
+     - -55.4 (flow, extracted)
+     - -142.6
+     - -3.9 (SS)
+     - 0
+     - 75 router
+     - 6,041 with macros
+     - `S7 <s7_slice_no_overflow.rst>`_
+   * - T7
+     - top
+     - cab80ab
+     - global route, repaired on its parasitics
+     - -548.5 (global route)
+     - not read
+     - -320.3 (SS)
+     - 0 (bank pairs at W/4 and 3W/4)
+     - not routed
+     - 62,162 with the slices and banks
+     - `T7 <t7_top_bank_pairs.rst>`_

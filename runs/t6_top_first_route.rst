@@ -97,7 +97,7 @@ minutes. The full ``signoff run --record`` (every mode and corner) gave
 SIGNOFF FAIL, 19 checks passing; each miss is in ``signoff/pending``::
 
     FAIL  routing      43,441 router violations, 19,246 shorts, over the bank pairs
-    FAIL  drc          14 rules, mostly over the bank pairs; part of V6 in the grid's vias
+    FAIL  drc          14 rules, over the bank pairs; all V6 markers within x = 300 to 460 um
     FAIL  lvs          213 shorts, one of them VDD to VSS
     FAIL  slack        setup -553.4 ps at SS (2,039 endpoints), hold -385.4 ps at SS,
                        shift-mode setup -4.05 ns and recovery -3.79 ns from core_rst_n

@@ -22,10 +22,11 @@ scripted, and both levels routed to GDS. The slice (run S6) went through a
 full `signoff run`: SIGNOFF FAIL, with 22 checks passing and routing, LVS,
 slack and electrical open, each in `signoff/pending` with its figure; what is
 left sits at one macro of its east group. The top's first global route
-overflows over its metadata bank pairs (run T6), which review R6 answers by
-moving the pairs; until then the top is routed as it stands, in two detailed
-rounds without repair, and its full `signoff run` gave SIGNOFF FAIL with 19
-checks passing (run T6). RTL freeze is declared on the RTL
+overflowed over its metadata bank pairs (run T6), routed as it stood, and its
+full `signoff run` gave SIGNOFF FAIL with 19 checks passing (run T6). With the
+pairs moved as review R6 planned, the top's global route has no overflow (run
+T7), but its clock and timing are far off, because placement packs the
+band's logic into the middle; that run is not yet signed off. RTL freeze is declared on the RTL
 of commit 755f70d: the outlines below are derived from it in the plan
 (section "Outline at RTL freeze"), the die is 752.22 x 155.79 um (117,188
 um2), and from here an RTL change needs a reason from a report, a review or a
@@ -44,7 +45,7 @@ at the commit given.
 | metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
 | lanes | 4 to 8 | 8 | bench workload |
 | slice cells | about 22,000 | 27,463 at synthesis (sign-off's count; clock gates from the RTL only), 30,530 placed and routed | S6 |
-| top cells | about 15,000 | 57,878 at synthesis, over plan and over sign-off's 45,000 (pending) | T6 |
+| top cells | about 15,000 | 57,878 at synthesis (T6), 58,260 (T7), over plan and over sign-off's 45,000 (pending) | T6, T7 |
 | slice utilization | 54% | 53.28% routed on the 179.55 x 64.80 um outline | S6, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
 | SLVT share | at most 25% of cells | slice 8.98%, top 3.26%, routed | S6, T6, `check_layout_targets.tcl` |
@@ -53,11 +54,11 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro; top: 43,441 router violations, 213 shorts, over the bank pairs | S6, T6 (pending) |
+| routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro (S6), 75 router violations under it with no global-route overflow (S7, not signed off); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7) | S6, S7, T6, T7 (pending) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (all fail, every corner); after the tree on placement parasitics 3.5, 768.9 and 300.7 ps | `make clock-targets` on T6 |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (all fail, every corner); after the tree on placement parasitics 3.5, 768.9 and 300.7 ps (T6), 14.8, 918.2 and 508.0 ps (T7, SS only) | `make clock-targets` on T6; `scripts/clock_targets.sh` on T7's tree database |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
 ## Building and testing
@@ -97,46 +98,59 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
-- The slice's global route leaves 369 overflows over and beside the east
-  macro group's inner macro (S6), and detailed routing leaves 66 violations
-  and one short (VDD to VSS through two signal nets) there; a routing ECO of
-  four more rounds did not remove them, because they follow their global
-  routes over the macro. The west group routes clean. The east side also
-  holds the logic of the south fill and evict ports; the next floorplan round
-  has to clear that corner inside the frozen outline.
-- The slice misses setup by 14.7 ps on two register-file write-data inputs,
-  hold by 0.7 ps on one scan input at FF, and the slew limit by 6 ps on two
-  pins (S6); an ECO on the routed database is still to be written.
-- The top's first global route overflows 74,841 times over the two metadata
-  bank pairs (T6). As review R6 planned, the bank pairs are to move to x =
-  W/4 and 3W/4 with the crossbar split beside them; until then the top is
-  routed in one detailed round without repair, and its sign-off run shows
-  that layout as it stands.
-- The top's clock: the interface registers sit below a clock gate and a tree
-  of up to four levels that the tree builder chooses, and at placement they
-  reach 610 ps against the 595 ps insertion limit, with about 180 ps between
-  the earliest and latest registers (T6). The H-tree's nets carry their
-  double-spacing rule, but the router may place them on M4 to M7, not only on
-  M6 and M7 as specified.
-- In functional mode the top times the scan hops between slices
-  (`u_slice*/scan_out` to the next `scan_in`), which the slice's view checks
-  whatever `scan_en` is: -75.6 ps of setup after the top's tree (T6). They
-  need the functional-mode exception that the top's own scan ports have.
+- The slice's global route left 369 overflows over and beside the east
+  macro group's inner macro (S6), and detailed routing 66 violations and one
+  short (VDD to VSS through two signal nets) there. With M3 to M5 derated by
+  a tenth, global routing has no overflow (S7), but detailed routing still
+  leaves 75 violations, all in the corner under that macro where its pins'
+  channel opens into the band (x = 134 to 138 um, y = 18 to 32 um). The
+  cells there have to move: a placement blockage at that corner, or an ECO
+  on the routed database; neither is written yet.
+- The slice misses setup on the tile decompressor's write into a register
+  file's write data (S6 sign-off: -14.7 ps; S7 flow report: -55.4 ps), hold
+  by 0.7 ps (S6, FF) or 3.9 ps (S7, SS), and the slew limit on a few pins;
+  an ECO on the routed database is still to be written. S7 did not go
+  through sign-off.
+- Review R6: the bank pairs now stand at x = W/4 and 3W/4 and the top's
+  first global route has no overflow (T7; T6 had 74,841 at the center). The
+  crossbar is not yet split beside them: synthesis is flat, only registers
+  keep their module's name, and the placer packs the banks' and interfaces'
+  logic into the middle 250 um of the band (T7), so each bank's registers sit
+  up to 170 um from its SRAM and slice 0's interface 150 um inside slice 1.
+  Hierarchical synthesis and fences under each slice and beside each bank
+  are the next step.
+- The top's clock (T7, after the tree, placement parasitics): taps within
+  14.8 ps, but registers from 410 to 918 ps (insertion limit 595 ps, skew
+  limit 100 ps), because the port and bank buffers stand at the mean of
+  registers that placement pulled into the middle, the row wires to the west
+  and east buffers have no repeater (762 ps of slew at the west buffer after
+  global routing), and the banks' SRAM clock pins joined nets of slice 0's
+  and the center's branches, 73 to 141 um away. Hold repair after the tree
+  stopped with -56.6 ps left; the repair on the global route took 2 hours 26
+  minutes and left setup at -548.5 ps and hold at -320.3 ps. The H-tree's
+  nets carry their double-spacing rule, but the router may place them on M4
+  to M7, not only on M6 and M7 as specified.
+- The scan hops between slices are now cut outside shift (ee901b6), with the
+  scan shift simulation's chain trace as the proof that each reaches only a
+  scan input; flat timing has not been run with it yet.
 - The top's gate-level runs of T6 stopped from the all-ones start on the
   slice RTL's tile store assertion (`zrop_tile_store.sv:73`). Its checks, and
   the intake's, now start once reset has been seen (an RTL change after
   freeze, for that report): `signoff --only gatesim` on the T6 netlists then
   passes 24 of 24. The slice's layout is not rebuilt from it yet; the
   assertions stay out of synthesis.
-- The top's reset and APB handshake crossings (563) have no `[[crossing]]`
-  entry in its sign-off configuration (T6); sign-off's drafts are the start.
+- The top's reset and APB handshake crossings (563) had no `[[crossing]]`
+  entry (T6). The entries are now in its sign-off configuration, and the
+  status synchronizer, whose first stage took logic of several core
+  registers, now takes a core_clk register of its own (cab80ab, an RTL
+  change after freeze for that report); no sign-off run has judged them yet.
 - The top's other sign-off misses (T6) follow mostly from its routing over
   the bank pairs: setup -553.4 ps, hold -385.4 ps, 1,924 slew pins, port
-  register skew 196 ps and clock slew 687 ps. Two are not routing: in shift
-  mode `core_rst_n` reaches the APB side's synchronizers and request register
-  with -4.05 ns of setup and -3.79 ns of recovery, and `scan_in[9]` and
-  `scan_in[14]` meet logic without a port buffer, since their chains are
-  stitched after the port buffers are placed.
+  register skew 196 ps and clock slew 687 ps. Two were not routing and are
+  answered, but not yet judged: the shift-mode crossing bound of
+  `core_rst_n` into the APB side (-4.05 ns of setup, -3.79 ns of recovery)
+  is now one core period of the mode (ee901b6), and every chain starts at a
+  port buffer of its own (6fe0ed4; `scan_in[9]` and `scan_in[14]` had none).
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.

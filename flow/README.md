@@ -83,15 +83,17 @@ count from the tree's mean arrival, and timing is repaired.
 Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
 clock nets on M4 to M7. The slice's global route (`zrop_slice/grt.tcl` in
 place of the stock step) takes the tree builder's double-spacing rule off the
-slice's clock nets, runs 50 rounds, allows what overflow is left, and then
-repairs slew, setup and hold on the global-route parasitics as the stock step
-does; detailed routing runs twelve rounds (`zrop_slice/route.mk`). The top's
-global route (`zrop_top/grt.tcl`) keeps the rule on the H-tree's nets only,
-runs ten rounds, allows the overflow and repairs nothing, because its first
-route overflowed 74,841 times over the metadata bank pairs (run T6, review
-R6) and repair on those detours would be wasted; its detailed routing runs
-one round (`zrop_top/route.mk`), so that the top reaches GDS and sign-off as
-it stands until the banks move. The finishing stage writes `6_final.*` and
+slice's clock nets, derates M3 to M5 by a tenth and M2 by a quarter, runs 50
+rounds, allows what overflow is left, and then repairs slew, setup and hold
+on the global-route parasitics as the stock step does; detailed routing runs
+twelve rounds (`zrop_slice/route.mk`). The top's global route
+(`zrop_top/grt.tcl`) keeps the rule on the H-tree's own nets only (by exact
+name), derates M3 to M7 by a tenth, runs up to 30 rounds, allows what
+overflow is left and repairs on its parasitics; with the bank pairs at W/4
+and 3W/4 it has no overflow (run T7), and that repair took 2 hours 26
+minutes against a clock that the tree still has to fix. Its detailed routing
+runs two rounds (`zrop_top/route.mk`), set when the first route overflowed
+over the bank pairs (run T6). The finishing stage writes `6_final.*` and
 the GDS.
 
 The slice's views for the top are written one corner a session
@@ -113,9 +115,12 @@ slice's clock pin through two delay buffers, and a port buffer for each half
 of the slice's width that holds clock gates of the top's interface under that
 slice (`gen_port[s]`, and the evict merges under slices 1 and 2); the gates
 hang on it directly and the tree builder works below each gate. The ungated
-interface registers, the crossbar, metadata banks, L2 arbiter and the rest
-hang on the center buffer, which the row buffer feeds through two delay
-buffers. The delay buffers (`BUFx12_ASAP7_75t_L`, `HTREE_SLICE_DELAY` and
+interface registers, the crossbar, L2 arbiter and the rest hang on the
+center buffer, which the row buffer feeds through two delay buffers. The
+west and east buffers stand 2 um under the slices, above the bank pairs, and
+each metadata bank's registers hang on a buffer of their own at their mean
+location, fed from the west or east buffer through `HTREE_BANK_DELAY` (one)
+delay buffers. The delay buffers (`BUFx12_ASAP7_75t_L`, `HTREE_SLICE_DELAY` and
 `HTREE_CENTER_DELAY`) bring the slices' and the center's registers toward the
 gated interface registers, which sit below a gate and its tree of up to four
 levels. The H-tree nets carry a non-default rule of double width and spacing
@@ -185,8 +190,10 @@ SRAMs' M4 rails.
 The strip is 752.22 x 155.79 um (4.8 to 1): a 3 um north margin, the slice row
 and an 88 um band, as derived in `zrop_top/floorplan.tcl`. The slices stand in
 a row at R0 with 8 um channels and 5 um edge margins. The four
-`fakeram_256x128` stand in the band at the center, two on each side of a
-50 um center column, with all pins facing the middle. The north ports of each
+`fakeram_256x128` stand in the band in two pairs, back to back under the
+channels between slices 0 and 1 and slices 2 and 3 (x = W/4 and 3W/4),
+banks 0 and 2 with their pins west and banks 1 and 3 east (review R6; at
+the center, run T6 overflowed over them). The north ports of each
 slice are above it, and L2, APB and test ports are on the south edge around
 `core_clk` at its center.
 
