@@ -114,17 +114,20 @@ set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Asynchronous resets
-# In shift the tester drives both resets in step with the clocks and test
-# mode takes them straight to the reset tree, so they get the 4 ns budget of
-# every port. In functional use they assert asynchronously at their
-# synchronizers: the way to the synchronizers' reset pins is bounded to one
-# core period and has no hold check. Those ports then carry no input delay,
-# since the bound counts the delay outside too.
+# During scan shift the tester holds both resets released (interface
+# specification, "Scan and test"), so shift mode takes them as constants; a
+# reset pulse between shifts is the capture of a test, not a shift. With a 4 ns
+# port budget on their own clock instead, test mode took core_rst_n straight
+# to the APB side's reset pins under the functional crossing bound and missed
+# by 4.05 ns of setup and 3.79 ns of recovery (run T6). In functional use they
+# assert asynchronously at their synchronizers: the way to the synchronizers'
+# reset pins is bounded to one core period and has no hold check. Those ports
+# then carry no input delay, since the bound counts the delay outside too.
 if { $mode == "shift" } {
-  set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
-  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-  set_input_delay {*}$apb_outside -max 4000 [get_ports apb_presetn]
-  set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
+  # Shift holds core_rst_n released.
+  set_case_analysis 1 [get_ports core_rst_n]
+  # Shift holds apb_presetn released.
+  set_case_analysis 1 [get_ports apb_presetn]
 } else {
   set async_pins [all_registers -async_pins]
   # core_rst_n reaches its synchronizer within one core period.

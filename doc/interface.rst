@@ -532,6 +532,11 @@ Scan and test
      - 16
      - tied low in the RTL, stitched in the layout
 
+During scan shift (``test_mode`` and ``scan_en`` at 1) the tester holds
+``core_rst_n`` and ``apb_presetn`` released; a reset between shifts belongs to
+a test's capture, not to the shift. Shift-mode timing takes both resets as
+constants.
+
 Slice ports
 -----------
 

@@ -72,12 +72,6 @@ modes = ["func"]
 reason = "each reset asserts asynchronously and releases through a reset synchronizer in each clock"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "in test mode each reset goes straight to its reset tree, and the tester drives it in step with the clocks"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_slice0.scan_in"]

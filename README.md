@@ -146,15 +146,15 @@ figure and run.
   change after freeze for that report); no sign-off run has judged them yet.
 - The top's other sign-off misses (T6) follow mostly from its routing over
   the bank pairs: setup -553.4 ps, hold -385.4 ps, 1,924 slew pins, port
-  register skew 196 ps and clock slew 687 ps. Two are not routing. In shift
-  mode `core_rst_n`, with its 4 ns port budget on core_clk, reaches the APB
-  side's synchronizers and request register under the functional crossing
-  bound of 943.3 ps, and misses by 4.05 ns of setup and 3.79 ns of recovery;
-  a bound of one shift period there breaks the specification's limit on the
-  longest maximum delay (943.3 ps, sign-off's sdc check), so the port's
-  shift timing toward the APB side still needs a constraint of its own. And
-  `scan_in[9]` and `scan_in[14]` had no port buffer; every chain now starts
-  at one of its own (6fe0ed4), not yet judged.
+  register skew 196 ps and clock slew 687 ps. Two are not routing, and both
+  are answered but not yet judged on a layout. In shift mode `core_rst_n`,
+  with a 4 ns port budget on core_clk, reached the APB side's reset pins
+  under the functional crossing bound of 943.3 ps and missed by 4.05 ns of
+  setup and 3.79 ns of recovery; the interface specification now states that
+  the tester holds both resets released during shift, and shift mode takes
+  them as constants (a bound of one shift period instead broke the limit on
+  the longest maximum delay). And `scan_in[9]` and `scan_in[14]` had no port
+  buffer; every chain now starts at one of its own (6fe0ed4).
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.
