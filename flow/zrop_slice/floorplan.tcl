@@ -59,12 +59,14 @@ if { [llength $memories] != 6 } {
 set sram_y [expr { floor(($core_y1 - $sram_height) / 0.048) * 0.048 }]
 set free_y0 [expr { $sram_y - 1.0 }]
 
-# Rows that cross [x0, x1] above y0 lose that stretch
-proc cut_rows_between { x0 x1 y0 } {
+# Rows that cross [x0, x1] between y0 and y1 (by default the core's top)
+# lose that stretch
+proc cut_rows_between { x0 x1 y0 { y1 1e9 } } {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if { [$box yMin] < [dbu $y0] || [$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] } {
+    if { [$box yMin] < [dbu $y0] || [$box yMin] >= [dbu $y1]
+         || [$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1] } {
       continue
     }
     set site [$row getSite]
@@ -98,6 +100,16 @@ foreach inst [lrange $memories 3 5] index {2 1 0} {
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
   cut_rows_between [expr { $x - $channel }] $x $free_y0
 }
+
+# The corner under the east group's inner macro, where that macro's pin
+# channel opens into the band, has no rows: 10 um wide across the macro's
+# west edge and 10 um deep. With cells there, detailed routing left all of its
+# 75 violations in x = 134 to 138 um, y = 18 to 32 um, with no global-route
+# overflow anywhere (run S7). A placement blockage instead kept the tap step's
+# endcaps inside it, which detailed placement rejects.
+set inner_east_x [expr { $core_x1 - $sram_width - 2 * ($sram_width + $channel) }]
+cut_rows_between [expr { $inner_east_x - 6.0 }] [expr { $inner_east_x + 4.0 }] \
+  [expr { $free_y0 - 10.0 }] $free_y0
 
 # Pins
 set west_group_end [expr { $core_x0 + 3 * ($sram_width + $channel) }]
