@@ -6,7 +6,7 @@ functional mode after global placement, with scan flops, clock gates, 5%
 derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
 otherwise; for runs that went through sign-off (S5, S6, T6) slack is
-sign-off's, on the extracted layout; S7's is the flow's finishing report and
+sign-off's, on the extracted layout; S7's and S8's are the flow's finishing report and
 T7's that of global routing after its repair. Overflow is that of global routing, DRC that of
 detailed routing and sign-off.
 
@@ -178,3 +178,14 @@ detailed routing and sign-off.
      - not routed
      - 62,162 with the slices and banks
      - `T7 <t7_top_bank_pairs.rst>`_
+   * - S8
+     - slice
+     - 5f9a3b7
+     - GDS, flow only (no sign-off run)
+     - -45.2 (flow, extracted)
+     - -283.1
+     - no violation
+     - 0
+     - 25 router
+     - 6,061 with macros
+     - `S8 <s8_slice_corner.rst>`_

@@ -54,7 +54,7 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro (S6), 75 router violations under it with no global-route overflow (S7, not signed off); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7) | S6, S7, T6, T7 (pending) |
+| routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro (S6), 75 router violations under it with no global-route overflow (S7), 25 with that corner's rows cut (S8; S7 and S8 not signed off); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7) | S6, S7, T6, T7 (pending) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
@@ -103,9 +103,11 @@ figure and run.
   short (VDD to VSS through two signal nets) there. With M3 to M5 derated by
   a tenth, global routing has no overflow (S7), but detailed routing still
   leaves 75 violations, all in the corner under that macro where its pins'
-  channel opens into the band (x = 134 to 138 um, y = 18 to 32 um). The
-  cells there have to move: a placement blockage at that corner, or an ECO
-  on the routed database; neither is written yet.
+  channel opens into the band (x = 134 to 138 um, y = 18 to 32 um). With
+  the rows in that corner cut (S8), 25 are left: 14 just east of the cut
+  and 11 at the west group's inner macro; an ECO on the routed database is
+  not written yet. S8 also misses setup by 45.2 ps (15 endpoints) and has 49
+  pins over the slew limit (flow report; not signed off).
 - The slice misses setup on the tile decompressor's write into a register
   file's write data (S6 sign-off: -14.7 ps; S7 flow report: -55.4 ps), hold
   by 0.7 ps (S6, FF) or 3.9 ps (S7, SS), and the slew limit on a few pins;
