@@ -1,7 +1,8 @@
 # Mollendo-ZROP top level: metadata cache, crossbar, L2 arbiter, APB and the four slices
 kind = "block"
 kit = "asap7"
-cells = 30000
+# planned size corrected at first synthesis to about 53,000 cells
+cells = 106000
 
 [limits]
 ir_drop_pct = 2.5
@@ -82,3 +83,7 @@ max = 8
 figure = "qp_per_kcycle_per_lane"
 value = "bench_qp_per_kcycle / bench_lanes"
 min = 475
+
+[[goal]]
+figure = "die_area_um2"
+max = 117189
