@@ -5,8 +5,9 @@
 # written in a session of its own.
 set corner $::env(VIEW_CORNER)
 if { $corner == "typical" } {
-  # The flow keeps no typical list; the kit's TT files sit beside the SS ones.
-  set libs [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)]
+  # The flow keeps no typical list; the kit's TT files sit beside the SS ones,
+  # and a hard block's typical view beside its slow one.
+  set libs [string map {_SS_ _TT_ _slow.lib _typical.lib} $::env(SLOW_LIB_FILES)]
 } else {
   set libs $::env([string toupper $corner]_LIB_FILES)
 }
@@ -14,7 +15,11 @@ foreach lib $libs {
   read_liberty $lib
 }
 set source $::env(VIEW_SOURCE)
-read_db $::env(RESULTS_DIR)/$source.odb
+set results $::env(RESULTS_DIR)
+if { [info exists ::env(VIEW_RESULTS)] } {
+  set results $::env(VIEW_RESULTS)
+}
+read_db $results/$source.odb
 
 # The SDC's driving cells would add the clock driver to every arc.
 set ::no_port_drivers 1
@@ -26,10 +31,19 @@ set ::no_port_drivers 1
 if { $source != "3_place" } {
   set ::clock_tree_built 1
 }
+# The top's SDC sets its driving cells whatever no_port_drivers says, so the
+# command that stores them does nothing while the SDC is read.
+rename ::sta::set_drive_cell_cmd ::sta::view_drive_cell_cmd
+proc ::sta::set_drive_cell_cmd { args } {}
 read_sdc $::env(FLOW_SDC)
+rename ::sta::set_drive_cell_cmd {}
+rename ::sta::view_drive_cell_cmd ::sta::set_drive_cell_cmd
+if { $source != "3_place" } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $source == "6_final" } {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_spef $results/6_final.spef
 } else {
   estimate_parasitics -placement
 }

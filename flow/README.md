@@ -21,6 +21,8 @@ every build lands under `build/` (`build/zrop_slice`, `build/zrop_top`).
 | `make slice-image`, `top-image` | a PNG of the placed level in `build/` |
 | `make ci-place` | the slice through placement, then the gate below |
 | `make slice-eco`, `top-eco` | one repair round on the placed database, written as `eco.odb` |
+| `make handoff` | from the final databases, each level's GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and func and shift SDCs, with a manifest, in `build/handoff` (the slice's LEF and Liberty are copied from `slice-views`) |
+| `make handoff-check`, `handoff-selftest` | the top timed from its hand-off files in a fresh OpenROAD session, in `build/handoff/check.txt`, and both targets on broken inputs |
 
 Each stage keeps a stamp in `build/<level>/stamps/`, which is a hash of the
 content of its inputs (scripts, configuration, constraints, RTL and the
