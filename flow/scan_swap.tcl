@@ -27,14 +27,18 @@ foreach inst [$block getInsts] {
     utl::error FLW 102 "no scan master ${scan_base}_ASAP7_75t_$vt"
   }
   # SDFH has more pins than DFFHQN, so odb cannot swap the master in place:
-  # the flop is rebuilt under its own name on the same nets.
+  # the flop is rebuilt under its own name on the same nets, in its fence.
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
+  if { $group != "NULL" } {
+    $group addInst $scan_flop
+  }
   foreach pin {CLK D} {
     [$scan_flop findITerm $pin] connect [dict get $nets $pin]
   }

@@ -31,3 +31,22 @@ targets-selftest:
 	@mkdir -p $(TARGETS_OUT)
 	$(call targets_fault,zrop_slice,$(TARGETS_SLICE_DB),hold_buffer_area slvt_share utilization)
 	$(call targets_fault,zrop_top,$(TARGETS_TOP_DB),hold_buffer_area slvt_share slice_orientation slice_row slice_channels strip_aspect)
+
+# Unit positions on the placed top: every fenced unit's registers in its fence
+UNITS_DB ?= $(BUILD)/zrop_top/results/asap7/zrop_top/base/3_place.odb
+unit_positions = openroad -exit -no_init -no_splash scripts/unit_positions.tcl
+
+.PHONY: unit-positions unit-positions-selftest
+unit-positions:
+	@mkdir -p $(TARGETS_OUT)
+	@status=0; DB=$(UNITS_DB) $(unit_positions) > $(TARGETS_OUT)/unit_positions.txt 2>&1 || status=$$?; \
+	cat $(TARGETS_OUT)/unit_positions.txt; exit $$status
+
+unit-positions-selftest:
+	@mkdir -p $(TARGETS_OUT)
+	DB=$(UNITS_DB) BAD_DB=$(TARGETS_OUT)/units_bad.odb openroad -exit -no_init -no_splash tests/cases/unit_positions_bad.tcl
+	@status=0; DB=$(TARGETS_OUT)/units_bad.odb $(unit_positions) > $(TARGETS_OUT)/units_bad.log 2>&1 || status=$$?; \
+	cat $(TARGETS_OUT)/units_bad.log; \
+	if [ $$status -eq 0 ]; then echo "unit-positions-selftest: passed on the bad database"; exit 1; fi; \
+	grep -q " FAIL$$" $(TARGETS_OUT)/units_bad.log || { echo "unit-positions-selftest: no unit failed"; exit 1; }; \
+	echo "unit-positions-selftest: failed as expected"

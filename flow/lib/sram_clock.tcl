@@ -152,6 +152,14 @@ proc join_sram_clocks {} {
     if { [llength $roots] != 1 } {
       utl::error FLW 137 "$inst_name has clock pins on several trees: $roots"
     }
+    # A level may name a branch of its tree for an SRAM (sram_tree_root, see
+    # the top's htree.tcl); otherwise the whole tree under its clock is searched.
+    if { [info procs ::sram_tree_root] != "" } {
+      set branch_root [::sram_tree_root $inst_name]
+      if { $branch_root != "" } {
+        set root_name $branch_root
+      }
+    }
     lassign [tree_nets $root_name] nets registers
     set sum 0.0
     set count 0

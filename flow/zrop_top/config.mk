@@ -19,6 +19,11 @@ SLICE_FILELIST       ?= $(PROJECT_ROOT)/rtl/slice.f
 # but not zrop_slice itself, which comes in by its Liberty view.
 export VERILOG_FILES  = $(shell $(FLOW_DIR)/lib/filelist.sh -x zrop_slice $(SLICE_FILELIST) $(TOP_FILELIST))
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/zrop_top.sdc
+# Units keep their modules, so that the floorplan can fence them by name.
+# Modules under about 150 NAND2 equivalents (clock gates, synchronizers,
+# round-robin pointers) are flattened into their parent.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 150
 # The slice's SRAM wrapper comes in with the shared sources. Its macro must be
 # known to synthesis, although the wrapper only lives inside the black box.
 export ADDITIONAL_LIBS += $(PLATFORM_ASAP7)/lib/NLDM/fakeregfile_128x64.lib

@@ -79,6 +79,98 @@ foreach inst $banks x $bank_x orientation {R0 MY R0 MY} {
   place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation
 }
 
+# Unit regions
+# Synthesis keeps the units as modules, and each one gets a fence by the pins
+# it serves: a slice port under its slice and the slice's south pins, a bank
+# beside its SRAM's pins, the L2 arbiter and the APB registers at the south
+# edge by their pins, each evict merge under the inner slice of its half by
+# that slice's evict pins. The crossbar has no fence and lies between them.
+# Fences are filled to about 40% at synthesis, because repair and tree
+# buffers join no group and must find room outside them (see the plan,
+# "Floorplan"). A lane 11 to 15 um under the slices stays free for the
+# H-tree's leaf, row and port buffers.
+set fences [dict create]
+set port_y0 [expr { $slice_y - 10.5 }]
+set port_y1 [expr { $slice_y - 1.0 }]
+set bank_y1 [expr { $slice_y - 15.5 }]
+set bank_fence_width 20.0
+set bank_gap 2.0
+lassign $bank_x bank0_x bank1_x bank2_x bank3_x
+set pair_west_x1 [expr { $bank1_x + $bank_width }]
+set pair_east_x1 [expr { $bank3_x + $bank_width }]
+
+# Slice ports, clear of the bank pairs
+dict set fences {gen_port[0].} [list [expr { [lindex $slice_x 0] + 1.0 }] $port_y0 [expr { $bank0_x - 1.0 }] $port_y1]
+dict set fences {gen_port[1].} [list [expr { $pair_west_x1 + 1.0 }] $port_y0 [expr { [lindex $slice_x 1] + $slice_width - 1.0 }] $port_y1]
+dict set fences {gen_port[2].} [list [expr { [lindex $slice_x 2] + 1.0 }] $port_y0 [expr { $bank2_x - 1.0 }] $port_y1]
+dict set fences {gen_port[3].} [list [expr { $pair_east_x1 + 1.0 }] $port_y0 [expr { [lindex $slice_x 3] + $slice_width - 1.0 }] $port_y1]
+
+# Banks, on the pin side of each SRAM
+set bank_y0 [expr { $bank_y }]
+foreach bank {0 2} x [list $bank0_x $bank2_x] {
+  dict set fences "u_md_cache.gen_bank\[$bank\]." \
+    [list [expr { $x - $bank_gap - $bank_fence_width }] $bank_y0 [expr { $x - $bank_gap }] $bank_y1]
+}
+foreach bank {1 3} x [list $pair_west_x1 $pair_east_x1] {
+  dict set fences "u_md_cache.gen_bank\[$bank\]." \
+    [list [expr { $x + $bank_gap }] $bank_y0 [expr { $x + $bank_gap + $bank_fence_width }] $bank_y1]
+}
+
+# L2 arbiter and APB registers at the south edge, evict merges by the inner slices' evict pins
+# The L2 arbiter's fence is two boxes either side of a 12 um column at the
+# center, so that the clock root buffer and the trunk's center branch have
+# sites by the clock port.
+dict set fences u_l2_arb. [list \
+  [list [expr { $middle - 144.0 }] $core_y0 [expr { $middle - 6.0 }] 22.0] \
+  [list [expr { $middle + 6.0 }] $core_y0 [expr { $middle + 144.0 }] 22.0]]
+dict set fences u_apb_regs. [list [expr { $middle - 40.0 }] 24.0 [expr { $middle + 40.0 }] 32.0]
+set evict_x 93.0
+dict set fences u_evict_merge_west. [list [expr { [lindex $slice_x 1] + $evict_x }] 50.0 [expr { [lindex $slice_x 1] + $evict_x + 40.0 }] 58.0]
+dict set fences u_evict_merge_east. [list [expr { [lindex $slice_x 2] + $evict_x }] 50.0 [expr { [lindex $slice_x 2] + $evict_x + 40.0 }] 58.0]
+
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set members [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [string map {\\ "" / .} [$inst getName]]
+  foreach prefix [dict keys $fences] {
+    if { [string equal -length [string length $prefix] $prefix $name] } {
+      dict lappend members $prefix $inst
+      break
+    }
+  }
+}
+dict for {prefix box} $fences {
+  if { ![dict exists $members $prefix] } {
+    utl::error FLW 304 "no instance of unit $prefix for its fence"
+  }
+  set name [string map {. _ \[ "" \] ""} [string trimright $prefix .]]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  # A fence is one box or a list of boxes
+  if { [llength [lindex $box 0]] == 1 } {
+    set box [list $box]
+  }
+  # Fence edges lie on the site and row grid, or legalizing leaves cells
+  # across them (run T8's first placement).
+  foreach part $box {
+    lassign $part x0 y0 x1 y1
+    odb::dbBox_create $region \
+      [dbu [expr { ceil($x0 / $site_width) * $site_width }]] [dbu [expr { ceil($y0 / $row_height) * $row_height }]] \
+      [dbu [expr { floor($x1 / $site_width) * $site_width }]] [dbu [expr { floor($y1 / $row_height) * $row_height }]]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $members $prefix] {
+    $group addInst $inst
+  }
+  utl::info FLW 305 [format "fence %s: %d instances in %s um" \
+    $name [llength [dict get $members $prefix]] $box]
+}
+
 # North pins above their slice
 foreach x $slice_x index {0 1 2 3} {
   place_ports_along [ports_matching [list north${index}_*]] north \

@@ -2,8 +2,9 @@
 
 # The root buffer stands at the clock port in the middle of the south edge.
 # The trunk runs up the center column to the row buffer, which feeds the
-# west and east buffers at W/4 and 3W/4 and the center branch. Each of those
-# feeds two leaf buffers over the slice centers. A leaf drives, through
+# west and east buffers at W/4 and 3W/4, each through a repeater halfway
+# along the row, and the center branch. Each of those feeds two leaf buffers
+# under the slice centers. A leaf drives, through
 # HTREE_SLICE_DELAY delay buffers, its slice's clock pin, and a buffer for
 # each half of the slice's width, which drives the clock gates of the top's
 # interface in that half. The few ungated registers of the interface join the
@@ -12,10 +13,11 @@
 # equal cells.
 #
 # The metadata bank pairs stand under the west and east buffers (review R6).
-# Each bank's registers hang on a buffer of their own at their mean location,
-# fed from the west or east buffer through HTREE_BANK_DELAY delay buffers, so
-# that they need not reach back to the center branch. The west and east
-# buffers stand just above the pairs, between the banks' top and the slices.
+# Each bank's registers hang on a buffer of their own at the top of the
+# bank's fence, fed from the west or east buffer through HTREE_BANK_DELAY
+# delay buffers, so that they need not reach back to the center branch, and
+# the bank's SRAM joins that branch only. The west and east buffers stand
+# just above the pairs, between the banks' top and the slices.
 #
 # The interface registers exchange data with the slice's registers, which sit
 # about 240 ps below the slice's clock pin, and with the center's, about 250
@@ -50,11 +52,13 @@ foreach inst $slices {
   lappend slice_centers [expr { [microns [lindex [$inst getLocation] 0]] + $slice_width / 2 }]
 }
 
-# Heights: the row trunk runs in the band 8 um under the slices, the leaves
-# stand 3 um under them, next to the slice clock pins. The west and east
-# buffers stand 2 um under the slices, above the bank pairs.
-set row_y [expr { $slice_y - 8.0 }]
-set leaf_y [expr { $slice_y - 3.0 }]
+# Heights: the row, leaf and port buffers stand in the lane between the
+# slice ports' fences and the banks' fences (see floorplan.tcl), the row 13
+# um under the slices, the leaves 12 um and the port buffers 11 um. The west
+# and east buffers stand 2 um under the slices, above the bank pairs.
+set row_y [expr { $slice_y - 13.0 }]
+set leaf_y [expr { $slice_y - 12.0 }]
+set port_y [expr { $slice_y - 11.0 }]
 set pair_y [expr { $slice_y - 2.0 }]
 set root_y 1.5
 
@@ -108,6 +112,8 @@ set west_x [expr { ([lindex $slice_centers 0] + [lindex $slice_centers 1]) / 2 }
 set east_x [expr { ([lindex $slice_centers 2] + [lindex $slice_centers 3]) / 2 }]
 set west [tree_buffer htree_west $west_x $pair_y]
 set east [tree_buffer htree_east $east_x $pair_y]
+set row_west [tree_buffer htree_row_west [expr { ($middle + $west_x) / 2 }] $row_y]
+set row_east [tree_buffer htree_row_east [expr { ($middle + $east_x) / 2 }] $row_y]
 set leaves {}
 foreach x $slice_centers index {0 1 2 3} {
   lappend leaves [tree_buffer htree_leaf$index $x $leaf_y]
@@ -115,9 +121,10 @@ foreach x $slice_centers index {0 1 2 3} {
 
 feed $root $clock_net
 feed $row [output_net $root]
-foreach inst [list $west $east] {
-  feed $inst [output_net $row]
-}
+feed $row_west [output_net $row]
+feed $row_east [output_net $row]
+feed $west [output_net $row_west]
+feed $east [output_net $row_east]
 feed $center [delay_chain htree_center_delay $::env(HTREE_CENTER_DELAY) \
   [expr { $middle + 4.0 }] $row_y [output_net $row]]
 set slice_nets {}
@@ -161,19 +168,12 @@ foreach term $sinks {
   }
 }
 
-# A half's port buffer stands at the mean location of its clock gates
+# A half's port buffer stands in the lane under the middle of its half
 set ports {}
 dict for {key terms} $half_gates {
   lassign $key index half
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach term $terms {
-    lassign [[$term getInst] getLocation] x y
-    set sum_x [expr { $sum_x + [microns $x] }]
-    set sum_y [expr { $sum_y + [microns $y] }]
-  }
-  set count [llength $terms]
-  set port [tree_buffer htree_ports${index}_$half [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  set x [expr { [lindex $slice_centers $index] + ($half - 0.5) * $slice_width / 2 }]
+  set port [tree_buffer htree_ports${index}_$half $x $port_y]
   feed $port [output_net [lindex $leaves $index]]
   foreach term $terms {
     $term connect [output_net $port]
@@ -181,37 +181,53 @@ dict for {key terms} $half_gates {
   lappend ports $port
 }
 
-# A bank's buffer stands at the mean location of its registers, behind the
-# delay chain of its pair
+# A bank's buffer stands in the lane over the middle of its fence, behind
+# the delay chain of its pair
 set bank_buffers {}
 set bank_chains [dict create]
 foreach branch {bankw banke} pair [list $west $east] x [list $west_x $east_x] {
   dict set bank_chains $branch [delay_chain htree_${branch}_delay $::env(HTREE_BANK_DELAY) \
     [expr { $x + 2.0 }] $pair_y [output_net $pair]]
 }
+set bank_fences [dict create]
+foreach region [$block getRegions] {
+  if { [regexp {^u_md_cache_gen_bank([0-3])$} [$region getName] -> bank] } {
+    set box [lindex [$region getBoundaries] 0]
+    dict set bank_fences $bank [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  }
+}
 dict for {key terms} $bank_sinks {
   lassign $key branch bank
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach term $terms {
-    lassign [[$term getInst] getLocation] x y
-    set sum_x [expr { $sum_x + [microns $x] }]
-    set sum_y [expr { $sum_y + [microns $y] }]
+  if { ![dict exists $bank_fences $bank] } {
+    utl::error FLW 306 "no fence for bank $bank"
   }
-  set count [llength $terms]
-  set buffer [tree_buffer htree_bank$bank [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  set buffer [tree_buffer htree_bank$bank [dict get $bank_fences $bank] $row_y]
   [$buffer findITerm A] connect [dict get $bank_chains $branch]
   foreach term $terms {
     $term connect [output_net $buffer]
   }
   lappend bank_buffers $buffer
 }
+# A bank's SRAM joins its own pair's branch. Searched over the whole tree,
+# the joins took slice 0's pin net and the center's leaves, 73 to 141 um
+# away from the banks (run T7).
+set ::bank_branch_roots [dict create]
+foreach bank {0 1 2 3} branch {bankw bankw banke banke} {
+  dict set ::bank_branch_roots $bank [[dict get $bank_chains $branch] getName]
+}
+proc sram_tree_root { inst_name } {
+  if { [regexp {gen_bank\\?\[([0-3])\\?\]} [string map {/ .} $inst_name] -> bank] } {
+    return [dict get $::bank_branch_roots $bank]
+  }
+  return ""
+}
+
 utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved gates] interface clock gates on [llength $ports] port buffers, [dict get $moved bank] bank sinks on [llength $bank_buffers] bank buffers, [dict get $moved center] sinks on the center branch"
 
 # Double width and spacing on M6 and M7 for the H-tree nets
 create_ndr -name htree -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
 set htree_nets {}
-foreach inst [concat [list $root $row $west $east] $leaves] {
+foreach inst [concat [list $root $row $row_west $row_east $west $east] $leaves] {
   lappend htree_nets [[output_net $inst] getName]
 }
 lappend htree_nets [$clock_net getName]

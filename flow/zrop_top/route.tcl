@@ -1,27 +1,42 @@
-# Before global routing: clock nets on M4 to M7, the rule only on the H-tree
+# Before global routing: the H-tree on M6 and M7, other clock nets free, the rule only on the H-tree
 
+# The router's clock layer range applies to every net marked as a clock.
 # With every clock net held to M6 and M7, each register's clock pin took a
 # via stack from M6 down through the logic, and global routing kept 15 rounds
-# of overflow and then took the H-tree's own rule off one net at a time (run
-# T6). The clock nets get M4 to M7; the H-tree's long trunks are assigned
-# among them by the router.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+# of overflow (run T6); with M4 to M7 for all of them, the router was free
+# to take the H-tree's trunks down to M4 and M5. The H-tree's own nets keep the clock mark and
+# get M6 and M7, as the specification requires; the tree builder's nets are
+# marked as signals for the route, so that they take the signal range, and
+# grt.tcl marks them as clocks again before the database is written.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+proc is_htree_net { net } {
+  return [expr { [regexp {^htree_(root|row|row_west|row_east|west|east|leaf[0-3])_clk$} [$net getName]] \
+    || $net == [[[ord::get_db_block] findBTerm core_clk] getNet] }]
+}
+set ::clock_nets_routed_as_signals {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] == "CLOCK" && ![is_htree_net $net] } {
+    $net setSigType SIGNAL
+    lappend ::clock_nets_routed_as_signals $net
+  }
+}
+utl::info FLW 312 "[llength $::clock_nets_routed_as_signals] tree builder nets routed in the signal range, the H-tree on M6 and M7"
 
 # The tree builder gives every net it builds double spacing. On M6 and M7,
 # with the signals over the slices, global routing then took one of those
 # rules off at a time, each after another round of up to 50 passes of about
 # a minute, and still overflowed after 30 minutes (run T6). The rule stays on
-# the H-tree's own nets only: the outputs of the root, row, west, east and
-# leaf buffers, and the clock port's net. A match on htree_* also kept it on
-# the tree builder's net below the center buffer (htree_center_clk_regs).
-set clock_port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+# the H-tree's own nets only: the outputs of the root, row, row repeater,
+# west, east and leaf buffers, and the clock port's net. A match on htree_*
+# also kept it on the tree builder's net below the center buffer
+# (htree_center_clk_regs).
 set kept 0
 set removed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] == "NULL" } {
     continue
   }
-  if { [regexp {^htree_(root|row|west|east|leaf[0-3])_clk$} [$net getName]] || $net == $clock_port_net } {
+  if { [is_htree_net $net] } {
     incr kept
   } else {
     $net setNonDefaultRule NULL
