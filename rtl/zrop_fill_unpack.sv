@@ -144,11 +144,20 @@ module zrop_fill_unpack (
   end
 
   // Word address, RAW_BASE + 12*A + j
+  // The next address is kept ready in a register of its own, so that the
+  // read handshake, which comes late from the L2 arbiter, only selects it.
+  logic [31:0] word_base;
+  logic [31:0] address_next;
+
+  assign word_base = raw_base + {7'd0, tp_addr, 3'd0} + {8'd0, tp_addr, 2'd0};
+
   always_ff @(posedge clk) begin
     if (state == SETUP) begin
-      address <= raw_base + {7'd0, tp_addr, 3'd0} + {8'd0, tp_addr, 2'd0};
+      address      <= word_base;
+      address_next <= word_base + 32'd1;
     end else if (rd_valid && rd_ready) begin
-      address <= address + 32'd1;
+      address      <= address_next;
+      address_next <= address_next + 32'd1;
     end
   end
 

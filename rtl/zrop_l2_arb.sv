@@ -250,11 +250,26 @@ module zrop_l2_arb (
     end
   end
 
-  // A read waits while a write to its address is still inside the arbiter
-  assign hazard = (l2_wr_valid && l2_wr_addr == read_addr) ||
-                  (write_skid_valid && write_skid_addr == read_addr) ||
-                  (pack_valid[0] && pack_addr[0] == read_addr) ||
-                  (pack_valid[1] && pack_addr[1] == read_addr);
+  // A read waits while a write to its address is still inside the arbiter.
+  // Each requester's address is compared on its own and the grant picks the
+  // result, so the compares run beside the arbiter instead of after it.
+  function automatic logic write_waiting(input logic [31:0] address);
+    return (l2_wr_valid && l2_wr_addr == address) ||
+           (write_skid_valid && write_skid_addr == address) ||
+           (pack_valid[0] && pack_addr[0] == address) ||
+           (pack_valid[1] && pack_addr[1] == address);
+  endfunction
+
+  logic [4:0] request_hazard;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      request_hazard[b] = write_waiting(md_rd_addr[b]);
+    end
+    request_hazard[4] = write_waiting(fill_rd_addr);
+  end
+
+  assign hazard = (read_pick & request_hazard) != '0;
 
   // At most 16 reads owed by L2, counting those in the output and skid registers
   assign room     = ({1'b0, due} + {5'd0, l2_rd_req_valid} + {5'd0, read_skid_valid} + {5'd0, beat_valid}) < 6'd16;

@@ -136,6 +136,7 @@ set root_arrival [arrival $root]
 # and at the top the slices stand for their own registers.
 set registers {}
 set macros {}
+set units [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set instance [sta::sta_to_db_inst [$pin instance]]
   set time [expr { [arrival $pin] - $root_arrival }]
@@ -143,6 +144,13 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     lappend macros $time
   } else {
     lappend registers $time
+    set name [string map {\\ "" / .} [$instance getName]]
+    regexp {^(gen_port\[\d\]|u_md_cache\.gen_bank\[\d\]|u_\w+)} $name -> unit
+    if { ![info exists unit] } {
+      set unit top
+    }
+    dict lappend units $unit $time
+    unset -nocomplain unit
   }
 }
 if { ![llength $registers] } {
@@ -151,6 +159,12 @@ if { ![llength $registers] } {
 lassign [stats $registers] register_min register_mean register_max
 puts [format "%d register clock pins: min %.1f mean %.1f max %.1f ps from the core_clk port" \
   [llength $registers] $register_min $register_mean $register_max]
+# Arrivals by unit, for balancing the tree's branches
+foreach unit [lsort [dict keys $units]] {
+  lassign [stats [dict get $units $unit]] unit_min unit_mean unit_max
+  puts [format "  unit %-22s %6d registers: min %.1f mean %.1f max %.1f ps" \
+    $unit [llength [dict get $units $unit]] $unit_min $unit_mean $unit_max]
+}
 if { [llength $macros] } {
   lassign [stats $macros] macro_min macro_mean macro_max
   puts [format "%d macro clock pins, left out: min %.1f max %.1f ps" [llength $macros] $macro_min $macro_max]
