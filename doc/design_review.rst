@@ -223,3 +223,291 @@ design was reviewed again. The change is listed as C1.
      - The core reset clears only ``ENABLE`` of the configuration, and APB
        reads return the core copies through the handshake.
      - ``test=core_reset`` (passes at fd0a567)
+
+Review of the tree budget and the unit fences
+---------------------------------------------
+
+The plan's sections on clocking, the flush hop's hold, the unit fences, the
+crossbar hop and the layers were reviewed once more after run T7, against
+the requirements and the plan alone. Each finding below names the run or
+check that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The flush hop's 75 ps pad is below its own terms at SS (54.5 + 15 + 6
+       = 75.5, plus the 8 ps hold uncertainty), and the OCV term scales with
+       the corner while the fixed terms do not, so the pad can fall short at
+       FF.
+     - high
+     - none yet
+     - flat timing, hold at SS and FF on the three flush hops and the top's
+       capture of slice 3's ``flush_out``
+   * - C2
+     - The L2 arbiter's fence covered the clock port and the root buffer,
+       which as a non-member could not stand there.
+     - high
+     - the fence is two boxes either side of a 12 um column at the center
+     - the tree script's buffer positions in run T8
+   * - C3
+     - The port fences hold about 1,400 registers each, and their gated-tree,
+       hold and repair buffers join no group, so they go to the strip under
+       the slice or to the lane, away from their loads.
+     - high
+     - none yet
+     - the cells in the lane after the tree and repair, and the wire from the
+       port registers to their clock buffers, in run T8
+   * - C4
+     - Other short paths than the flush bit share only the root, trunk and
+       row: the port registers into the evict merges, the fill buses from the
+       arbiter to the ports, and the near crossbar hops. Their hold margin and
+       the hold-buffer area against the caps are not given.
+     - high
+     - none yet
+     - flat timing by branch pair at SS and FF, and the hold-buffer area
+       script at each level
+   * - C5
+     - Run T7's branch spreads (slices at least 73 ps, banks 82 ps, center
+       103 ps) exceed the 60 ps window, and a delay chain shifts a branch but
+       does not narrow it.
+     - high
+     - the fences shorten the bank and port trees; the spreads are measured
+       per branch
+     - the clock script's report by branch after the tree, run T8
+   * - C6
+     - A 188 um row wire on M6 (RC about 74 ps) cannot alone give T7's 762 ps
+       slew at the west buffer, so the driver, the load or a detour is the
+       likelier cause.
+     - medium
+     - a repeater halfway on each row side, and the H-tree held to M6 and M7
+     - the slew at each H-tree stage after global route, run T8
+   * - C7
+     - The delay chains' lengths must be reproducible from the checkout, and
+       a balance made at SS drifts at FF, because the slice path holds wire
+       and the chain only cells.
+     - medium
+     - the lengths are flow settings; the balance is judged at every corner
+     - the clock script at SS, TT and FF on the routed top
+   * - C8
+     - The SRAM clocks' 40 ps lead is less than the SRAM input hold of 50 ps
+       plus the 8 ps uncertainty, so hold buffers may still be needed, and
+       whether macro clock pins count as skew sinks is not stated.
+     - medium
+     - none yet
+     - hold at FF on the macro inputs in sign-off at both levels; the clock
+       script counts registers only
+   * - C9
+     - The plan does not define how insertion, skew and tap spread are
+       measured (derates, sinks, latest or mean arrival).
+     - medium
+     - the clock script's definitions (nominal delays, registers and latches
+       as sinks, latest arrival for insertion)
+     - the clock script's own header and the README's clock figures
+   * - C10
+     - The slice's tree cannot route on M5 alone (M5 is vertical), and no
+       layer range or rule is given for the slice tree or the top's gated
+       trees.
+     - medium
+     - M5 is the estimate's layer only; the routed layers are reported
+     - the routed clock nets by layer at each level
+   * - C11
+     - The table of cuts under "Routing to the center" still describes the
+       banks at the center; with the pairs at W/4 and 3W/4 the center cut
+       and the pairs carry other buses, and the track count over the slice
+       row and band is 2,387.
+     - medium
+     - none yet
+     - global route of the fenced top, run T8
+   * - C12
+     - The crossbar hop's table leaves out the clock OCV on paths that share
+       only the root, the arrival window and the select fan-out; about 345 ps
+       remain for them.
+     - low
+     - none
+     - setup at SS on the slice 3 to bank 0 path, run T8
+   * - C13
+     - The crossbar has no fence, so the placer can pull each bank's share
+       of it away from the bank.
+     - medium
+     - none yet
+     - the unit position check's crossbar row, run T8
+   * - C14
+     - The flush hop's OCV term named the derates the wrong way round for
+       hold.
+     - low
+     - corrected in the plan
+     - the plan, "Flush-chain hold"
+   * - C15
+     - The fences' fill ranges from 21% to 45%, and the stated reason does
+       not fix 40%.
+     - low
+     - none
+     - the fence table's figures
+   * - C16
+     - The SRAM timing figures come from typical-only views and are
+       estimates.
+     - low
+     - none
+     - the SDC derates the SRAM instances by 10%
+
+Equivalent mutants
+------------------
+
+Sign-off's mutant check runs the bench against single-bit mutants of the RTL.
+Three of the mutants it draws can survive the bench, and none of them can be
+killed by a test, because no input sequence at the slice's ports tells them
+from the design. We prove each one equivalent with SymbiYosys (k-induction,
+``smtbmc yices``), run by ``tests/cases/mutant_equiv.sh OUT_DIR``. A proof
+needs invariants to be inductive, and each proof states them as assertions of
+its own, so they are proved along with it and never assumed. Each proof also
+has a self-test: a mutant of the same logic that does change an output, which
+bounded model checking from reset must catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 14 18
+
+   * - mutant
+     - change
+     - survivor in
+     - proof
+     - self-test
+   * - ``zrop_intake.sv:195``
+     - ``state == S_EXPAND`` stuck at 1 in the load of ``i1_slot``
+     - the slice's draw in the runs that c6a2ae6 names; proved by
+       sign-off itself in ours (mutant 17)
+     - passes in 1 s
+     - counterexample at step 26
+   * - ``zrop_intake.sv:264``
+     - the flush start's condition inverted in the logic of
+       ``service_slot`` only
+     - the slice's draw (mutant 18 of "all")
+     - passes in 12 s
+     - counterexample at step 16
+   * - ``zrop_tile_comp.sv:245``
+     - ``take_diagonal`` inverted in the logic of ``same_gradients`` only
+     - the top's draw (mutant 109 of "control", in ``u_slice3``)
+     - passes in 8 s
+     - counterexample at step 47
+
+The survivors are those of ``signoff run signoff/zrop_slice.toml --only
+lock,design,bench,coverage,mutants -j 2`` and the same for the top, on the
+working tree of 4aacc04 with this bench: the slice caught 29 of 30 and 20 of
+20 (three and two others proved equivalent by sign-off), the top 30 of 30 and
+19 of 20. The proofs and self-tests are from one run of the script, which
+took 11 minutes, most of it in the self-tests.
+
+The proofs of 264 and 245 set the design against the mutant from a start of
+zeros, as sign-off's own proofs do. The proof of 195 checks a property of the
+design alone, from any start with the reset asserted in the first cycle.
+
+``zrop_intake.sv:195``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line is the second load of the I1 slot register::
+
+    end else if ((state == S_EXPAND) && expand_done) begin
+      i1_slot <= service_slot;
+
+The mutant loads ``i1_slot`` on every ``expand_done`` that meets no pop, so it
+can differ from the design only in a cycle with ``expand_done`` high outside
+``S_EXPAND``. There is no such cycle. The decompressor is started only by
+``expand_start``, which the intake raises in ``S_LOOKUP`` with the answer,
+and the intake then stays in ``S_FILL`` or ``S_EXPAND`` until
+``expand_done`` (``zrop_intake.sv``, ``S_LOOKUP`` to ``S_EXPAND``). The
+decompressor raises ``done`` once per start, on the edge that ends its
+sixteenth row, and returns to idle on that same edge (``zrop_tile_decomp.sv`` line 56
+and its state machine). Both share the slice's reset.
+
+The proof wires the intake and the decompressor as in the slice, with every
+other input free, and asserts that ``expand_done`` implies ``S_EXPAND``. The
+decompressor's clock gate and its ``fill_mode`` register are cut, so the proof
+holds however long the fill rows take. Its invariants are that the
+decompressor is busy exactly while the intake is in ``S_FILL`` or
+``S_EXPAND`` and ``done`` has not come, and that ``done`` finds the
+decompressor idle. The self-test lets the intake leave ``S_EXPAND`` without
+waiting for ``expand_done``.
+
+``zrop_intake.sv:264``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line starts a flush from ``S_RUN``::
+
+    end else if (flush_request && !i1_valid && (skid_count == 2'd0) && !pipe_busy) begin
+      state        <= S_VICTIM;
+      sweeping     <= 1'b1;
+      service_slot <= 4'd0;
+
+The mutant inverts the condition for ``service_slot`` alone. In ``S_RUN``
+without a miss it clears ``service_slot`` whenever no flush starts, and keeps
+it when one does. Two facts hide the change.
+
+First, the mutant's ``service_slot`` is already 0 when a flush starts. A flush
+needs I1 to be empty. ``S_RUN`` is entered from the reset, with the slot at 0,
+from ``S_FLUSHED``, where the slot is 0 because the sweep leaves it by
+incrementing 15 (lines 288 to 290 and 308 to 309), or from ``S_EXPAND``, with
+the missed quad-pair still in I1, because only an issue clears ``i1_valid``
+and an issue needs ``S_RUN`` (lines 125 and 163 to 167). In that last case
+the flush cannot start in the first cycle, and every cycle in ``S_RUN`` with
+neither a miss nor a flush start clears the mutant's slot.
+
+Second, the two slots differ only in ``S_RUN`` and ``S_DRAIN``, where nothing
+reads them but the ``victim_address`` register (line 215), and ``S_DRAIN``
+loads the victim into both (line 274). ``victim_address`` then differs until
+the cycle after ``S_DRAIN``, but it is read only while the intake waits in
+``S_COMPRESS``: in ``request_word`` with ``OP_WRITE`` (line 228), which
+``zrop_slice_if.sv`` registers only with ``request_send`` (lines 85 and 86),
+and by the compressor for its entry and header beat, between
+``compress_start`` and ``compress_done``. The compressor and the
+decompressor take ``service_slot`` only on their start
+(``zrop_tile_comp.sv`` line 137, ``zrop_tile_decomp.sv`` lines 119 and 120,
+whose clock runs in idle only on the start edge).
+
+The proof compares every output of the intake in every cycle, except these
+three, which it compares when the slice reads them: ``request_word`` with
+``request_send``, ``victim_address`` while ``request_word`` carries
+``OP_WRITE``, and ``service_slot`` with ``compress_start`` or
+``expand_start``. That the slice reads them only then is the RTL structure
+quoted above, not part of the proof. The invariants are that every other
+register is equal in both, that the mutant's slot is 0 in ``S_RUN`` with I1
+empty and both are 0 in ``S_FLUSHED``, that the slots are equal outside
+``S_RUN`` and ``S_DRAIN``, that I1 is full while a miss is served and that
+``sweeping`` is set only in a flush. The self-test drops the clear from the
+flush start, so that a sweep can start at the slot of the last miss.
+
+``zrop_tile_comp.sv:245``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line loads three registers of the compressor's datapath at
+``take_diagonal``::
+
+    if (take_diagonal) begin
+      offset         <= base_difference[13:0];
+      offset_fits    <= fits(base_difference, 14);
+      same_gradients <= (gx[1] == gx[0]) && (gy[1] == gy[0]);
+
+The mutant loads ``same_gradients`` on every edge of the datapath clock
+except the ``take_diagonal`` one. The register is read only by
+``use_offset`` (line 253), which only feeds ``entry_next``, and that is
+registered only at ``decide`` (lines 280 and 281). The gradients change only at
+``take_candidates``, in step 2 of the analysis. The design takes the compare
+at step 3 and the mutant again from step 4 on, both from the same gradients,
+and ``decide`` comes at step 22. The datapath clock runs through the analysis,
+because its gate is enabled by ``busy`` (line 165), and a new analysis always
+starts at step 0 (line 100), also after a reset in mid-analysis.
+
+The proof compares every output of the compressor in every cycle. The clock
+gate is simulated with its latch, so the proof runs with ``multiclock on``.
+The invariants are that every other register is equal in both, that
+``take_candidates``, ``take_diagonal`` and ``decide`` come exactly at steps
+2, 3 and 22 of the analysis and the step never passes 22, and that
+``same_gradients`` equals the compare of the current gradients from step 4
+in the design and from step 5 in the mutant. The self-test never loads
+``same_gradients``, so an offset-form entry comes out as two planes.

@@ -23,7 +23,7 @@ ci_step = if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_O
 
 # The function checks and the flow run side by side: two signoff runs of
 # CI_JOBS threads beside one flow run of NUM_CORES threads.
-ci-steps: ci-lock ci-top-function ci-slice-function ci-flow
+ci-steps: ci-lock ci-top-function ci-slice-function ci-flow ci-lanes
 
 .PHONY: ci-lock ci-top-function ci-slice-function ci-flow
 ci-lock:
@@ -50,3 +50,9 @@ ci-flow:
 	  openroad -exit -no_init -no_splash tests/cases/floorplan_bad.tcl && \
 	  ! TARGETS=flow/zrop_slice/targets.tcl DB=$(CI_OUT)/floorplan_bad.odb FLOW_CONFIG=flow/zrop_slice/config.mk \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl)
+
+# The bench's cases at four lanes (mk/lanes.mk), two threads
+.PHONY: ci-lanes
+ci-lanes:
+	@$(call ci_step,lanes4,$(MAKE) --no-print-directory lanes LANES_OUT=$(CI_OUT)/lanes LANES_JOBS=2)
+	@$(call ci_step,lanes4_check_catches_faults,$(MAKE) --no-print-directory lanes-selftest LANES_OUT=$(CI_OUT)/lanes LANES_JOBS=2)

@@ -181,7 +181,22 @@ module zrop_depth_test #(
   end
 
   assign write_enable = w_valid && zwrite && (w_pass != 8'd0) && write_edge;
-  assign res_data     = {w_tag, w_pass};
+
+  // With four lanes, view 0 of the next quad-pair enters w_pass one cycle
+  // before its result, so the last result is held for res_data in between.
+  if (LANES == 8) begin : g_result_direct
+    assign res_data = {w_tag, w_pass};
+  end else begin : g_result_held
+    logic [17:0] res_held;
+
+    always_ff @(posedge clk) begin
+      if (res_valid) begin
+        res_held <= {w_tag, w_pass};
+      end
+    end
+
+    assign res_data = res_valid ? {w_tag, w_pass} : res_held;
+  end
 
   // last row written
   always_ff @(posedge clk) begin

@@ -823,14 +823,15 @@ module zrop_tb;
 
   task automatic phase_wait_body(input int phase, input int limit = 60000);
     longint start = cycle;
-    while (!drained(phase) && cycle - start < limit)
+    longint allowed = longint'(limit) * 8 / lanes;
+    while (!drained(phase) && cycle - start < allowed)
       @(posedge core_clk);
     if (!drained(phase))
       for (int s = 0; s < SLICES; s++)
         if (result_index[s] < phase_end(phase, s))
           fail($sformatf("phase %0d slice %0d: %0d of %0d results after %0d cycles, %0d quad-pairs taken", phase, s,
                          result_index[s] - phase_start(phase, s), phase_end(phase, s) - phase_start(phase, s),
-                         limit, send_index[s] - phase_start(phase, s)));
+                         allowed, send_index[s] - phase_start(phase, s)));
     check_reads(phase);
     @(negedge core_clk);
     for (int s = 0; s < SLICES; s++)
@@ -1110,8 +1111,8 @@ module zrop_tb;
     phase_wait(1);
     phase_finish(1);
 
-    // The bench cannot see LANES inside the design, so it states the
-    // planned value (or +lanes) and checks the measured rate against it.
+    // The bench cannot see LANES inside the design. +lanes states it (8
+    // unless given), and the measured rate is checked against it.
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE qp_per_kcycle %0d", total * 1000 / WINDOW);
   endtask
@@ -1584,6 +1585,10 @@ module zrop_tb;
       seed = 1;
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 8;
+    if (lanes != 4 && lanes != 8) begin
+      fail($sformatf("+lanes=%0d, the slice is built with 4 or 8 lanes", lanes));
+      finish_run();
+    end
     sequence_random = xorshift(32'h9E37_79B9 ^ seed);
     l2_random = xorshift(32'h0BAD_5EED ^ (seed << 8));
     north_random = xorshift(32'h0C0F_FEE1 ^ (seed << 16));
@@ -1608,9 +1613,12 @@ module zrop_tb;
         finish_run();
       end
     endcase
+    // With four lanes every hit takes two cycles, so the runs may take
+    // twice as long.
+    watchdog_cycles = watchdog_cycles * 8 / lanes;
     if ($value$plusargs("watchdog=%d", watchdog_cycles))
       $display("watchdog set to %0d cycles", watchdog_cycles);
-    $display("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, core_clk %0.4f ns, %0d lanes", test_name, seed, period_ns, lanes);
 
     load_case();
     power_on();

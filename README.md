@@ -160,9 +160,12 @@ figure and run.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing is to report that hop.
-- Three mutants survive as equivalent (`zrop_intake.sv:195`, `:264`,
-  `zrop_tile_comp.sv:245`); the reasons are in the commit message of c6a2ae6.
-  CI ran both levels' mutants again at 21aed12, with the same survivors.
+- Three mutants can survive sign-off's bench (`zrop_intake.sv:195`, `:264`,
+  `zrop_tile_comp.sv:245`), and sign-off's own proof sometimes decides the
+  first. No test can kill them: `tests/cases/mutant_equiv.sh` proves all
+  three equivalent by k-induction, and the design review gives the reasons
+  (section "Equivalent mutants"). The commit message of c6a2ae6 called them
+  equivalent without giving reasons.
 - Icarus cannot parse the RTL (explicit casts, variable indices in constant
   expressions), so the four-state reset and lookup simulations run on a Yosys
   netlist of it, whose X handling is more pessimistic than the RTL's.
@@ -170,4 +173,13 @@ figure and run.
   integration notes require that L2 owes the unit nothing then; a fix that
   needs no such rule would need a separate power-on reset (see the review
   table, S2).
-- LANES = 4 is implemented but not simulated by the bench.
+- With four lanes (`make lanes`, on a copy of the RTL whose only change is
+  the default of `LANES`), all twelve of the bench's cases first failed on one
+  rule: `res_data` changed while `res_valid` was low, because the depth test
+  wrote the next quad-pair's view 0 pass mask into the register that
+  `res_data` showed. The depth test now holds its last result at four lanes
+  (the eight-lane logic is unchanged), and all twelve pass, at 2,000
+  quad-pairs per 1,000 cycles (500 a lane) against 4,000 at eight lanes. A
+  Yosys netlist of the slice elaborated with `LANES = 4` gave wrong depths in
+  simulation where the RTL copy gives none; that was not traced further, so
+  a four-lane synthesis is not known to be correct.
