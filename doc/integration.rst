@@ -2,58 +2,326 @@ Integration notes
 =================
 
 Mollendo-ZROP sits between the raster and shader cluster on its north edge and
-L2 on its south edge, as a strip of about 720 x 141 um with an aspect of about
-5:1. It is delivered as the top ``zrop_top`` with four hardened ``zrop_slice``
-instances inside. The ports and registers are specified in the Interface
-document.
+L2 on its south edge. It is delivered as one hard block, ``zrop_top``, a strip
+of 752.22 x 155.79 um (4.8 to 1) that holds four hardened ``zrop_slice``
+instances (``u_slice0`` to ``u_slice3`` from west to east, all R0) and the
+top's own logic in a band on the L2 side. The ports, registers and protocol
+rules are given in the Interface document. The raster engine must send each
+tile pair to exactly one slice, because two slices holding the same tile pair
+would each write it back. The screen hash that picks the slice is outside the
+unit.
 
-Clocks
-------
+Outline and pins
+----------------
 
-``core_clk`` (943.3 ps, 1.06 GHz at SS, 0.63 V, 100 C) enters at a port in the
-center of the south edge, which is the root of the unit's H-tree. The insertion
-delay from that port to the registers is at most 595 ps at every corner, and
-the chip clock tree is balanced against that figure. ``apb_pclk`` (10 ns) is
-asynchronous to ``core_clk``, and the unit crosses between the two itself. In
-scan shift both clocks run at 10 ns.
+The outlines are fixed since RTL freeze and are derived in the plan, section
+"Outline at RTL freeze". The core keeps 0.54 um (two rows) inside the die on
+every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``zrop_top``
+     - 0 0 752.22 155.79 (117,188 um2)
+     - 0.54 0.54 751.68 155.25
+   * - ``zrop_slice``
+     - 0 0 179.55 64.80
+     - 0.54 0.54 179.01 64.26
+
+The height is a 3 um north margin for the top's north port buffers, the slice
+(64.80 um) and an 87.99 um band, which the 84 um metadata banks set. The width
+is four slices, three channels and two 5 um edge margins, so each channel is
+(752.22 - 2 x 5 - 4 x 179.55) / 3 = 8.01 um. Slice ``s`` therefore has its
+lower left corner at x = 5 + 187.56 s um and y = 87.99 um. The four
+``fakeram_256x128`` banks (16.72 x 84 um) stand in the band in two pairs,
+back to back under the channel between slices 0 and 1 (centered at x = 188.55
+um) and the channel between slices 2 and 3 (x = 563.67 um). Banks 0 and 2 are
+R0 with their pins west, and banks 1 and 3 are MY with their pins east.
+
+All pins are 0.024 x 0.144 um on M5 on the die edge, spread evenly over their
+span. W is the die width, so W/2 = 376.11 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - ports
+     - edge and span (x, um)
+   * - ``north<s>_*``
+     - north, over the middle half of slice s (its west edge + 44.9 to + 134.7)
+   * - ``core_clk``
+     - south, W/2
+   * - ``l2_rd_*``
+     - south, W/2 - 170 to W/2 - 45
+   * - ``apb_*``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+     - south, W/2 - 45 to W/2 - 1
+   * - ``scan_out``
+     - south, W/2 + 1 to W/2 + 12
+   * - ``l2_wr_*``
+     - south, W/2 + 12 to W/2 + 170
+
+Inside the strip each slice has its north ports between its macro groups, its
+clock pin at the center of its south edge with the other south ports either
+side, and its flush and scan pins on M4 on the west and east edges.
+
+No rows lie within 1 um of a macro, and the power grid keeps a halo of 0.5 um
+around each slice and 1 um around each bank. A lane 11 to 15 um under the
+slices lies outside every unit fence and is left to the H-tree's row, leaf
+and port buffers, and the L2 arbiter's fence leaves a 12 um column at the
+center of the south edge for the clock root buffer and the trunk. In the
+slice, each register file has a 9 um channel without rows on its pin side,
+and the corner under the east group's inner macro (10 x 10 um) has no rows
+either.
+
+The slice routes its signals and its clock on M2 to M5 above the M1 and M2
+rails, and its M5 power straps are its supply pins. The top routes signals on
+M2 to M7, over the slices on M6 and M7 only, and the H-tree on M6 and M7. M8
+and M9 carry power only, so the unit uses every layer from M1 to M9 inside
+its outline.
+
+Clock
+-----
+
+``core_clk`` (943.3 ps, 1.06 GHz at SS, 0.63 V, 100 C) enters at the port in
+the center of the south edge, which is the root of the unit's H-tree.
+``apb_pclk`` (10 ns) is asynchronous to ``core_clk``, and the unit crosses
+between the two itself through two-flop synchronizers inside a request and
+acknowledge handshake. In scan shift both clocks run at 10 ns.
+
+The H-tree is built by ``flow/zrop_top/htree.tcl`` ahead of the tree builder.
+It runs from the root buffer at the clock port up the center column, then
+west and east along the lane under the slices through a repeater on each side
+to the buffers above the bank pairs, each of which feeds the leaves of two
+slices. Every path from the root to a slice tap thus has the same buffers and
+the same wire. Positions are the script's, before legalization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - buffer (x, y in um)
+     - drives
+   * - ``htree_root`` (W/2, 1.5)
+     - the trunk up the center column to ``htree_row``
+   * - ``htree_row`` (W/2, 74.99)
+     - both row repeaters and, through two delay buffers, ``htree_center``
+   * - ``htree_row_west`` (282.33, 74.99), ``htree_row_east`` (469.89, 74.99)
+     - ``htree_west`` and ``htree_east``
+   * - ``htree_west`` (188.55, 85.99), ``htree_east`` (563.67, 85.99)
+     - two leaves each, and through one delay buffer the bank buffers of
+       their pair
+   * - ``htree_leaf<s>`` (center of slice s, 75.99)
+     - through two delay buffers the slice's ``core_clk`` pin (its tap), and
+       a port buffer for each half of slice s that has clock gates
+   * - ``htree_ports<s>_<half>`` (middle of the half, 76.99)
+     - the clock gates of the top's interface registers in that half, and
+       under slices 1 and 2 those of the evict merges
+   * - ``htree_bank<b>`` (middle of bank b's fence, 74.99)
+     - the bank's registers and clock gates
+   * - ``htree_center`` (W/2 + 2, 74.99)
+     - every other ``core_clk`` register: the crossbar, the L2 arbiter, the
+       core side of the APB block and the ungated interface registers
+
+Tree buffers are ``BUFx24_ASAP7_75t_L`` and delay buffers
+``BUFx12_ASAP7_75t_L``. The chain lengths (``HTREE_SLICE_DELAY`` = 2,
+``HTREE_CENTER_DELAY`` = 2, ``HTREE_BANK_DELAY`` = 1) are kept in the flow's
+clock tree settings and set the balance between the branches. The output
+nets of the root, row, row repeater, west, east and leaf buffers and the
+clock port's net carry a non-default rule of double width and spacing (0.064
+um on M6 and M7), and global routing holds only these nets to M6 and M7.
+The tree builder works only below the center and bank buffers and below every
+clock gate, and builds the ``apb_pclk`` tree whole. Each SRAM gets a clock
+buffer of its own, joined about 40 ps ahead of its registers, and a bank's
+SRAM joins its own pair's branch only.
+
+The chip's clock tree is balanced against the insertion limit below, which
+applies at every corner. The targets are the plan's, and the limits are those
+that the project's clock script checks at SS, TT and FF on the routed and
+extracted top with the slices' trees included (``make clock-targets``, output
+in ``build/clock_targets``). The measured figures are at SS, routed in run
+T6 and after the tree on placement parasitics in runs T6 and T7 (T7 with
+``scripts/clock_targets.sh`` on the tree's database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 14 13 13
+
+   * - figure (ps)
+     - target
+     - limit
+     - T6 routed
+     - T6 tree
+     - T7 tree
+   * - insertion, root port to any register of either level
+     - 550
+     - 595
+     - 990.8
+     - 768.9
+     - 918.2
+   * - skew across all registers of both levels
+     - 90
+     - 100
+     - 498.3
+     - 300.7
+     - 508.0
+   * - spread of the four slice tap arrivals
+     - 5
+     - 15
+     - 50.1
+     - 3.5
+     - 14.8
+
+Run T6's routed top fails all three at every corner. Both runs predate the
+tree described above, which adds the row repeaters, the bank buffers at their
+fences, the fenced units and the M6 and M7 routing of the H-tree. No run
+record measures that tree yet, placed or routed.
 
 Port budgets
 ------------
 
-The budgets are the external delays that the chip may use outside the unit,
-taken from the mean clock arrival at the unit's port registers. Inputs are
-driven by ``BUFx4_ASAP7_75t_R`` and outputs see a load of 5 fF. The minimum
-external delay is 0 on every port.
+The budgets are the external delays that the chip may use outside the unit.
+They are taken from the mean clock arrival of the top's own registers.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see a load of 5 fF.
+The minimum external delay is 0 on every port. Uncertainty is 30 ps for
+setup and 8 ps for hold on both clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 50 50
 
-   * - ports
-     - mode
+   * - ports, mode
      - maximum external delay, in and out
-   * - ``north<s>_*``
-     - ``func``
-     - 40% of the period (377.3 ps)
-   * - ``l2_*``
-     - ``func``
+   * - ``north<s>_*``, ``func``
+     - 40% of the ``core_clk`` period (377.3 ps)
+   * - ``l2_*``, ``func``
      - 472 ps
-   * - ``apb_*``
-     - ``func``
-     - 45% of the period (4.5 ns)
-   * - scan and test ports
-     - ``shift``
+   * - ``apb_*``, ``func``
+     - 45% of the ``apb_pclk`` period (4.5 ns)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``func``
+     - 40% of their clock (``apb_pclk`` for chain 15, ``core_clk`` for the
+       rest)
+   * - every port but the clocks and resets, ``shift``
      - 4 ns
+
+Outside shift, ``scan_in[0:7]`` and ``scan_out[0:7]`` carry no functional
+path, because those chains only reach the slices' scan inputs, which
+``scan_en`` = 0 deselects. They are false paths in ``func``. ``core_rst_n``
+and ``apb_presetn`` carry no input delay in ``func``. Instead the way from
+each port to the asynchronous pins of the reset synchronizers is bounded to
+943.3 ps, including the delay outside, and has no hold check. The crossings
+between ``core_clk`` and ``apb_pclk`` are bounded the same way.
 
 The north result (``north<s>_res_*``) has no back-pressure, so the receiver
 must take a result in every cycle in which it is valid.
 
-Raster engine
--------------
+Power
+-----
 
-The raster engine sends each tile pair to exactly one slice. The screen hash
-that picks the slice is outside the unit, and the unit relies on it, because
-two slices holding the same tile pair would each write it back.
+The top's grid runs from M1 to M9 on the nets ``VDD`` and ``VSS``, and its
+supply pins are the M9 straps. Each slice brings its supply out on M5 straps,
+which the top's M6 straps cross. The SRAMs' M4 rails run under M5 straps,
+which is why no macro is turned by 90 degrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - layer
+     - straps (um)
+     - role
+   * - M1, M2
+     - 0.018 wide on every row (0.54 pitch)
+     - standard cell rails
+   * - M5
+     - 0.12 wide at 5.4 pitch, in the slice at 2.16
+     - the slice's supply pins
+   * - M6, M7
+     - 0.288 wide at 5.4 pitch, 0.544 wide at 10.8
+     - M6 reaches the slices' M5
+   * - M8, M9
+     - 1.6 wide and 0.8 apart, at 25.0 pitch
+     - power only, M9 holds the pins
+
+The top's grid must be fed along its M9 straps under the full width of each
+bump, at the bump pitch, and not over all of its straps, because only those
+straps meet a bump. Static IR drop is at most 3% of the supply on each rail.
+The drops of a slice and of the top grid that feeds it add, so the limit is
+split as 0.5% inside a slice and 2.5% in the top, and sign-off checks each
+share at its level. Before the final report the flow gives M8 and M9 the
+resistance of the extraction rules, which the platform leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level
+     - IR drop limit
+     - sign-off ``ir``
+     - sign-off ``power``
+   * - ``zrop_slice``
+     - 0.5%
+     - pass (runs S5, S6)
+     - 56.7 mW (run S6)
+   * - ``zrop_top``
+     - 2.5%
+     - pass (run T6)
+     - 266.5 mW (run T6)
+
+The run records give the IR check as a pass only, without the drop that it
+measured. The SRAM power rests on estimates (1.5 mW for each
+``fakeregfile_128x64`` and 3 mW for each ``fakeram_256x128``), because the kit
+has only abstract, typical-only views of these macros.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is synchronized
+in its own clock and then drives synchronous resets only. Both clocks must run
+while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n`` alone
+     - 50 ns (5 ``apb_pclk``, 54 ``core_clk`` periods)
+     - clears the slices, the metadata valid and dirty flops, the crossbar,
+       the L2 queues and ``ENABLE``, and keeps the other configuration
+   * - ``apb_presetn`` alone
+     - 50 ns (5 ``apb_pclk`` periods)
+     - clears the APB side of the register crossing, and traffic goes on
+   * - both (cold reset)
+     - 50 ns, overlapping for the whole time
+     - both of the above, and the count of due L2 read beats
+
+A cold reset is the power-on reset of the unit. The two resets count as a cold
+reset when both are asserted at the same time for at least 50 ns. When they
+do not overlap and lie at least 4 ``core_clk`` cycles apart, they act as two
+single resets. Any other overlap can have either outcome, so the chip must not
+use one. No port accepts a transfer while the logic behind it is in reset.
+The full effects are given in the Interface document, section "Clocks and
+resets".
+
+L2's read channel must owe the unit nothing when a cold reset starts. Beats
+that are due then would be taken as answers to new requests. A core reset or
+an APB reset alone is safe in mid-traffic, since the unit counts the due
+beats and drops them. This is a listed limitation (Design review, entry S2).
+A fix that needs no such rule would need a power-on reset that also resets
+L2's read channel, which is a new port.
+
+After the cold reset, software writes ``ZCFG``, ``CLEAR_DEPTH``, ``MD_BASE``
+and ``RAW_BASE``, which no reset sets, makes sure that the metadata store in
+L2 holds a valid entry for every tile pair that will be used (normally in
+clear form, ``mode0 = mode1 = 3``, since the unit sets ``mtag`` itself), and
+then sets ``CTRL.ENABLE``. After a core reset alone, software only sets
+``ENABLE`` again.
 
 L2
 --
@@ -63,49 +331,26 @@ L2 must follow these rules on its two channels:
 * Every read request is for one word, and L2 returns each request's word once,
   in request order, after any delay.
 * A read that L2 takes after it has taken a write to the same address returns
-  the written data. The write channel has no response, so the unit cannot wait
-  for a write to complete and depends on this rule for a refill to see its own
-  eviction.
+  the written data. The write channel has no response, so the unit cannot
+  wait for a write to complete and depends on this rule for a refill to see
+  its own eviction. On its side the unit never sends a read to an address
+  while a write to that address is waiting inside it, and writes to one
+  address reach L2 in the order the unit made them.
 * L2 may hold ``l2_rd_req_ready``, ``l2_rd_rsp_valid`` and ``l2_wr_ready`` low
-  for any time. The unit keeps at most 16 reads outstanding.
-* L2's read channel owes nothing at a cold reset. Beats that are due when both
-  resets are asserted together would be taken as answers to new requests. A
-  core reset or an APB reset alone is safe in mid-traffic, since the unit
-  counts the due beats and drops them.
+  for any time. The unit keeps at most 16 reads outstanding and holds
+  ``l2_rd_rsp_ready`` high whenever its core logic is out of reset.
 
 The metadata store and the raw tile store are in L2 at word addresses that
-software writes to ``MD_BASE`` and ``RAW_BASE``. The layout of both is given in
-the Interface document, section "Tile pairs and their storage".
-
-Resets
-------
-
-Both resets are active low and asserted asynchronously. Both clocks must run
-while either reset is asserted. A cold reset, with both resets asserted together
-for the whole minimum length, is the power-on reset of the unit. The minimum
-lengths, and what each reset alone does, are given in the Interface document,
-section "Clocks and resets".
-
-Power-on sequence
------------------
-
-After the cold reset, software configures the unit before any traffic:
-
-1. Write ``ZCFG``, ``CLEAR_DEPTH``, ``MD_BASE`` and ``RAW_BASE``. These
-   registers are unknown after power-on, and no reset sets them.
-2. Make sure that the metadata store in L2 holds a valid entry for every tile
-   pair that will be used, normally in clear form (``mode0 = mode1 = 3``). The
-   unit sets ``mtag`` itself when it installs an entry.
-3. Set ``CTRL.ENABLE``.
-
-A core reset alone clears only ``ENABLE``, so after one software sets
-``ENABLE`` again and needs to write nothing else.
+software writes to ``MD_BASE`` and ``RAW_BASE``. A raw eviction is written in
+full (words 0 to 11) before its tile pair's metadata. The layout of both
+stores is given in the Interface document, section "Tile pairs and their
+storage".
 
 Frame clear
 -----------
 
-The unit has no clear operation of its own. To clear the depth of a frame,
-software keeps the unit idle while L2 is changed:
+The unit has no clear operation of its own. To clear a frame's depth,
+software keeps the unit idle while it changes L2:
 
 1. Write ``CTRL`` = 0x100. This clears ``ENABLE`` and starts a flush.
 2. Poll ``CTRL`` until bit 8 (``FLUSH``) reads 0. L2 then holds the whole
@@ -116,57 +361,115 @@ software keeps the unit idle while L2 is changed:
 5. Once the writes of step 3 are visible to the unit's L2 reads, write
    ``CTRL`` = 0x001.
 
-``ENABLE`` stays low from step 1 to step 5 because the slices take quad-pairs
-again as soon as the flush is done, and a tile pair read in before step 3 would
-bring the old depth back. Changing L2 without a flush first is not allowed,
-since the unit would keep serving the tile pairs it has cached.
+``ENABLE`` stays low from step 1 to step 5 because a tile pair read in before
+step 3 would bring the old depth back. Changing L2 without a flush first is
+not allowed, since the unit would keep serving the tile pairs it has cached.
 
-Physical integration
---------------------
+Scan and test
+-------------
 
-The height of the strip is fixed by the neighbors on both sides. North port
-pins are on the north edge above their slice, and the L2 and APB pins are on
-the south edge around the clock root. The unit routes signals on M1 to M7, and
-M8 and M9 carry power. The top's grid must be fed along its M9 straps under the
-full width of each bump, at the bump pitch. The static IR drop limit of 3% on
-each rail is split as 0.5% in a slice and 2.5% in the top.
+The unit has full scan with clock gating. Flops are swapped to ``SDFH`` cells
+after floorplan and stitched by location after global placement. ``SDFH``
+has only an inverted output, which the chain takes, so the data inverts at
+every flop along a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - chains
+     - clock
+     - route
+   * - 0 to 7
+     - ``core_clk``
+     - from ``scan_in`` through slices 0 to 3 to ``scan_out``, one horizontal
+       band of each slice per chain, west to east
+   * - 8 to 14
+     - ``core_clk``
+     - top logic by clock branch, in the order leaf 0, west banks, leaf 1,
+       center, leaf 2, east banks, leaf 3, in serpentine 20 um columns
+   * - 15
+     - ``apb_pclk``
+     - APB block
+
+A chain that leaves a slice passes a lockup latch (``DLLx1_ASAP7_75t_R``,
+transparent while the clock is low) at each of the slice's scan outputs, and
+a top chain gets one wherever it changes clock branch. No chain mixes clocks
+or ends on the first stage of a synchronizer. Chains 8 to 15 start and end
+at a port buffer of their own (``BUFx2_ASAP7_75t_R``) beside the pin. The
+scan shift simulation (``make scan-shift``) shifts through every chain of the
+routed netlists, 8 chains of 4,247 flops in the slice (run S6) and 16 chains
+of 30,076 flops in the top (run T6).
+
+In ``shift`` the constraints set ``scan_en``, ``test_mode`` and both resets to
+1 by case analysis, so the resets are held released. In ``func`` they set
+``scan_en`` and ``test_mode`` to 0. The tester
+must hold both resets released during shift, because a reset between shifts
+belongs to a test's capture (Interface document, section "Scan and test").
+The clock gates' test enables take ``scan_en`` at the top and ``scan_en`` or
+``test_mode`` in the slices, so every gate passes the clock in shift. With
+``test_mode`` at 1 each reset synchronizer is bypassed and the reset port
+drives its reset tree directly, which lets the tester control reset in
+capture.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for ``zrop_slice`` and ``zrop_top``:
+``make handoff`` builds the views from the final databases of both levels
+into ``build/handoff``, with one folder for each level and a generated
+``manifest.md`` that gives the commit, the state of the working tree, the
+databases used and the size and SHA-256 of every file. Each level's folder
+holds the files below, named after the level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - view
-     - note
-   * - GDS, LEF
-     - layout and abstract
-   * - Liberty
-     - written with the scan ports in a second SDC, so that ``shift`` has
-       scan arcs
-   * - netlist, SPEF
-     - final netlist and extracted parasitics
-   * - SDC
-     - one per mode (``func`` and ``shift``)
+   * - file
+     - contents
+   * - ``.gds``, ``.lef``
+     - the final layout (the top's with the slices merged in) and its
+       abstract
+   * - ``_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+   * - ``.v``, ``_physical.v``
+     - gate netlist without physical-only cells, and with fill, tap and
+       decap cells and supply pins
+   * - ``.spef``
+     - parasitics for SS, TT and FF
+   * - ``_func.sdc``, ``_shift.sdc``
+     - the constraints of each sign-off mode, written flat at SS
 
-The hand-off also contains the H-tree script with its measured tap spread, the
-slice budgets and the flat timing across both levels. Figures that depend on the
-SRAM views are estimates, because the kit has only abstract, typical-only views
-of ``fakeregfile_128x64`` and ``fakeram_256x128``.
+The slice's LEF and Liberty are copies of the views that the top's flow and
+sign-off read. The top's Liberty is written one corner a session, because
+with several corners loaded the timing model writer gives every view the slow
+clock-to-output, which would hide hold. Every view is written without the
+SDC's driving cells and with the clock propagated, so each arc holds the
+level's own clock latency. ASAP7 has a single extraction rule set, so each
+level has one SPEF, and sign-off times SS, TT and FF on that same extraction.
+Times are in ps and capacitances in fF. The target stops before writing if an
+input is missing, if the slice's views are older than its database, or if
+the top is older than the slice (``HANDOFF_ALLOW_OLD_TOP=1`` hands such a pair
+off with a warning in the manifest).
+
+``make handoff-check`` times the top in a fresh OpenROAD session from the
+kit's LEF and SS Liberty and the hand-off files alone (the slice's LEF and
+slow Liberty, the top's netlist, ``func`` SDC and SPEF), as the chip would
+read them. It fails on a missing input, an instance without a timing model,
+an unconstrained endpoint, a loaded driver without parasitics or a run past
+1,800 s, and writes setup and hold to ``build/handoff/check.txt``.
+``make handoff-selftest`` runs both targets on six broken inputs, each of
+which must fail for its own fault. No run record holds a hand-off or its
+check yet.
 
 Not yet signed off
 ------------------
 
-.. note::
-
-   Open items, kept current until the unit is signed off.
-
-   * Flat sign-off at both levels has not run yet.
-   * A cold reset with L2 read beats owed is not handled (L2 must owe
-     nothing, see above).
-   * Tap spread, insertion delay and skew are not yet measured.
-   * Static IR drop, hold-buffer area and SLVT share are not yet measured.
-   * The throughput goal is not yet measured by the workload run.
+Neither level has passed sign-off. The slice's last full sign-off run (S6)
+and the top's (T6) both gave SIGNOFF FAIL, and every miss is listed with its
+figure and run in the README, section "Open items", and in the sign-off
+pending list. Since T6 the top has moved its bank pairs to W/4 and 3W/4 (run
+T7), fenced its units and gained the H-tree described above, but no run
+record has taken that top through routing, clock measurement or sign-off.
+Until one does, the views handed off serve integration trials only, and the
+clock and timing figures here are those of the runs they name.
