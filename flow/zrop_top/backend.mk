@@ -5,16 +5,18 @@ include $(FLOW_DIR)/backend.mk
 # Clock tree
 export PRE_CTS_TCL        = $(FLOW_DIR)/zrop_top/cts_pre.tcl
 export HTREE_BUFFER       = BUFx24_ASAP7_75t_L
-# Delay buffers ahead of the slice pins and the center branch, so that the
-# slices' and the center's registers come near the interface registers,
-# which sit below a clock gate and its tree (see htree.tcl)
+# Delay chains bring the top's branches to the slices' registers, which sit
+# one slice tree (about 250 ps at SS) below the slice pins. Run T8's first
+# tree, with two delay buffers ahead of each slice pin, two ahead of the
+# center and one ahead of each bank pair, had the slices' registers at 647
+# to 704 ps, the center at 476 to 590, the banks at 498 to 537 and the ports
+# at 531 to 706 (placement parasitics). The slice pins now take the leaf
+# directly and the top's branches take the delay.
 export HTREE_DELAY_BUFFER = BUFx12_ASAP7_75t_L
-export HTREE_SLICE_DELAY  = 2
-export HTREE_CENTER_DELAY = 2
-# The bank branches start at the west and east buffers, which the center
-# branch reaches only through the row buffer, so they take one delay buffer
-# less than the center.
-export HTREE_BANK_DELAY   = 1
+export HTREE_SLICE_DELAY  = 0
+export HTREE_CENTER_DELAY = 4
+export HTREE_PORT_DELAY   = 1
+export HTREE_BANK_DELAY   = 3
 export SRAM_CLOCK_MASTERS = fakeram_*
 export SRAM_CLOCK_PINS    = clk
 

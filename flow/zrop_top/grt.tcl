@@ -35,7 +35,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Repair on the global route ran 2 h 26 min in run T7 (8,769 s in
+# repair_timing alone) for -548.5 ps. It now works on the worst tenth of the
+# failing endpoints' TNS, and the last misses go to the routed database's ECO.
 estimate_parasitics -global_routing
+set ::env(TNS_END_PERCENT) 10
 repair_timing_helper -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement

@@ -174,7 +174,8 @@ dict for {key terms} $half_gates {
   lassign $key index half
   set x [expr { [lindex $slice_centers $index] + ($half - 0.5) * $slice_width / 2 }]
   set port [tree_buffer htree_ports${index}_$half $x $port_y]
-  feed $port [output_net [lindex $leaves $index]]
+  feed $port [delay_chain htree_ports${index}_${half}_delay $::env(HTREE_PORT_DELAY) \
+    [expr { $x + 2.0 }] $port_y [output_net [lindex $leaves $index]]]
   foreach term $terms {
     $term connect [output_net $port]
   }

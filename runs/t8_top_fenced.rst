@@ -1,0 +1,75 @@
+T8: top with fenced units and a repeated H-tree
+===============================================
+
+T8 is the first top run with its units kept by synthesis and fenced, and
+with the H-tree rebuilt around the fences (commits 1b78924 to 4392124, the
+delay chains of ``zrop_top/backend.mk``). The slice views are those of the
+slice with its corner fixes, after its tree.
+
+Synthesis and placement
+-----------------------
+
+Synthesis keeps every module above about 150 NAND2 equivalents: the four
+slice ports, the four banks, the crossbar, the L2 arbiter with its fill and
+evict packers, the APB registers and the two evict merges. The top has 62,460
+cells after synthesis against 58,260 flat (area +0.8%). Every fenced unit's
+registers lie inside its fence (``make unit-positions`` on the placed top)::
+
+    unit                     registers         x p10 p50 p90 (um)         y p10 p50 p90 (um)   outside result
+    gen_port0                    1256     54.3    112.4    157.2     78.6     83.2     86.1         0 pass
+    gen_port1                    1256    250.2    301.3    350.8     78.3     82.3     85.9         0 pass
+    gen_port2                    1256    416.8    477.8    528.6     78.6     83.4     86.1         0 pass
+    gen_port3                    1256    601.0    656.6    715.1     78.6     82.9     86.1         0 pass
+    u_apb_regs                    219    343.6    361.3    374.9     24.3     26.7     30.2         0 pass
+    u_evict_merge_east            194    475.4    493.3    507.4     52.1     53.7     55.1         0 pass
+    u_evict_merge_west            194    292.6    301.4    319.4     51.6     53.5     55.4         0 pass
+    u_l2_arb                     4150    273.6    406.5    493.3      2.7     11.6     19.7         0 pass
+    u_md_cache_gen_bank0          834    151.8    159.1    167.2     14.8     41.3     65.6         0 pass
+    u_md_cache_gen_bank1          834    209.7    216.8    224.5     10.8     39.4     64.3         0 pass
+    u_md_cache_gen_bank2          834    527.3    534.1    541.4      9.7     38.9     66.2         0 pass
+    u_md_cache_gen_bank3          834    584.0    591.3    598.5     10.8     37.3     65.1         0 pass
+    u_xbar                         32    371.7    376.6    383.0     42.9     48.1     50.0         - no fence
+
+Against T7 (slice 0's interface registers at x = 241 um median, bank 0's up
+to 170 um from its SRAM), every unit now sits by the pins it serves. The
+crossbar has no fence and its 7,480 cells gather between 363 and 454 um
+(10th to 90th percentile), at the middle of the band (review C13).
+
+Three placements were needed. In the first, the scan swap rebuilt every
+flop outside its group, so that only clock gates stayed fenced; the swap now
+keeps a rebuilt flop in its fence. In the second, 141 cells were left across
+fence edges that were not on the site grid (DPL-0008); the edges are now
+snapped to the site and row grid.
+
+Placed timing at SS (ideal clock, ``make top-timing``) found one chain of 29
+cells behind the worst 1,244 endpoints, -332.7 ps: a bank's L2 read request
+through the read arbiter, the address select, four 32-bit write-address
+compares, the issue and the fill unit's ready into its word-address
+increment. The arbiter now compares each requester's address on its own and
+the fill unit keeps the next address in a register (4392124), and placed
+timing went to -237.9 ps with 812 failing endpoints (TNS -89.6 to -39.7 ns).
+
+Clock tree
+----------
+
+Register arrivals at SS after the tree, nominal delays, placement
+parasitics with the platform's clock wire estimate (``scripts/clock_targets.sh``
+on the tree's database)::
+
+                               first tree (slice delay 2, center 2, bank 1, port 0)   second tree (0, 4, 3, 1)
+    slice taps                 407.8 to 417.4                                         358.2 to 374.0
+    slice registers            646.8 to 704.0                                         587.4 to 664.3
+    slice ports                530.6 to 706.4                                         544.1 to 735.6
+    L2 arbiter                 475.9 to 589.5                                         517.9 to 646.9
+    banks                      497.5 to 537.1                                         542.2 to 612.7
+    insertion, skew            706.4, 230.5                                           735.6, 217.7
+    hold buffers after repair  9,425                                                  7,429
+    setup after the tree's repair  -181.6 ps, 899 endpoints                           -167.7 ps, 261 endpoints
+
+The second tree brings the top's branch means (540 to 622 ps) within 90 ps
+of the slices' registers (mean about 627 ps). The estimate puts the clock
+wires at the platform's 51 ohm/um, where the H-tree's double-width M6 and
+M7 have about a tenth of that, so the taps and the slices' registers are
+later here than they will be on the routed top. The skew is set by a few
+late gated trees in slice ports 0 and 1 (up to 736 ps) and the earliest
+L2 arbiter registers (518 ps).

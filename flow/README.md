@@ -20,7 +20,7 @@ every build lands under `build/` (`build/zrop_slice`, `build/zrop_top`).
 | `make slice-timing`, `top-timing`, `timing` | placed timing at SS in `build/<level>/reports/placed_timing_ss.txt` |
 | `make slice-image`, `top-image` | a PNG of the placed level in `build/` |
 | `make ci-place` | the slice through placement, then the gate below |
-| `make slice-eco`, `top-eco` | one repair round on the placed database, written as `eco.odb` |
+| `make slice-eco`, `top-eco` | repair on the routed database and a routing ECO of the changed nets, written as `5_4_eco.odb`; `*-final` runs it first |
 | `make handoff` | from the final databases, each level's GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and func and shift SDCs, with a manifest, in `build/handoff` (the slice's LEF and Liberty are copied from `slice-views`) |
 | `make handoff-check`, `handoff-selftest` | the top timed from its hand-off files in a fresh OpenROAD session, in `build/handoff/check.txt`, and both targets on broken inputs |
 
@@ -83,7 +83,7 @@ on global-route parasitics. The SDC is then read again, so that port budgets
 count from the tree's mean arrival, and timing is repaired.
 
 Routing uses M2 to M5 in the slice and M2 to M7 at the top, with the top's
-clock nets on M4 to M7. The slice's global route (`zrop_slice/grt.tcl` in
+non-leaf clock nets on M6 and M7. The slice's global route (`zrop_slice/grt.tcl` in
 place of the stock step) takes the tree builder's double-spacing rule off the
 slice's clock nets, derates M3 to M5 by a tenth and M2 by a quarter, runs 50
 rounds, allows what overflow is left, and then repairs slew, setup and hold
@@ -91,12 +91,29 @@ on the global-route parasitics as the stock step does; detailed routing runs
 twelve rounds (`zrop_slice/route.mk`). The top's global route
 (`zrop_top/grt.tcl`) keeps the rule on the H-tree's own nets only (by exact
 name), derates M3 to M7 by a tenth, runs up to 30 rounds, allows what
-overflow is left and repairs on its parasitics; with the bank pairs at W/4
-and 3W/4 it has no overflow (run T7), and that repair took 2 hours 26
-minutes against a clock that the tree still has to fix. Its detailed routing
-runs two rounds (`zrop_top/route.mk`), set when the first route overflowed
-over the bank pairs (run T6). The finishing stage writes `6_final.*` and
-the GDS.
+overflow is left and repairs on its parasitics, setup on the worst tenth of
+the failing endpoints' TNS (run T7's full repair took 2 hours 26 minutes).
+Its detailed routing runs six rounds (`zrop_top/route.mk`).
+
+The ECO stage (`lib/eco_route.tcl`) repairs the routed database on its own
+extracted parasitics, since the global route's estimate can be far off: on
+run S8 the worst path read +39 ps there and -45 ps once routed. A separate
+session extracts `5_route.odb` into a SPEF, which is read for each corner,
+and the SDC is read again so that the port budgets count from the routed
+tree. After the fill cells are removed, repair fixes slew and capacitance,
+then setup, then hold. Every cell that kept its master is locked while the
+new and resized cells are legalized, so nothing else moves. The nets whose
+pins changed, or that touch a new, resized or moved cell, lose their wires
+and are routed again globally (incrementally) and then in detail, and only
+they keep route guides, because the router works on every net that has
+them. Where the router stops with DRT-1231 on a pin without an access
+point, the nets of the pins it names are routed again too, up to three
+times. Fill and the supply connections follow, and `5_4_eco.odb` is
+written. Each level sets the global route's layer adjustments
+(`ECO_LAYER_ADJUSTMENTS`) and the bound on detailed rounds
+(`ECO_ROUTE_ITERATIONS`) in its `backend.mk`. The finishing stage takes
+`5_4_eco.odb` in place of the fill step's database (the platform has no
+metal fill) and writes `6_final.*` and the GDS.
 
 The slice's views for the top are written one corner a session
 (`lib/views.tcl`), from an SDC without driving cells, and, once the slice has
@@ -109,28 +126,35 @@ which the platform leaves out.
 ## Clock H-tree
 
 The top's root buffer stands at the `core_clk` pin in the middle of the south
-edge. The trunk runs up the center column to a row buffer 8 um under the slice
-row, which feeds a west and an east buffer over the midpoints of slices 0 and
-1 and of slices 2 and 3, and the center buffer. The west and east buffers each
-feed two leaf buffers 3 um under the slice centers. Each leaf drives its
-slice's clock pin through two delay buffers, and a port buffer for each half
-of the slice's width that holds clock gates of the top's interface under that
-slice (`gen_port[s]`, and the evict merges under slices 1 and 2); the gates
-hang on it directly and the tree builder works below each gate. The ungated
-interface registers, the crossbar, L2 arbiter and the rest hang on the
-center buffer, which the row buffer feeds through two delay buffers. The
-west and east buffers stand 2 um under the slices, above the bank pairs, and
-each metadata bank's registers hang on a buffer of their own at their mean
-location, fed from the west or east buffer through `HTREE_BANK_DELAY` (one)
-delay buffers. The delay buffers (`BUFx12_ASAP7_75t_L`, `HTREE_SLICE_DELAY` and
-`HTREE_CENTER_DELAY`) bring the slices' and the center's registers toward the
-gated interface registers, which sit below a gate and its tree of up to four
-levels. The H-tree nets carry a non-default rule of double width and spacing
-(defined on M6 and M7), and the global router places them among M4 to M7,
-where the clock nets may run; the specification puts the H-tree on M6 and
-M7, which the flow does not yet hold to (run T6). Repair leaves clock nets
-alone. The tree buffers are
-`BUFx24_ASAP7_75t_L`.
+edge, in a 12 um column that the L2 arbiter's fence leaves free. The trunk
+runs up the center column to a row buffer 13 um under the slice row, in the
+lane between the slice ports' fences and the banks' fences. The row buffer
+feeds the center branch and, through a repeater halfway along each side, a
+west and an east buffer over the midpoints of slices 0 and 1 and of slices 2
+and 3, 2 um under the slices above the bank pairs. Each of those feeds two
+leaf buffers 12 um under the slice centers. Each leaf drives its slice's
+clock pin (through `HTREE_SLICE_DELAY` delay buffers) and, through
+`HTREE_PORT_DELAY` delay buffers, a port buffer for each half of the slice's
+width that holds the clock gates of the top's interface under that slice
+(`gen_port[s]`, and the evict merges under slices 1 and 2). The gates hang
+on it directly and the tree builder works below each gate. The ungated
+interface registers, the crossbar, the L2 arbiter and the rest hang on the
+center buffer, which the row buffer feeds through `HTREE_CENTER_DELAY`
+delay buffers. Each metadata bank's registers hang on a bank buffer in the
+lane over its fence, fed from the west or east buffer through
+`HTREE_BANK_DELAY` delay buffers, and each bank's SRAM joins that branch
+only. The delay counts are set in `zrop_top/backend.mk` from a tree run's
+arrivals. The H-tree nets carry a non-default rule of double width and
+spacing on M6 and M7, and global routing holds the non-leaf clock nets to
+M6 and M7 (`zrop_top/route.tcl`). Repair leaves clock nets alone. The tree
+buffers are `BUFx24_ASAP7_75t_L`, the delay buffers `BUFx12_ASAP7_75t_L`.
+
+The top's units are kept as modules by synthesis (modules above about 150
+NAND2 equivalents) and fenced by `zrop_top/floorplan.tcl`: each slice port
+under its slice, each bank beside its SRAM's pins, the L2 arbiter and the
+APB registers at the south edge, and the evict merges under slices 1 and 2.
+`make unit-positions` reports every fenced unit's registers against its
+fence on the placed top and fails if one is outside.
 
 ## Constraints
 
