@@ -6,11 +6,10 @@
 # along the row, and the center branch. Each of those feeds two leaf buffers
 # under the slice centers. A leaf drives, through
 # HTREE_SLICE_DELAY delay buffers, its slice's clock pin, and a buffer for
-# each half of the slice's width, which drives the clock gates of the top's
-# interface in that half. The few ungated registers of the interface join the
-# center branch, which the row buffer feeds through HTREE_CENTER_DELAY delay
-# buffers. Paths from the root to the four slice pins have equal wires and
-# equal cells.
+# each half of the slice's width, which drives the clock gates and the
+# ungated registers of the top's interface in that half. The center branch
+# leaves the row buffer through HTREE_CENTER_DELAY delay buffers. Paths from
+# the root to the four slice pins have equal wires and equal cells.
 #
 # The metadata bank pairs stand under the west and east buffers (review R6).
 # Each bank's registers hang on a buffer of their own at the top of the
@@ -135,8 +134,11 @@ foreach leaf $leaves x $slice_centers index {0 1 2 3} {
 }
 
 # Sinks to their branch: a slice to its leaf's delay chain, the interface
-# clock gates by half of the slice's width to a port buffer, a bank's
-# registers to its bank buffer, the rest to the center branch
+# clock gates and ungated registers by half of the slice's width to a port
+# buffer, a bank's registers to its bank buffer, the rest to the center
+# branch. On the center branch, slice 0's and 1's ungated interface registers
+# came at up to 736 ps against 597 ps for their half's gated ones (run T8),
+# through 280 um of the tree builder's wire from the center.
 set half_gates [dict create]
 set bank_sinks [dict create]
 set moved [dict create leaf 0 gates 0 bank 0 center 0]
@@ -151,7 +153,7 @@ foreach term $sinks {
     continue
   }
   set branch [clock_branch $name]
-  if { [regexp {^leaf([0-3])$} $branch -> index] && [string match ICG* [[$inst getMaster] getName]] } {
+  if { [regexp {^leaf([0-3])$} $branch -> index] } {
     set x [microns [lindex [$inst getLocation] 0]]
     set half [expr { $x < [lindex $slice_centers $index] ? 0 : 1 }]
     dict lappend half_gates "$index $half" $term
@@ -223,7 +225,7 @@ proc sram_tree_root { inst_name } {
   return ""
 }
 
-utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved gates] interface clock gates on [llength $ports] port buffers, [dict get $moved bank] bank sinks on [llength $bank_buffers] bank buffers, [dict get $moved center] sinks on the center branch"
+utl::info FLW 301 "H-tree: [dict get $moved leaf] slice pins on leaves, [dict get $moved gates] interface clock gates and registers on [llength $ports] port buffers, [dict get $moved bank] bank sinks on [llength $bank_buffers] bank buffers, [dict get $moved center] sinks on the center branch"
 
 # Double width and spacing on M6 and M7 for the H-tree nets
 create_ndr -name htree -width {M6:0.064 M7:0.064} -spacing {M6:0.064 M7:0.064}
@@ -237,11 +239,14 @@ foreach name $htree_nets {
 }
 set ::htree_nets $htree_nets
 
-# The tree builder works below the center buffer, the bank buffers and every
-# clock gate, and
+# The tree builder works below the center buffer, the port and bank buffers
+# and every clock gate, and
 # builds the APB clock's tree whole. Its long-wire repair is left off, because
 # it buffered one H-tree branch and not the other.
 set tree_roots [list [[output_net $center] getName]]
+foreach port $ports {
+  lappend tree_roots [[output_net $port] getName]
+}
 foreach buffer $bank_buffers {
   lappend tree_roots [[output_net $buffer] getName]
 }
