@@ -7,7 +7,7 @@ derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
 otherwise; for runs that went through sign-off (S5, S6, T6) slack is
 sign-off's, on the extracted layout; S7's and S8's are the flow's finishing report and
-T7's that of global routing after its repair. Overflow is that of global routing, DRC that of
+T7's that of global routing after its repair, T8's as its row says. Overflow is that of global routing, DRC that of
 detailed routing and sign-off.
 
 .. list-table::
@@ -189,3 +189,14 @@ detailed routing and sign-off.
      - 25 router
      - 6,061 with macros
      - `S8 <s8_slice_corner.rst>`_
+   * - T8
+     - top
+     - 18dd4fb
+     - global route; setup repair stopped, not converging
+     - -426.7 (global route, before repair); -237.9 placed
+     - -39,657 placed
+     - -145.5 (global route, before repair)
+     - 0 (units fenced)
+     - not routed
+     - not read
+     - `T8 <t8_top_fenced.rst>`_

@@ -73,3 +73,47 @@ M7 have about a tenth of that, so the taps and the slices' registers are
 later here than they will be on the routed top. The skew is set by a few
 late gated trees in slice ports 0 and 1 (up to 736 ps) and the earliest
 L2 arbiter registers (518 ps).
+
+A third tree hung the ungated interface registers on their half's port
+buffer instead of the center (18dd4fb). That
+brought slice ports 0 and 1 from a 736 ps maximum to 652 and 674 ps, but
+moved the port means up by about 40 ps (597 to 657 ps, a tree level under
+each port buffer) and put the ungated ones early (508 to 530 ps), so the
+skew stayed at 216.3 ps (496.2 to 712.5 ps) and the tap spread at 15.8 ps.
+The tree's repair left -124.8 ps over 1,264 endpoints (TNS -69.5 ns, against
+-12.7 ns for the second tree), with 7,115 hold buffers.
+
+Global route and why it stopped
+-------------------------------
+
+Global routing of the third tree's database ended without overflow, at
+21.5% usage, but only after all 30 extra rounds of about 70 s each (35
+minutes; T7's unfenced top took about 10). On global-route parasitics,
+before repair::
+
+    worst slack max -426.72
+    worst slack min -145.50
+
+Repair of slew and capacitance inserted 868 buffers on 549 nets in 15
+minutes. Repair of setup, now on the worst tenth of the TNS, then did not
+converge: after 570 passes in six minutes WNS moved between -333 and -363 ps
+over the same 1,880 endpoints, all on one path class, and the run was
+stopped there. The worst endpoint is the fill unit's next word address
+(``u_l2_arb/u_fill/address_next``), reached from a bank's read request
+through the L2 read arbiter's grant, the per-requester hazard select, the
+issue and the fill unit's ready into its enable. The banks stand at x = 150
+to 600 um and the arbiter in the middle, so the request and the ready each
+cross up to 225 um of the band within that one cycle. Placement parasitics
+showed -124.8 ps on it after the tree; global routing, with its real wire
+lengths and layers, shows three times that.
+
+The next step is in the RTL: the L2 read arbiter should take registered
+requests (a request register per requester, or a registered read
+candidate), so that the issue decision and the ready back to the bank or
+fill unit each have a cycle of their own. That adds one cycle to a miss's
+metadata read and to the fill reads, not to a hit, and needs the bench and
+the ordering rules (a read held behind a pending write to its address)
+checked again.
+
+T8 was not routed in detail and did not go through sign-off; T6 stays the
+top's sign-off record.

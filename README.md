@@ -10,27 +10,24 @@ with a joint metadata cache of 1,024 tile pairs, a 4x4 crossbar, an L2 fill and
 evict arbiter and APB registers. It is built in ASAP7 for 1.06 GHz (943.3 ps) at
 SS, 0.63 V and 100 C.
 
-![zrop_slice, placed at the 179.55 x 64.80 um outline with free macro channels (run S6, 4fdcc04)](runs/zrop_slice.png)
+![zrop_top, placed with its units fenced: the four slices along the north edge, the slice ports under them, the bank pairs at W/4 and 3W/4 with each bank's fence beside its pins, the L2 arbiter and APB registers at the south edge (run T8)](runs/zrop_top.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes, the review table and the
 protocol models. Run records are in `runs/`.
 
-**Status: not signed off; RTL frozen.** Both levels are built at full size
-from committed scripts, with scan chains stitched, the top's clock H-tree
-scripted, and both levels routed to GDS. The slice (run S6) went through a
-full `signoff run`: SIGNOFF FAIL, with 22 checks passing and routing, LVS,
-slack and electrical open, each in `signoff/pending` with its figure; what is
-left sits at one macro of its east group. The top's first global route
-overflowed over its metadata bank pairs (run T6), routed as it stood, and its
-full `signoff run` gave SIGNOFF FAIL with 19 checks passing (run T6). With the
-pairs moved as review R6 planned, the top's global route has no overflow (run
-T7), but its clock and timing are far off, because placement packs the
-band's logic into the middle; that run is not yet signed off. RTL freeze is declared on the RTL
-of commit 755f70d: the outlines below are derived from it in the plan
-(section "Outline at RTL freeze"), the die is 752.22 x 155.79 um (117,188
-um2), and from here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+**Status: not signed off.** Both levels are built at full size from
+committed scripts, with scan chains stitched and the top's clock H-tree
+scripted. The last full `signoff run` of each level is still S6 (slice) and
+T6 (top), both SIGNOFF FAIL with every miss in `signoff/pending`. Since then
+the slice's floorplan has been fixed at both macro groups' inner corners and
+a scripted ECO stage on the routed database repairs the last timing misses
+(`make slice-eco`, `top-eco`), and the top is synthesized with its units
+kept as modules and fenced by the pins they serve, with a repeated H-tree on
+M6 and M7 (run T8). RTL freeze was declared on the RTL of commit 755f70d;
+the outlines are derived from it in the plan (section "Outline at RTL
+freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
+since names the report, review or failing test that called for it.
 
 ## Targets and results
 
@@ -45,7 +42,7 @@ at the commit given.
 | metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
 | lanes | 4 to 8 | 8 | bench workload |
 | slice cells | about 22,000 | 27,463 at synthesis (sign-off's count; clock gates from the RTL only), 30,530 placed and routed | S6 |
-| top cells | about 15,000 | 57,878 at synthesis (T6), 58,260 (T7), over plan and over sign-off's 45,000 (pending) | T6, T7 |
+| top cells | about 53,000 (plan, corrected at first synthesis) | 57,878 at synthesis (T6), 58,260 (T7), 62,460 with the units kept as modules (T8); the locked bar is now 106,000, not yet judged by a sign-off run | T6, T7, T8 |
 | slice utilization | 54% | 53.28% routed on the 179.55 x 64.80 um outline | S6, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
 | SLVT share | at most 25% of cells | slice 8.98%, top 3.26%, routed | S6, T6, `check_layout_targets.tcl` |
@@ -58,7 +55,7 @@ at the commit given.
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (all fail, every corner); after the tree on placement parasitics 3.5, 768.9 and 300.7 ps (T6), 14.8, 918.2 and 508.0 ps (T7, SS only) | `make clock-targets` on T6; `scripts/clock_targets.sh` on T7's tree database |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics 14.8, 918.2 and 508.0 ps (T7), 15.8, 712.5 and 216.3 ps (T8, SS only, clock wires estimated at 51 ohm/um) | `make clock-targets` on T6; `scripts/clock_targets.sh` on T7's and T8's tree databases |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
 ## Building and testing
@@ -78,8 +75,10 @@ flow's own gate (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies); `signoff --early` on the placed slice and on the
 synthesized top; and `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan targets and must fail on the broken copy that
-`tests/cases/floorplan_bad.tcl` makes. The last line counts passed and failed
-steps.
+`tests/cases/floorplan_bad.tcl` makes; and the bench's cases at four lanes
+(`make lanes`) with its self-test. The last line counts passed and failed
+steps. In a fresh clone with an empty HOME it passed all its steps in about
+17 minutes at 18dd4fb.
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -87,7 +86,9 @@ self-test on a broken input in `tests/cases/`: `make targets` (hold-buffer
 area, SLVT share, utilization, slice row and strip), `make clock-targets`
 (slice tap spread, insertion, skew at every corner), `make flat-timing` (both
 levels flat in sta), `make scan-shift`, `make reset-sim` (four-state, Icarus)
-and `make lookup-count`; `make targets-selftest` and the like run the
+`make lookup-count`, `make unit-positions` (every fenced unit's registers in
+its fence on the placed top) and `make handoff` with `make handoff-check`
+(the hand-off views, see the integration notes); `make targets-selftest` and the like run the
 self-tests. `make signoff` builds both levels to GDS from the checkout, runs
 `signoff` at each and then every project check; it takes hours and runs
 outside CI. The flow is described in `flow/README.md`.
@@ -113,25 +114,26 @@ figure and run.
   by 0.7 ps (S6, FF) or 3.9 ps (S7, SS), and the slew limit on a few pins;
   an ECO on the routed database is still to be written. S7 did not go
   through sign-off.
-- Review R6: the bank pairs now stand at x = W/4 and 3W/4 and the top's
-  first global route has no overflow (T7; T6 had 74,841 at the center). The
-  crossbar is not yet split beside them: synthesis is flat, only registers
-  keep their module's name, and the placer packs the banks' and interfaces'
-  logic into the middle 250 um of the band (T7), so each bank's registers sit
-  up to 170 um from its SRAM and slice 0's interface 150 um inside slice 1.
-  Hierarchical synthesis and fences under each slice and beside each bank
-  are the next step.
-- The top's clock (T7, after the tree, placement parasitics): taps within
-  14.8 ps, but registers from 410 to 918 ps (insertion limit 595 ps, skew
-  limit 100 ps), because the port and bank buffers stand at the mean of
-  registers that placement pulled into the middle, the row wires to the west
-  and east buffers have no repeater (762 ps of slew at the west buffer after
-  global routing), and the banks' SRAM clock pins joined nets of slice 0's
-  and the center's branches, 73 to 141 um away. Hold repair after the tree
-  stopped with -56.6 ps left; the repair on the global route took 2 hours 26
-  minutes and left setup at -548.5 ps and hold at -320.3 ps. The H-tree's
-  nets carry their double-spacing rule, but the router may place them on M4
-  to M7, not only on M6 and M7 as specified.
+- The top (run T8) is now synthesized with its units kept as modules and
+  fenced by the pins they serve: every fenced unit's registers lie inside
+  their fence after placement (`make unit-positions`). The crossbar has no
+  fence and gathers at the middle of the band (review C13). Placed setup
+  went from -332.7 to -237.9 ps after the L2 read hazard was compared per
+  requester (4392124), and global routing ends without overflow, but on its
+  parasitics setup is -426.7 ps and hold -145.5 ps before repair, and the
+  setup repair did not converge and was stopped: the L2 read request from a
+  bank crosses up to 225 um to the arbiter and its ready comes back in the
+  same cycle. The fix is a registered request stage in the L2 read arbiter
+  (an RTL change with T8 as its reason), not yet made. T8 was not routed in
+  detail; T6 stays the top's sign-off record.
+- The top's clock (T8, after the tree, placement parasitics): taps within
+  15.8 ps (limit 15), registers from 496 to 713 ps (insertion limit 595 ps,
+  skew limit 100 ps). The slices' registers come 229 to 290 ps after their
+  tap, and the top's branch means (536 to 657 ps) now lie around them, but
+  the gated port trees and the L2 arbiter's deepest registers set the skew.
+  The estimate uses the platform's 51 ohm/um for every clock wire, about ten
+  times the H-tree's double-width M6 and M7, so routed figures will differ;
+  the clock script has not yet been run on a routed top with the new tree.
 - The scan hops between slices are now cut outside shift (ee901b6), with the
   scan shift simulation's chain trace as the proof that each reaches only a
   scan input; flat timing has not been run with it yet.
