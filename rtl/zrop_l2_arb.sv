@@ -223,7 +223,31 @@ module zrop_l2_arb (
   logic [2:0]       dest_code;
   logic [2:0]       dest_out;
 
-  assign read_request = {fill_rd_valid, md_rd_valid};
+  // A bank's read request crosses the band to the arbiter, so it is taken
+  // into a slot here first, and the bank sees the slot's state as its ready.
+  // A bank has one read outstanding, so one slot a bank keeps its rate.
+  logic [3:0]       md_slot_valid;
+  logic [3:0][31:0] md_slot_addr;
+
+  assign md_rd_ready = ~md_slot_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_slot_valid <= '0;
+    end else begin
+      md_slot_valid <= (md_slot_valid | md_rd_valid) & ~(issue ? read_pick[3:0] : 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!md_slot_valid[b]) begin
+        md_slot_addr[b] <= md_rd_addr[b];
+      end
+    end
+  end
+
+  assign read_request = {fill_rd_valid, md_slot_valid};
 
   zrop_rr_arb #(
     .N (5)
@@ -240,7 +264,7 @@ module zrop_l2_arb (
     dest_code = '0;
     for (int b = 0; b < 4; b++) begin
       if (read_pick[b]) begin
-        read_addr = read_addr | md_rd_addr[b];
+        read_addr = read_addr | md_slot_addr[b];
         dest_code = dest_code | {1'b0, 2'(b)};
       end
     end
@@ -264,7 +288,7 @@ module zrop_l2_arb (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      request_hazard[b] = write_waiting(md_rd_addr[b]);
+      request_hazard[b] = write_waiting(md_slot_addr[b]);
     end
     request_hazard[4] = write_waiting(fill_rd_addr);
   end
@@ -276,7 +300,6 @@ module zrop_l2_arb (
   assign issue    = (read_request != '0) && !hazard && room && !read_skid_valid;
   assign read_pop = l2_rd_req_valid && l2_rd_req_ready;
 
-  assign md_rd_ready   = issue ? read_pick[3:0] : 4'd0;
   assign fill_rd_ready = issue && read_pick[4];
 
   always_ff @(posedge clk) begin
