@@ -117,3 +117,15 @@ checked again.
 
 T8 was not routed in detail and did not go through sign-off; T6 stays the
 top's sign-off record.
+
+T9: the bank read slot
+----------------------
+
+With each bank's L2 read request taken into a slot at the arbiter
+(9b4bbe5), the same floorplan and tree settings give placed setup of -111.4
+ps over 1,165 endpoints (TNS -58.2 ns), against -237.9 ps for T8. The worst
+path is now slice 0's request register, through the fill unit's choice of
+its tile pair address and the word-base adder, into the fill unit's next
+address (21 cells, from x = 100 um to the center), followed by the L2 write
+channel's ready port into the write data register (-103.7 ps, a port
+budget). Every fenced unit's registers are again inside their fences.
