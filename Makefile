@@ -68,7 +68,7 @@ grt_run_zrop_top   = run RUN_SCRIPT=$(CURDIR)/flow/zrop_top/grt.tcl RUN_LOG_NAME
 
 # Stages of one block
 define block_stages
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final \
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final \
 	$(2)-timing $(2)-image
 $(2)-synth: $(3)
 	@PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(4) > /dev/null
@@ -100,9 +100,19 @@ $(2)-route: $(2)-grt
 	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,$(wildcard flow/$(1)/route.mk)) \
 	  $(call orfs,$(1),$(TREE_VIEWS)) $(route_settings_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(2)-final: $(2)-route
-	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,route,$(call final_inputs,$(1))) \
-	  $(call orfs,$(1),$(TREE_VIEWS)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# Repair on the routed database's extracted parasitics and a routing ECO of
+# the nets it changed (lib/eco_route.tcl), written as 5_4_eco.odb
+$(2)-eco: $(2)-route
+	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/backend.mk flow/$(1)/backend.mk) \
+	  $(call orfs,$(1),$(TREE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# The ECO has placed the fill already and the platform has no metal fill, so
+# its database stands in for 6_1_fill.odb.
+$(2)-final: $(2)-eco
+	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,eco,$(call final_inputs,$(1))) \
+	  sh -c 'cd "$$$$1" && cp 5_4_eco.odb 6_1_fill.odb && cp 5_4_eco.sdc 6_1_fill.sdc && \
+	    cp 5_4_eco.sdc 6_final.sdc && cd "$$$$2" && shift 2 && exec "$$$$@"' final \
+	  $(call results,$(1)) $(CURDIR) $(call orfs,$(1),$(TREE_VIEWS)) do-6_report do-gds
 
 $(2)-timing: $(2)-place
 	$(call stage,$(1),timing,$(BUILD)/$(1)/reports/placed_timing_ss.txt,place,flow/lib/timing.tcl $(5)) \
@@ -165,10 +175,3 @@ ci-place: slice-place
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/zrop_slice $(BUILD)/zrop_top
-
-# Timing ECO round on the latest placed database
-.PHONY: slice-eco top-eco
-slice-eco: slice-place
-	$(call orfs,zrop_slice) run RUN_SCRIPT=$(CURDIR)/flow/zrop_slice/eco.tcl ECO_INPUT=3_place.odb
-top-eco: top-place
-	$(call orfs,zrop_top) run RUN_SCRIPT=$(CURDIR)/flow/zrop_top/eco.tcl ECO_INPUT=3_place.odb

@@ -1,10 +1,14 @@
 include = "signoff/zrop_slice.limits.toml"
 design = "designs/zrop_slice.json"
 
+# The build folder may be given on the command line (-D build=build/other)
+[vars]
+build = "build"
+
 [files]
-synth = "build/zrop_slice/results/asap7/zrop_slice/base/1_2_yosys.v"
-odb = "build/zrop_slice/results/asap7/zrop_slice/base/6_final.odb"
-gds = "build/zrop_slice/results/asap7/zrop_slice/base/6_final.gds"
+synth = "$build/zrop_slice/results/asap7/zrop_slice/base/1_2_yosys.v"
+odb = "$build/zrop_slice/results/asap7/zrop_slice/base/6_final.odb"
+gds = "$build/zrop_slice/results/asap7/zrop_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

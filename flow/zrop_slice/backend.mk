@@ -15,3 +15,8 @@ export CTS_CLUSTER_DIAMETER = 15
 # worse than the block alone, and the scan chains' 4,300 hold buffers at the
 # shared 10 ps margin crowded the macro channels.
 export HOLD_SLACK_MARGIN = 6
+
+# Routing ECO after detailed routing (lib/eco_route.tcl), with the global
+# route's capacities of grt.tcl and a bound on its detailed rounds
+export ECO_LAYER_ADJUSTMENTS = M2 0.25 M3-M5 0.10
+export ECO_ROUTE_ITERATIONS  = 8

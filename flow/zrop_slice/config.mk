@@ -17,6 +17,14 @@ export FOOTPRINT_TCL       = $(FLOW_DIR)/zrop_slice/floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/zrop_slice/pdn.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
+# The macro placer moves nothing here, since floorplan.tcl fixes every macro,
+# but it stops on any fixed standard cell inside its area (MPL-0050), and the
+# write mask ties stand fixed under the channels. Its area is therefore kept
+# to the macro row (y from 30.0 um, the macros start at 30.624 um).
+export RTLMP_FENCE_LX = 0.54
+export RTLMP_FENCE_LY = 30.0
+export RTLMP_FENCE_UX = 179.01
+export RTLMP_FENCE_UY = 64.26
 
 # Placement
 # At 0.70 the placer packed the logic into the middle at that density and left

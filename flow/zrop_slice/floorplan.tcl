@@ -101,15 +101,108 @@ foreach inst [lrange $memories 3 5] index {2 1 0} {
   cut_rows_between [expr { $x - $channel }] $x $free_y0
 }
 
-# The corner under the east group's inner macro, where that macro's pin
-# channel opens into the band, has no rows: 10 um wide across the macro's
-# west edge and 10 um deep. With cells there, detailed routing left all of its
-# 75 violations in x = 134 to 138 um, y = 18 to 32 um, with no global-route
-# overflow anywhere (run S7). A placement blockage instead kept the tap step's
-# endcaps inside it, which detailed placement rejects.
+# Inner corners
+# The band under each group's inner macro has no rows, 12 um deep, from 2 um
+# beyond the macro's outer edge to 4 um beyond its inner edge. Every wire
+# between the outer two macros or the logic under them and the middle of the
+# slice passes there, and global routing used M2 and M4 to 93 to 100% in
+# x = 32 to 42 um and 134 to 146 um, y = 16 to 30 um, where run S8 left all
+# 25 of its router violations. Without rows that stretch has no cell pins and
+# no M2 rails, hence no via stacks from the rails to the M5 straps. Run S8 cut
+# only 10 um across the east macro's west edge, and S7's 75 violations there
+# went, but 14 came up just east of the cut. A placement blockage instead kept
+# the tap step's endcaps inside it, which detailed placement rejects.
+set inner_west_x [expr { $core_x0 + 2 * ($sram_width + $channel) }]
+cut_rows_between [expr { $inner_west_x - 2.0 }] [expr { $inner_west_x + $sram_width + 4.0 }] \
+  [expr { $free_y0 - 12.0 }] $free_y0
 set inner_east_x [expr { $core_x1 - $sram_width - 2 * ($sram_width + $channel) }]
-cut_rows_between [expr { $inner_east_x - 6.0 }] [expr { $inner_east_x + 4.0 }] \
-  [expr { $free_y0 - 10.0 }] $free_y0
+cut_rows_between [expr { $inner_east_x - 4.0 }] [expr { $inner_east_x + $sram_width + 2.0 }] \
+  [expr { $free_y0 - 12.0 }] $free_y0
+
+# Write mask ties
+# The write masks of all six register files are held high. The flow's tie
+# repair gives every one of the 384 mask pins a tie of its own, and since the
+# channels have no rows, legalization put the ties of each middle macro's
+# upper pins into the rows beyond the inner macro. Their 90 wires ran down the
+# inner channel, under the inner macro and up the middle channel again,
+# through both corners where run S8 left its router violations. Each macro's
+# mask pins hang on one tie instead, fixed in the top row under its channel
+# next to the pins. The ties are RVT because the tie repair, which works on
+# the LVT master only, would split them again.
+proc tie_write_mask { memory index channel_x0 channel_x1 pin_x free_y } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
+  set width [$master getWidth]
+  set clearance [dbu 1.0]
+
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= [dbu $free_y] } {
+      continue
+    }
+    set step [$row getSpacing]
+    set row_x0 [$box xMin]
+    set low [expr { max($row_x0 + $clearance, [dbu $channel_x0]) }]
+    set high [expr { min([$box xMax] - $clearance, [dbu $channel_x1]) - $width }]
+    set low [expr { $row_x0 + (($low - $row_x0 + $step - 1) / $step) * $step }]
+    set high [expr { $row_x0 + (($high - $row_x0) / $step) * $step }]
+    if { $low > $high } {
+      continue
+    }
+    set target [dbu $pin_x]
+    set x [expr { $target < $low ? $low : ($target > $high ? $high : $low + (($target - $low) / $step) * $step) }]
+    set distance [expr { abs($x - $target) }]
+    if { $best == {} || [$box yMin] > [lindex $best 1]
+         || ([$box yMin] == [lindex $best 1] && $distance < [lindex $best 3]) } {
+      set best [list $x [$box yMin] [$row getOrient] $distance]
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 202 "no row under the channel of [$memory getName] for its mask tie"
+  }
+
+  set tie [odb::dbInst_create $block $master write_mask_tie_$index]
+  $tie setOrient [lindex $best 2]
+  $tie setLocation [lindex $best 0] [lindex $best 1]
+  $tie setPlacementStatus FIRM
+  # The net is named apart from the tie, because a SPEF names a net's inner
+  # nodes net:N and a reader takes those of a net that shares its name with an
+  # instance for pins of that instance.
+  set net [odb::dbNet_create $block write_mask_high_$index]
+  [$tie findITerm H] connect $net
+
+  set old_nets {}
+  foreach iterm [$memory getITerms] {
+    if { [string match wmask_in* [[$iterm getMTerm] getName]] } {
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return [lsort -unique $old_nets]
+}
+
+set old_tie_nets {}
+foreach inst [lrange $memories 0 2] index {0 1 2} {
+  set pin_edge [expr { $core_x0 + $index * ($sram_width + $channel) + $sram_width }]
+  lappend old_tie_nets {*}[tie_write_mask $inst $index \
+    $pin_edge [expr { $pin_edge + $channel }] $pin_edge $free_y0]
+}
+foreach inst [lrange $memories 3 5] index {2 1 0} {
+  set pin_edge [expr { $core_x1 - $sram_width - $index * ($sram_width + $channel) }]
+  lappend old_tie_nets {*}[tie_write_mask $inst [expr { 5 - $index }] \
+    [expr { $pin_edge - $channel }] $pin_edge $pin_edge $free_y0]
+}
+
+# The synthesized tie that drove all mask pins is left without loads
+foreach net [lsort -unique $old_tie_nets] {
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] } {
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
 
 # Pins
 set west_group_end [expr { $core_x0 + 3 * ($sram_width + $channel) }]

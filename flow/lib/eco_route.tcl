@@ -1,0 +1,289 @@
+# Repair on the routed database, then a routing ECO of the nets it changed
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_script [file normalize [info script]]
+
+# Extraction of a database into a SPEF, in a session of its own
+# The extractor leaves the wires in a state that the detailed router then
+# misreads: on run S8's database it reported 1.75 million violations in its
+# first round and crashed. The routing session therefore never extracts
+# before the router has run, and reads the SPEF of a separate session.
+if { [info exists ::env(ECO_EXTRACT)] } {
+  load_design [lindex $::env(ECO_EXTRACT) 0] 5_route.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [lindex $::env(ECO_EXTRACT) 1]
+  exit
+}
+
+proc read_extracted_parasitics { database spef } {
+  set ::env(ECO_EXTRACT) [list $database $spef]
+  exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+    $::eco_script >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT)
+  # A SPEF read without a corner reaches only the first one; the stock final
+  # report left hold at the fast corner 6 ps off that way.
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+foreach setting { ECO_LAYER_ADJUSTMENTS ECO_ROUTE_ITERATIONS } {
+  if { ![info exists ::env($setting)] } {
+    utl::error FLW 500 "$setting is not set in the level's backend.mk"
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+read_extracted_parasitics 5_route.odb $::env(OBJECTS_DIR)/5_route.spef
+
+# Port budgets from the routed tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_eco_state { when } {
+  puts "ECO $when: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+report_eco_state before
+
+# State before the repair
+# Every instance's master and location, and every signal net's pins, so that
+# the new, resized and moved cells and the nets they touch can be found.
+remove_fillers
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] == "SIGNAL" } {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# Repair
+# The level's global-route capacities hold for the incremental route too.
+foreach { layers adjustment } $::env(ECO_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+# The resizer keeps the extracted parasitics of the nets it leaves alone and
+# estimates those it changes from the global route.
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalization moves only the new and resized cells: every cell that kept its
+# master is locked for it. A plain detailed_placement also shifted
+# neighbours, whose routes then had to be made again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] != "PLACED" || ![dict exists $before_insts $name] } {
+    continue
+  }
+  if { [lindex [dict get $before_insts $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route again
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before_insts $name] } {
+    lassign [dict get $before_insts $name] master location
+    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $before_nets $name] || [dict get $before_nets $name] != [net_pins $net] } {
+    dict set touched $name 1
+  }
+}
+
+proc unroute_nets { names } {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+unroute_nets [dict keys $touched]
+utl::info FLW 501 "ECO: [llength $locked] cells locked, [dict size $touched] nets to route again"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router works on every net that has guides, and with the guides of the
+# whole design it routed all nets again from its first round. Only the
+# changed nets keep theirs.
+proc keep_guides_of { names } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] == "SIGNAL" && [lsearch -exact -sorted $names [$net getName]] < 0 } {
+      $net clearGuides
+    }
+  }
+}
+set routed_again [lsort [dict keys $touched]]
+keep_guides_of $routed_again
+
+# Detailed routing of the changed nets
+# Nets without guides keep their wires, and the router cannot move them. In
+# this stage's first run on run S9's floorplan, 14 shorts were left between
+# new routes and such nets, and routing only the nets named in them again
+# gave the same 14 shorts. So every signal net of a cell within 2 um of a
+# remaining violation (4 um in the third round) loses its wires and is routed
+# again as well. The router can also stop with
+# DRT-1231 on a pin that the new cells left without an access point, on a net
+# that was not changed too; the nets of the pins it names are routed again.
+# Nets routed again after the first pass take their guides from a new global
+# route of the whole design, since the incremental one routes only nets whose
+# pins changed.
+proc route_again { names } {
+  unroute_nets $names
+  global_route -congestion_iterations 50 -allow_congestion
+  keep_guides_of [lsort -unique $names]
+}
+
+proc nets_named_in { file pattern } {
+  set names {}
+  if { [file exists $file] } {
+    set stream [open $file]
+    foreach { match name } [regexp -all -inline $pattern [read $stream]] {
+      lappend names $name
+    }
+    close $stream
+  }
+  return [lsort -unique $names]
+}
+
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set failures 0
+set rounds 1
+while { true } {
+  if { [catch { detailed_route {*}$route_args } message] } {
+    set nets {}
+    foreach pin [nets_named_in $log_file {DRT-1231\] Pin (\S+) does not have}] {
+      set parts [split $pin /]
+      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+      if { $inst != "NULL" } {
+        set iterm [$inst findITerm [lindex $parts end]]
+        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    incr failures
+    if { $failures >= 3 || $nets == {} } {
+      utl::error FLW 502 "ECO detailed route failed: $message"
+    }
+    utl::warn FLW 503 "ECO: DRT-1231 on [lsort -unique $nets], routing those nets again"
+    set routed_again [lsort -unique [concat $routed_again $nets]]
+    route_again $routed_again
+    continue
+  }
+
+  set nets [nets_named_in $drc_report {net:(\S+)}]
+  if { $nets == {} || $rounds >= 3 } {
+    break
+  }
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr { 2.0 * $rounds }]
+  set pattern {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+  set stream [open $drc_report]
+  set boxes [regexp -all -inline $pattern [read $stream]]
+  close $stream
+  foreach { match x0 y0 x1 y1 } $boxes {
+    set x0 [expr { round(($x0 - $margin) * $units) }]
+    set y0 [expr { round(($y0 - $margin) * $units) }]
+    set x1 [expr { round(($x1 + $margin) * $units) }]
+    set y1 [expr { round(($y1 + $margin) * $units) }]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1
+           || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getNet] != "NULL" } {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set signal_nets {}
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      lappend signal_nets $name
+    }
+  }
+  set nets $signal_nets
+  utl::warn FLW 504 "ECO: violations left on [llength $nets] nets, routing them again"
+  set routed_again $nets
+  route_again $routed_again
+  incr rounds
+}
+utl::info FLW 505 "ECO: detailed routing in $rounds rounds, report in $drc_report"
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Slack on the new database's extraction, for the log
+read_extracted_parasitics 5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco.spef
+report_eco_state after
+report_check_types -max_slew -max_capacitance -violators
