@@ -129,3 +129,14 @@ its tile pair address and the word-base adder, into the fill unit's next
 address (21 cells, from x = 100 um to the center), followed by the L2 write
 channel's ready port into the write data register (-103.7 ps, a port
 budget). Every fenced unit's registers are again inside their fences.
+
+T9's global route ended without overflow after 18 extra rounds (21.3%
+usage), with setup -515.9 ps and hold -117.7 ps on its parasitics before
+repair. Slew repair took 18 minutes; the setup repair then held at -329 to
+-344 ps over 1,504 endpoints for 540 passes and was stopped. Its worst
+endpoint is again the fill unit's next address, now reached from the
+requesting slice port's tile pair address (up to 600 um away) through the
+fill unit's owner select and the word-base adder in the SETUP cycle. The
+next RTL step is to take the owner's tile pair address into a register of
+the fill unit before the adder, at one more cycle per fill. T9 was not
+routed in detail.
