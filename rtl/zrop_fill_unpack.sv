@@ -63,12 +63,23 @@ module zrop_fill_unpack (
     .grant   (pick)
   );
 
+  // The picked slice's tile pair address is taken here as the slice is
+  // picked, so that the word-base adder in SETUP starts from a local register
+  // and not from a slice port up to 600 um away.
+  logic [21:0] picked_tp_addr;
+
   always_comb begin
-    tp_addr = '0;
+    picked_tp_addr = '0;
     for (int s = 0; s < 4; s++) begin
-      if (owner[s]) begin
-        tp_addr = tp_addr | req_tp_addr[s];
+      if (pick[s]) begin
+        picked_tp_addr = picked_tp_addr | req_tp_addr[s];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && pick != '0) begin
+      tp_addr <= picked_tp_addr;
     end
   end
 
