@@ -140,3 +140,18 @@ fill unit's owner select and the word-base adder in the SETUP cycle. The
 next RTL step is to take the owner's tile pair address into a register of
 the fill unit before the adder, at one more cycle per fill. T9 was not
 routed in detail.
+
+T10: the fill unit's local tile address
+---------------------------------------
+
+With the picked slice's tile pair address taken into the fill unit as the
+slice is picked (7773617), placed setup is -84.7
+ps over 1,041 endpoints (TNS -34.9 ns; T9 -111.4 ps, T8 -237.9 ps). The
+worst path is now the L2 read data's way back to bank 3, from a register of
+the L2 arbiter through the return select into the bank's response register
+(18 cells, about 215 um).
+
+    placed setup at SS (ideal clock)   T8 first   T8        T9        T10
+    WNS (ps)                           -332.7     -237.9    -111.4    -84.7
+    TNS (ns)                           -89.6      -39.7     -58.2     -34.9
+    failing endpoints                  1,244      812       1,165     1,041
