@@ -122,10 +122,15 @@ figure and run.
   requester (4392124), and global routing ends without overflow, but on its
   parasitics setup is -426.7 ps and hold -145.5 ps before repair, and the
   setup repair did not converge and was stopped: the L2 read request from a
-  bank crosses up to 225 um to the arbiter and its ready comes back in the
-  same cycle. The fix is a registered request stage in the L2 read arbiter
-  (an RTL change with T8 as its reason), not yet made. T8 was not routed in
-  detail; T6 stays the top's sign-off record.
+  bank crossed up to 225 um to the arbiter and its ready came back in the
+  same cycle. Two RTL changes with those reports as their reasons followed:
+  a slot at the arbiter for each bank's read request (9b4bbe5; run T9, whose
+  global-route repair then stopped on the fill unit's word-base adder fed
+  from a slice port up to 600 um away), and a local register for the picked
+  slice's tile pair address in the fill unit. Placed setup is now -84.7 ps
+  (T10; T8 -237.9, T9 -111.4), the worst path the L2 read data's return to
+  bank 3. No run since T7 has been routed in detail; T6 stays the top's
+  sign-off record.
 - The top's clock (T8, after the tree, placement parasitics): taps within
   15.8 ps (limit 15), registers from 496 to 713 ps (insertion limit 595 ps,
   skew limit 100 ps). The slices' registers come 229 to 290 ps after their
