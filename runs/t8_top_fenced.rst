@@ -155,3 +155,8 @@ the L2 arbiter through the return select into the bank's response register
     WNS (ps)                           -332.7     -237.9    -111.4    -84.7
     TNS (ns)                           -89.6      -39.7     -58.2     -34.9
     failing endpoints                  1,244      812       1,165     1,041
+
+After T10's tree and its repair, setup is -88.9 ps over 635 endpoints (TNS
+-12.7 ns; T8's second tree -167.7 ps, third -124.8 ps, T9 -135.8 ps), with
+7,105 hold buffers. T10's global route had not ended when this record was
+written, so T10 has no figure on global-route parasitics.
