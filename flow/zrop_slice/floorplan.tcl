@@ -89,15 +89,30 @@ proc cut_rows_between { x0 x1 y0 { y1 1e9 } } {
   }
 }
 
+# The row under a macro whose top lies within 1 um of the macro loses its
+# stretch under the macro and 1 um to either side (ORFS sources this script
+# inside a procedure, so the procedure takes its sizes as arguments). The tap
+# step's own cut
+# (MACRO_ROWS_HALO) works on whole rows, and it left that row under all six
+# macros once the write mask ties stood in it; the rows then ended 0.92 um
+# below the macros, and the placer put logic, taps and the ties there.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+proc cut_rows_under { x width y row_height } {
+  cut_rows_between [expr { $x - 1.0 }] [expr { $x + $width + 1.0 }] \
+    [expr { $y - 1.0 - $row_height + 0.001 }] $y
+}
+
 foreach inst [lrange $memories 0 2] index {0 1 2} {
   set x [expr { $core_x0 + $index * ($sram_width + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation MY
+  cut_rows_under $x $sram_width $sram_y $row_height
   set pin_edge [expr { $x + $sram_width }]
   cut_rows_between $pin_edge [expr { $pin_edge + $channel }] $free_y0
 }
 foreach inst [lrange $memories 3 5] index {2 1 0} {
   set x [expr { $core_x1 - $sram_width - $index * ($sram_width + $channel) }]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
+  cut_rows_under $x $sram_width $sram_y $row_height
   cut_rows_between [expr { $x - $channel }] $x $free_y0
 }
 
