@@ -40,7 +40,11 @@ if { $mode == "func" } {
 set_case_analysis 0 [get_pins -of_objects [get_cells u_slice*] -filter "name == md_req_data[0]"]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without driving cells, because
+# write_timing_model would add the clock driver to every arc.
+if { ![info exists ::no_port_drivers] || !$::no_port_drivers } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Derates

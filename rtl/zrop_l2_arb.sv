@@ -1,7 +1,8 @@
 // L2 arbiter. Reads come from the four banks and the fill engine, writes from
-// the banks' write-backs and the two evict packers, each side round-robin into
-// an output register with a skid register behind it, so that neither ready
-// input reaches further than those two registers. L2 answers reads in order, so a FIFO of destinations
+// the banks' write-backs and the two evict packers, each side round-robin.
+// Reads go into an output register with a skid register behind it, writes
+// into a two-word queue whose read pointer selects the output, so that
+// neither ready input reaches further than a few control registers. L2 answers reads in order, so a FIFO of destinations
 // routes the beats. The due counter keeps the reads L2 still owes across a
 // core reset, and beats owed to requests from before the reset are dropped.
 module zrop_l2_arb (
@@ -113,10 +114,13 @@ module zrop_l2_arb (
   logic [255:0] write_data;
   logic [1:0]   write_owner;
   logic         write_pop;
-  logic         write_skid_valid;
-  logic [31:0]  write_skid_addr;
-  logic [255:0] write_skid_data;
-  logic [1:0]   write_skid_owner;
+  logic [1:0]   write_count;
+  logic         write_in;
+  logic         write_out;
+  logic [1:0][31:0]  write_queue_addr;
+  logic [1:0][255:0] write_queue_data;
+  logic [1:0][1:0]   write_queue_owner;
+  logic [1:0]   write_held;
 
   assign write_request = {pack_valid, md_wb_valid};
 
@@ -130,7 +134,7 @@ module zrop_l2_arb (
     .grant   (write_pick)
   );
 
-  assign write_load = (write_request != '0) && !write_skid_valid;
+  assign write_load = (write_request != '0) && (write_count != 2'd2);
   assign write_pop  = l2_wr_valid && l2_wr_ready;
 
   always_comb begin
@@ -153,50 +157,48 @@ module zrop_l2_arb (
   assign md_wb_ready = write_load ? write_pick[3:0] : 4'd0;
   assign pack_ready  = write_load ? write_pick[5:4] : 2'd0;
 
-  // Output and skid registers. A word goes to the output register when it is
-  // free, else to the skid register, which takes nothing more until it drains.
+  // Write queue
+  // Two words, loaded at the write pointer and sent from the read pointer.
+  // The ready input moves only the pointers, the count and the valid
+  // register; with an output register and a skid register it enabled all
+  // 578 of their data and address bits, and missed setup by 148 ps from the
+  // port after run T10's tree.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_wr_valid      <= 1'b0;
-      write_owner      <= '0;
-      write_skid_valid <= 1'b0;
-      write_skid_owner <= '0;
-    end else if (!l2_wr_valid || write_pop) begin
-      if (write_skid_valid) begin
-        l2_wr_valid      <= 1'b1;
-        write_owner      <= write_skid_owner;
-        write_skid_valid <= 1'b0;
-      end else begin
-        l2_wr_valid <= write_load;
-        write_owner <= write_pick[5:4];
+      write_count <= '0;
+      write_in    <= 1'b0;
+      write_out   <= 1'b0;
+      l2_wr_valid <= 1'b0;
+    end else begin
+      write_count <= write_count + 2'(write_load) - 2'(write_pop);
+      l2_wr_valid <= (write_count + 2'(write_load) - 2'(write_pop)) != 2'd0;
+      if (write_load) begin
+        write_in <= !write_in;
       end
-    end else if (write_load) begin
-      write_skid_valid <= 1'b1;
-      write_skid_owner <= write_pick[5:4];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!l2_wr_valid || write_pop) begin
-      if (write_skid_valid) begin
-        l2_wr_addr <= write_skid_addr;
-        l2_wr_data <= write_skid_data;
-      end else if (write_load) begin
-        l2_wr_addr <= write_addr;
-        l2_wr_data <= write_data;
+      if (write_pop) begin
+        write_out <= !write_out;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (l2_wr_valid && !write_pop && write_load) begin
-      write_skid_addr <= write_addr;
-      write_skid_data <= write_data;
+    if (write_load) begin
+      write_queue_addr[write_in]  <= write_addr;
+      write_queue_data[write_in]  <= write_data;
+      write_queue_owner[write_in] <= write_pick[5:4];
     end
   end
+
+  assign l2_wr_addr  = write_queue_addr[write_out];
+  assign l2_wr_data  = write_queue_data[write_out];
+  assign write_owner = write_queue_owner[write_out];
+
+  // Queue entries that hold a word, for the read hazard
+  assign write_held[0] = (write_count == 2'd2) || (write_count == 2'd1 && !write_out);
+  assign write_held[1] = (write_count == 2'd2) || (write_count == 2'd1 && write_out);
 
   assign pack_taken  = write_pop ? write_owner : 2'd0;
-  assign writes_idle = !l2_wr_valid && !write_skid_valid && (pack_busy == '0);
+  assign writes_idle = (write_count == 2'd0) && (pack_busy == '0);
 
   // Reads
 
@@ -278,8 +280,8 @@ module zrop_l2_arb (
   // Each requester's address is compared on its own and the grant picks the
   // result, so the compares run beside the arbiter instead of after it.
   function automatic logic write_waiting(input logic [31:0] address);
-    return (l2_wr_valid && l2_wr_addr == address) ||
-           (write_skid_valid && write_skid_addr == address) ||
+    return (write_held[0] && write_queue_addr[0] == address) ||
+           (write_held[1] && write_queue_addr[1] == address) ||
            (pack_valid[0] && pack_addr[0] == address) ||
            (pack_valid[1] && pack_addr[1] == address);
   endfunction

@@ -292,6 +292,12 @@ module zrop_md_bank #(
     if (checks_armed && rst_n && (state == READ_WAIT || state == FLUSH_WAIT)) begin
       read_gap: assert (!sram_enable);
     end
+    // The crossbar registers its grant, so a request arrives one cycle after
+    // the bank was seen ready; it must still find the bank ready (no flush
+    // walk starts while a slice waits for an answer).
+    if (checks_armed && rst_n && req_valid) begin
+      request_taken: assert (ready_q);
+    end
   end
 `endif
 

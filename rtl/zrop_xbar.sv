@@ -2,6 +2,9 @@
 // a pending bit until its bank (tp_addr[1:0]) grants it, and the bank then
 // reads the request held under the slice through its owner select. A slice has
 // one request outstanding, so a bank serves one slice's requests in order.
+// The grant and the line index reach the bank through a register, one cycle
+// after the grant, so that the long wire from the slice's port and the
+// arbitration end at a register and not at the bank's SRAM inputs.
 module zrop_xbar (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -33,6 +36,9 @@ module zrop_xbar (
   logic [3:0][1:0] owner;
   logic [3:0][1:0] slice_bank;
   logic [3:0][1:0] grant_index;
+  logic [3:0]      bank_free;
+  logic [3:0]      valid_q;
+  logic [3:0][7:0] index_q;
 
   // Requests by bank
   always_comb begin
@@ -44,17 +50,20 @@ module zrop_xbar (
   end
 
   // Arbiter per bank
+  // A bank's ready falls one cycle after it takes a request, which is two
+  // cycles after the grant, so the cycle after a grant grants nothing there.
   for (genvar b = 0; b < 4; b++) begin : gen_arb
+    assign bank_free[b] = bank_ready[b] && !valid_q[b];
     zrop_rr_arb #(
       .N (4)
     ) u_arb (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (want[b]),
-      .advance (bank_ready[b]),
+      .advance (bank_free[b]),
       .grant   (pick[b])
     );
-    assign grant[b] = bank_ready[b] ? pick[b] : 4'd0;
+    assign grant[b] = bank_free[b] ? pick[b] : 4'd0;
   end
 
   always_comb begin
@@ -90,11 +99,31 @@ module zrop_xbar (
     end
   end
 
-  // Bank inputs: the index comes with the grant, the rest from the owner
+  // Request register: the grant and the granted slice's line index
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        valid_q[b] <= (grant[b] != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (grant[b] != '0) begin
+        index_q[b] <= req_tp_addr[grant_index[b]][9:2];
+      end
+    end
+  end
+
+  // Bank inputs: valid and index from the request register, the rest from
+  // the owner, which the slice holds until its answer
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_valid[b] = (grant[b] != '0);
-      bank_index[b] = req_tp_addr[grant_index[b]][9:2];
+      bank_valid[b] = valid_q[b];
+      bank_index[b] = index_q[b];
       bank_write[b] = req_write[owner[b]];
       bank_tag[b]   = req_tp_addr[owner[b]][21:10];
       bank_entry[b] = req_entry[owner[b]];

@@ -31,13 +31,7 @@ set ::no_port_drivers 1
 if { $source != "3_place" } {
   set ::clock_tree_built 1
 }
-# The top's SDC sets its driving cells whatever no_port_drivers says, so the
-# command that stores them does nothing while the SDC is read.
-rename ::sta::set_drive_cell_cmd ::sta::view_drive_cell_cmd
-proc ::sta::set_drive_cell_cmd { args } {}
 read_sdc $::env(FLOW_SDC)
-rename ::sta::set_drive_cell_cmd {}
-rename ::sta::view_drive_cell_cmd ::sta::set_drive_cell_cmd
 if { $source != "3_place" } {
   set_propagated_clock [all_clocks]
 }

@@ -16,7 +16,11 @@ export HTREE_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export HTREE_SLICE_DELAY  = 0
 export HTREE_CENTER_DELAY = 4
 export HTREE_PORT_DELAY   = 1
-export HTREE_BANK_DELAY   = 3
+# The banks take one delay buffer more than T8 to T10's three: after T10's
+# tree (placement parasitics, SS) the bank registers stood at 553 to 560 ps
+# mean against the ports' 639 to 657 and the L2 arbiter's 624, and the hops
+# into the banks missed by 37 to 119 ps while those out of them kept 19 to 60.
+export HTREE_BANK_DELAY   = 4
 export SRAM_CLOCK_MASTERS = fakeram_*
 export SRAM_CLOCK_PINS    = clk
 
@@ -32,3 +36,8 @@ export CTS_CLUSTER_DIAMETER = 25
 
 # The slices' layout for the GDS merge
 export ADDITIONAL_GDS += $(SLICE_GDS)
+
+# Routing ECO after detailed routing (lib/eco_route.tcl), with the global
+# route's capacities of route.tcl and a bound on its detailed rounds
+export ECO_LAYER_ADJUSTMENTS = M2 0.25 M3-M7 0.10
+export ECO_ROUTE_ITERATIONS  = 8
