@@ -14,18 +14,13 @@ export HTREE_BUFFER       = BUFx24_ASAP7_75t_L
 # directly and the top's branches take the delay.
 export HTREE_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export HTREE_SLICE_DELAY  = 0
-# The center's clock gates hang on the center buffer, behind
-# HTREE_CENTER_DELAY delay buffers, and its ungated registers on a buffer of
-# their own, HTREE_CENTER_REG_DELAY buffers further on. After T11's tree
-# (placement parasitics, SS, derated) the L2 arbiter's gated registers stood
-# at a median of 646 ps, its ungated ones at 574 ps, the banks' at 575 to 577
-# ps nominal, the ports' at 638 to 657 ps: one buffer less ahead of the
-# center, three more ahead of its ungated registers, one more ahead of the
-# banks (T10 had three, T11 four).
-export HTREE_CENTER_DELAY = 3
-export HTREE_CENTER_REG_DELAY = 3
+export HTREE_CENTER_DELAY = 4
 export HTREE_PORT_DELAY   = 1
-export HTREE_BANK_DELAY   = 5
+# The banks take one delay buffer more than T8 to T10's three: after T10's
+# tree (placement parasitics, SS) the bank registers stood at 553 to 560 ps
+# mean against the ports' 639 to 657 and the L2 arbiter's 624, and the hops
+# into the banks missed by 37 to 119 ps while those out of them kept 19 to 60.
+export HTREE_BANK_DELAY   = 4
 export SRAM_CLOCK_MASTERS = fakeram_*
 export SRAM_CLOCK_PINS    = clk
 

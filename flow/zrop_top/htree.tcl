@@ -142,7 +142,6 @@ foreach leaf $leaves x $slice_centers index {0 1 2 3} {
 set half_gates [dict create]
 set bank_sinks [dict create]
 set moved [dict create leaf 0 gates 0 bank 0 center 0]
-set center_registers {}
 foreach term $sinks {
   set inst [$term getInst]
   set name [$inst getName]
@@ -165,26 +164,10 @@ foreach term $sinks {
     }
     dict lappend bank_sinks "$branch $bank" $term
     dict incr moved bank
-  } elseif { [string match ICG* [[$inst getMaster] getName]] } {
+  } else {
     $term connect [output_net $center]
     dict incr moved center
-  } else {
-    lappend center_registers $term
-    dict incr moved center
   }
-}
-
-# The center's ungated registers hang on a buffer of their own behind
-# HTREE_CENTER_REG_DELAY delay buffers, and its clock gates on the center
-# buffer. With both on the center buffer (run T11, placement parasitics, SS,
-# derated), the L2 arbiter's ungated registers came at 460 to 655 ps (median
-# 574) and its gated ones at 611 to 713 ps (median 646), and the hops between
-# them and the banks missed by 40 to 89 ps both ways.
-set center_regs [tree_buffer htree_center_regs [expr { $middle + 2.0 }] [expr { $row_y - 2.0 }]]
-feed $center_regs [delay_chain htree_center_reg_delay $::env(HTREE_CENTER_REG_DELAY) \
-  [expr { $middle + 4.0 }] [expr { $row_y - 2.0 }] [output_net $center]]
-foreach term $center_registers {
-  $term connect [output_net $center_regs]
 }
 
 # A half's port buffer stands in the lane under the middle of its half
@@ -260,7 +243,7 @@ set ::htree_nets $htree_nets
 # and every clock gate, and
 # builds the APB clock's tree whole. Its long-wire repair is left off, because
 # it buffered one H-tree branch and not the other.
-set tree_roots [list [[output_net $center] getName] [[output_net $center_regs] getName]]
+set tree_roots [list [[output_net $center] getName]]
 foreach port $ports {
   lappend tree_roots [[output_net $port] getName]
 }
