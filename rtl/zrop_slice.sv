@@ -251,6 +251,7 @@ module zrop_slice #(
   logic         comp_read;
   logic [7:0]   comp_read_address;
   logic         decomp_write;
+  logic [1:0]   decomp_write_bank;
   logic [7:0]   decomp_write_address;
   logic [191:0] decomp_write_data;
   logic [191:0] read_data;
@@ -271,6 +272,7 @@ module zrop_slice #(
     .comp_read         (comp_read),
     .comp_read_row     (comp_read_address),
     .decomp_write      (decomp_write),
+    .decomp_write_bank (decomp_write_bank),
     .decomp_write_row  (decomp_write_address),
     .decomp_write_data (decomp_write_data),
     .read_data         (read_data)
@@ -339,6 +341,7 @@ module zrop_slice #(
     .fill_row_valid (fill_row_valid),
     .fill_row       (fill_row),
     .write          (decomp_write),
+    .write_bank     (decomp_write_bank),
     .write_address  (decomp_write_address),
     .write_data     (decomp_write_data)
   );

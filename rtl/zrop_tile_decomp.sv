@@ -19,8 +19,10 @@ module zrop_tile_decomp (
   input  logic         fill_row_valid,
   input  logic [191:0] fill_row,
 
-  // tile store write port
+  // tile store write port, with the write strobe also given once for each
+  // tile store bank (write_address[7])
   output logic         write,
+  output logic [1:0]   write_bank,
   output logic [7:0]   write_address,
   output logic [191:0] write_data
 );
@@ -49,10 +51,12 @@ module zrop_tile_decomp (
     if (!rst_n) begin
       state <= S_IDLE;
       quad  <= 4'd0;
-      write <= 1'b0;
-      done  <= 1'b0;
+      write      <= 1'b0;
+      write_bank <= 2'b00;
+      done       <= 1'b0;
     end else begin
-      write <= row_event;
+      write      <= row_event;
+      write_bank <= {row_event && target_slot[3], row_event && !target_slot[3]};
       done  <= row_event && (quad == 4'd15);
       case (state)
         S_IDLE: begin
