@@ -18,8 +18,7 @@ skew_limit=100
 
 # Databases and parasitics
 # A SPEF variable set to an empty string means that parasitics are estimated
-# from placement, for a database that has no SPEF yet, or, for the top, from
-# the global route when CLOCK_TOP_GUIDES names the guides of its database.
+# from placement, for a database that has no SPEF yet.
 top_folder=$build/zrop_top/results/asap7/zrop_top/base
 slice_folder=$build/zrop_slice/results/asap7/zrop_slice/base
 top_db=${CLOCK_TOP_DB:-$top_folder/6_final.odb}

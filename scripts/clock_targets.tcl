@@ -47,16 +47,6 @@ if { $spef ne "" } {
   }
   set parasitics spef
   puts "parasitics from $spef"
-} elseif { $::env(CLOCK_LEVEL) eq "zrop_top" && [info exists ::env(CLOCK_TOP_GUIDES)]
-           && $::env(CLOCK_TOP_GUIDES) ne "" } {
-  # A top database saved after global routing, with its guides
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if { [catch { read_guides $::env(CLOCK_TOP_GUIDES) } message] } {
-    fail "guides $::env(CLOCK_TOP_GUIDES) not read: $message"
-  }
-  estimate_parasitics -global_routing
-  set parasitics estimated
-  puts "parasitics ESTIMATED from the global route's guides in $::env(CLOCK_TOP_GUIDES), no SPEF read"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement

@@ -19,19 +19,6 @@ pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
-# The route before any repair, with its guides, for the clock script and
-# probes (read_guides, then estimate_parasitics -global_routing). Run T11's
-# setup went from -88.8 ps after the tree (placement parasitics) to -361.1
-# ps here, and its repair had nothing to be read from until it ended.
-foreach net $::clock_nets_routed_as_signals {
-  $net setSigType CLOCK
-}
-write_guides $::env(RESULTS_DIR)/5_1_grt_unrepaired.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
-foreach net $::clock_nets_routed_as_signals {
-  $net setSigType SIGNAL
-}
-
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
