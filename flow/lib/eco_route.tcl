@@ -88,6 +88,11 @@ foreach { layers adjustment } $::env(ECO_LAYER_ADJUSTMENTS) {
 }
 # The resizer keeps the extracted parasitics of the nets it leaves alone and
 # estimates those it changes from the global route.
+# Hold is repaired to 0 ps here, not to the level's HOLD_SLACK_MARGIN, which
+# the global-route step has applied already. On run S9's database the margin
+# of 6 ps took 161 hold buffers into a routed block, and the router then
+# left 20 shorts at them (see "Full route" below).
+set ::env(HOLD_SLACK_MARGIN) 0
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
@@ -165,29 +170,27 @@ global_route -end_incremental -allow_congestion \
 # changed nets keep theirs.
 proc keep_guides_of { names } {
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] == "SIGNAL" && [lsearch -exact -sorted $names [$net getName]] < 0 } {
+    if { ![$net isSpecial] && [lsearch -exact -sorted $names [$net getName]] < 0 } {
       $net clearGuides
     }
   }
 }
+# Every net's guides are kept in a file for the full route below.
+set ::eco_guides $::env(RESULTS_DIR)/5_4_eco.guide
+write_guides $::eco_guides
 set routed_again [lsort [dict keys $touched]]
 keep_guides_of $routed_again
 
 # Detailed routing of the changed nets
-# Nets without guides keep their wires, and the router cannot move them. In
-# this stage's first run on run S9's floorplan, 14 shorts were left between
-# new routes and such nets, and routing only the nets named in them again
-# gave the same 14 shorts. So every signal net of a cell within 2 um of a
-# remaining violation (4 um in the third round) loses its wires and is routed
-# again as well. The router can also stop with
-# DRT-1231 on a pin that the new cells left without an access point, on a net
-# that was not changed too; the nets of the pins it names are routed again.
-# Nets routed again after the first pass take their guides from a new global
-# route of the whole design, since the incremental one routes only nets whose
-# pins changed.
+# The router can stop with DRT-1231 on a pin that the new cells left without
+# an access point, on a net that was not changed too; the nets of the pins it
+# names then lose their wires and are routed again as well, up to three
+# times, on the ECO's global route. With a new global route of the whole
+# design for them instead, run S9's second ECO left 185 violations.
 proc route_again { names } {
   unroute_nets $names
-  global_route -congestion_iterations 50 -allow_congestion
+  grt::clear_route_guides
+  read_guides $::eco_guides
   keep_guides_of [lsort -unique $names]
 }
 
@@ -207,10 +210,11 @@ set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set failures 0
-set rounds 1
-while { true } {
-  if { [catch { detailed_route {*}$route_args } message] } {
+
+proc detailed_route_of { names } {
+  global block route_args log_file
+  set failures 0
+  while { [catch { detailed_route {*}$route_args } message] } {
     set nets {}
     foreach pin [nets_named_in $log_file {DRT-1231\] Pin (\S+) does not have}] {
       set parts [split $pin /]
@@ -227,53 +231,38 @@ while { true } {
       utl::error FLW 502 "ECO detailed route failed: $message"
     }
     utl::warn FLW 503 "ECO: DRT-1231 on [lsort -unique $nets], routing those nets again"
-    set routed_again [lsort -unique [concat $routed_again $nets]]
-    route_again $routed_again
-    continue
+    set names [lsort -unique [concat $names $nets]]
+    route_again $names
   }
-
-  set nets [nets_named_in $drc_report {net:(\S+)}]
-  if { $nets == {} || $rounds >= 3 } {
-    break
-  }
-  set units [$block getDbUnitsPerMicron]
-  set margin [expr { 2.0 * $rounds }]
-  set pattern {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
-  set stream [open $drc_report]
-  set boxes [regexp -all -inline $pattern [read $stream]]
-  close $stream
-  foreach { match x0 y0 x1 y1 } $boxes {
-    set x0 [expr { round(($x0 - $margin) * $units) }]
-    set y0 [expr { round(($y0 - $margin) * $units) }]
-    set x1 [expr { round(($x1 + $margin) * $units) }]
-    set y1 [expr { round(($y1 + $margin) * $units) }]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1
-           || [[$inst getMaster] isBlock] } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] != "NULL" } {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-    }
-  }
-  set signal_nets {}
-  foreach name [lsort -unique $nets] {
-    set net [$block findNet $name]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      lappend signal_nets $name
-    }
-  }
-  set nets $signal_nets
-  utl::warn FLW 504 "ECO: violations left on [llength $nets] nets, routing them again"
-  set routed_again $nets
-  route_again $routed_again
-  incr rounds
 }
-utl::info FLW 505 "ECO: detailed routing in $rounds rounds, report in $drc_report"
+detailed_route_of $routed_again
+
+# Routing that the ECO leaves worse
+# On run S9's first database the incremental route left 14 to 16 M2 shorts,
+# each between a new hold buffer's net and a neighbour's. Routing the nets
+# named in them again, then every net of a cell within 1 or 2 um (up to
+# 1,350 nets), then the whole design from a new global route, gave the same
+# shorts at the same places each time; moving the new cells apart made more,
+# and a detailed route of the whole design on the ECO's own global route
+# stopped at 187 violations in its fifth to eighth rounds. With six new
+# cells the router still lost a scan flop's pin access (DRT-1231) and left
+# 125 violations. An ECO whose routing is left with violations therefore
+# gives way: the routed database goes on unchanged as 5_4_eco.odb, and the
+# misses it would have repaired stay for sign-off to report.
+proc violations_in { file } {
+  set stream [open $file]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $count
+}
+set left [violations_in $drc_report]
+utl::info FLW 504 "ECO: detailed routing left $left violations, see $drc_report"
+if { $left > 0 } {
+  utl::warn FLW 505 "ECO: $left routing violations left, the ECO's changes are dropped and 5_route.odb goes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
