@@ -673,11 +673,12 @@ taken in the two cycles after ``flush_in`` rises; they finish before the flush
 writes back and drops the slots, which it handles in slot order.
 
 Metadata lookup latency. Without contention, a ``LOOKUP`` that hits in the
-top's cache is answered 6 cycles after the slice's request register is loaded,
-and never later than 7. The path is: slice request register, top receive
-register under the slice, bank SRAM input after the crossbar, a two-cycle SRAM
-read with the tag compare, bank response register, top send register under the
-slice, slice response register. An RTL assertion holds the bound.
+top's cache is answered 7 cycles after the slice's request register is loaded,
+the bound. The path is: slice request register, top receive register under
+the slice, crossbar request register (the bank's grant and line index), bank
+SRAM input, a two-cycle SRAM read with the tag compare, bank response
+register, top send register under the slice, slice response register. An RTL
+assertion holds the bound.
 
 Bank contention. A metadata bank serves one request at a time, and the slices
 waiting for the same bank are served round-robin. After it has served slice

@@ -7,7 +7,7 @@ derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
 otherwise; for runs that went through sign-off (S5, S6, T6) slack is
 sign-off's, on the extracted layout; S7's and S8's are the flow's finishing report and
-T7's that of global routing after its repair, T8's as its row says. Overflow is that of global routing, DRC that of
+T7's that of global routing after its repair, T8's and later tops' as their rows say. Overflow is that of global routing, DRC that of
 detailed routing and sign-off.
 
 .. list-table::
@@ -200,3 +200,25 @@ detailed routing and sign-off.
      - not routed
      - not read
      - `T8 <t8_top_fenced.rst>`_
+   * - T11
+     - top
+     - 6ab1fd4
+     - global route; its repair stopped before it ended
+     - -361.1 (global route, before repair); -88.8 after the tree (placement)
+     - not read
+     - -143.3 (global route, before repair)
+     - 0 (26 extra passes)
+     - not routed
+     - not read
+     - `T11 <t11_top_crossbar_register.rst>`_
+   * - T12
+     - top
+     - 7d512e1
+     - clock tree; not routed, tree taken back
+     - -191.5 after the tree (placement)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - `T12 <t11_top_crossbar_register.rst>`_
