@@ -5,7 +5,7 @@ Every run that decided something, in order. Slack is setup at SS in
 functional mode after global placement, with scan flops, clock gates, 5%
 derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
-otherwise; for runs that went through sign-off (S5, S6, T6) slack is
+otherwise; for runs that went through sign-off (S5, S6, S9, T6) slack is
 sign-off's, on the extracted layout; S7's and S8's are the flow's finishing report and
 T7's that of global routing after its repair, T8's and later tops' as their rows say. Overflow is that of global routing, DRC that of
 detailed routing and sign-off.
@@ -200,6 +200,17 @@ detailed routing and sign-off.
      - not routed
      - not read
      - `T8 <t8_top_fenced.rst>`_
+   * - S9
+     - slice
+     - 8478cd1
+     - GDS and sign-off (SIGNOFF OPEN: slew only)
+     - +38.8 (sign-off)
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 4,406.3 (cells)
+     - `S9 <s9_slice_signoff.rst>`_
    * - T11
      - top
      - 6ab1fd4

@@ -18,13 +18,17 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. The last full `signoff run` of each level is still S6 (slice) and
-T6 (top), both SIGNOFF FAIL with every miss in `signoff/pending`. Since then
-the slice's floorplan has been fixed at both macro groups' inner corners and
-a scripted ECO stage on the routed database repairs the last timing misses
-(`make slice-eco`, `top-eco`), and the top is synthesized with its units
-kept as modules and fenced by the pins they serve, with a repeated H-tree on
-M6 and M7 (run T8). RTL freeze was declared on the RTL of commit 755f70d;
+scripted. The slice's last full `signoff run` is S9: every check passes but
+the slew limit (27 pins, worst 0.337 ns against 0.32 ns), which stays open
+in `signoff/pending`, so its verdict is SIGNOFF OPEN. The top's last full
+`signoff run` is still T6 (SIGNOFF FAIL, every miss in `signoff/pending`);
+since then it is synthesized with its units kept as modules and fenced by
+the pins they serve, with a repeated H-tree on M6 and M7 (T8), and the
+crossbar registers its grant before the banks (T11), but no top since T6
+has been routed in detail: T11's global route misses setup by 361.1 ps
+before repair. A scripted ECO stage follows detailed routing at both levels
+(`make slice-eco`, `top-eco`); on S9 its routing left violations, so it
+gave way and the routed database went on unchanged. RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
 since names the report, review or failing test that called for it.
@@ -36,26 +40,26 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed -14.7 ps (2 endpoints); top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs) | S6 (4fdcc04), T6 (656651b), sign-off |
-| hold at SS and FF | no violation | slice routed -0.7 ps at FF (one scan input), none at SS; top -385.4 ps | S6, T6 |
+| clock at SS, setup | 943.3 ps | slice routed +38.8 ps; top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs); top T11 -88.8 ps after the tree (placement parasitics), -361.1 ps on its global route before repair | S9 (8478cd1), T6 (656651b), sign-off; T11 (6ab1fd4), flow |
+| hold at SS and FF | no violation | slice +9.1 ps at SS, +0.8 ps at FF; top -385.4 ps | S9, T6, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
-| metadata lookup | at most 7 cycles | 6 cycles for both kinds of uncontended hit | `make lookup-count` at b3b183c |
+| metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
-| slice cells | about 22,000 | 27,463 at synthesis (sign-off's count; clock gates from the RTL only), 30,530 placed and routed | S6 |
+| slice cells | about 22,000 | 28,520 at synthesis (sign-off's count; clock gates from the RTL only), 31,481 placed and routed | S9 |
 | top cells | about 53,000 (plan, corrected at first synthesis) | 57,878 at synthesis (T6), 58,260 (T7), 62,460 with the units kept as modules (T8); the locked bar is now 106,000, not yet judged by a sign-off run | T6, T7, T8 |
-| slice utilization | 54% | 53.28% routed on the 179.55 x 64.80 um outline | S6, `check_layout_targets.tcl` |
+| slice utilization | 54% | 53.85% routed on the 179.55 x 64.80 um outline | S9, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
-| SLVT share | at most 25% of cells | slice 8.98%, top 3.26%, routed | S6, T6, `check_layout_targets.tcl` |
-| hold-buffer area | under 10% of cell area | slice 3.55% (2,118 buffers), top 8.63% (8,974), routed | `check_layout_targets.tcl` on S6 and T6 |
+| SLVT share | at most 25% of cells | slice 9.77%, top 3.26%, routed | S9, T6, `check_layout_targets.tcl` |
+| hold-buffer area | under 10% of cell area | slice 4.53% (2,739 buffers), top 8.63% (8,974), routed | `check_layout_targets.tcl` on S9 and T6 |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 (2 more proved equivalent) and 20 of 20; top 30 of 30 and 19 of 20 (the survivor is `zrop_tile_comp.sv:245`, equivalent, see below) | CI's `signoff --only ...,mutants` at 21aed12 |
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: 66 router violations, no DRC marker, 1 short, at the east macro group's inner macro (S6), 75 router violations under it with no global-route overflow (S7), 25 with that corner's rows cut (S8; S7 and S8 not signed off); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7) | S6, S7, T6, T7 (pending) |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7 to T11), not routed in detail | S9, T6 (pending), T11 |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics 14.8, 918.2 and 508.0 ps (T7), 15.8, 712.5 and 216.3 ps (T8, SS only, clock wires estimated at 51 ohm/um) | `make clock-targets` on T6; `scripts/clock_targets.sh` on T7's and T8's tree databases |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics 14.8, 918.2 and 508.0 ps (T7), 15.8, 712.5 and 216.3 ps (T8), 15.7, 679.2 and 216.8 ps (T11; SS only, clock wires estimated at 51 ohm/um) | `make clock-targets` on T6; `scripts/clock_targets.sh` on the tree databases of T7, T8 and T11 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
 ## Building and testing
@@ -77,8 +81,8 @@ synthesized top; and `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan targets and must fail on the broken copy that
 `tests/cases/floorplan_bad.tcl` makes; and the bench's cases at four lanes
 (`make lanes`) with its self-test. The last line counts passed and failed
-steps. In a fresh clone with an empty HOME it passed all its steps in about
-17 minutes at 18dd4fb.
+steps. In a fresh clone with an empty HOME it passed all 11 of its steps in
+about 16 minutes at b9fc5df.
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -99,21 +103,13 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
-- The slice's global route left 369 overflows over and beside the east
-  macro group's inner macro (S6), and detailed routing 66 violations and one
-  short (VDD to VSS through two signal nets) there. With M3 to M5 derated by
-  a tenth, global routing has no overflow (S7), but detailed routing still
-  leaves 75 violations, all in the corner under that macro where its pins'
-  channel opens into the band (x = 134 to 138 um, y = 18 to 32 um). With
-  the rows in that corner cut (S8), 25 are left: 14 just east of the cut
-  and 11 at the west group's inner macro; an ECO on the routed database is
-  not written yet. S8 also misses setup by 45.2 ps (15 endpoints) and has 49
-  pins over the slew limit (flow report; not signed off).
-- The slice misses setup on the tile decompressor's write into a register
-  file's write data (S6 sign-off: -14.7 ps; S7 flow report: -55.4 ps), hold
-  by 0.7 ps (S6, FF) or 3.9 ps (S7, SS), and the slew limit on a few pins;
-  an ECO on the routed database is still to be written. S7 did not go
-  through sign-off.
+- The slice (S9) misses only the slew limit: 27 pins over 0.32 ns at SS
+  (worst 0.337 ns), 19 at TT, 22 at FF. The routed ECO that would buffer
+  them left router violations every time it was tried on S9's databases (14
+  to 187, at its new cells or at a scan flop's pin it left without access,
+  DRT-1231), so it gives way and the routed database goes on unchanged
+  (`flow/lib/eco_route.tcl` lists the attempts). Its hold is +0.8 ps at FF,
+  with no margin for the 4 to 6 ps that flat timing may take.
 - The top (run T8) is now synthesized with its units kept as modules and
   fenced by the pins they serve: every fenced unit's registers lie inside
   their fence after placement (`make unit-positions`). The crossbar has no
@@ -129,8 +125,20 @@ figure and run.
   from a slice port up to 600 um away), and a local register for the picked
   slice's tile pair address in the fill unit. Placed setup is now -84.7 ps
   (T10; T8 -237.9, T9 -111.4), the worst path the L2 read data's return to
-  bank 3. No run since T7 has been routed in detail; T6 stays the top's
-  sign-off record.
+  bank 3. T10's global route then missed setup by 278.5 ps before repair
+  and its repair stopped at -266 ps on slice 0's port to bank 3's SRAM
+  address: the arbitration and the bank's input select took about 300 ps
+  and the SRAM clock stood 215 ps before the port's gated register. Two
+  more RTL changes followed (6ab1fd4): the crossbar registers each bank's
+  grant and line index (the lookup's spare cycle, now 7 cycles), and the L2
+  write channel leaves through a two-word queue, so that l2_wr_ready no
+  longer enables 578 register bits. After T11's tree setup is -88.8 ps on
+  placement parasitics, with the hops between the L2 arbiter and the banks
+  left (40 to 67 ps both ways, the arbiter's registers spread over 190 ps),
+  but -361.1 ps on its global route before repair, a loss that could not be
+  read (see the T11 record); its repair was stopped. A split of the center
+  branch (T12) made skew worse and was taken back. No run since T7 has been
+  routed in detail; T6 stays the top's sign-off record.
 - The top's clock (T8, after the tree, placement parasitics): taps within
   15.8 ps (limit 15), registers from 496 to 713 ps (insertion limit 595 ps,
   skew limit 100 ps). The slices' registers come 229 to 290 ps after their
@@ -146,8 +154,8 @@ figure and run.
   slice RTL's tile store assertion (`zrop_tile_store.sv:73`). Its checks, and
   the intake's, now start once reset has been seen (an RTL change after
   freeze, for that report): `signoff --only gatesim` on the T6 netlists then
-  passes 24 of 24. The slice's layout is not rebuilt from it yet; the
-  assertions stay out of synthesis.
+  passes 24 of 24. The slice's layout is rebuilt from it (S9, whose own
+  gate-level runs pass 24 of 24); the assertions stay out of synthesis.
 - The top's reset and APB handshake crossings (563) had no `[[crossing]]`
   entry (T6). The entries are now in its sign-off configuration, and the
   status synchronizer, whose first stage took logic of several core
