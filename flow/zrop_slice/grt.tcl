@@ -47,6 +47,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew is repaired to 15% under the limit: run S9, repaired to the limit on
+# these parasitics, had 27 pins over it after detailed routing (worst 0.337
+# ns against 0.32, most on the scan enable's tree), and its routed ECO could
+# not buffer them without router violations.
+set ::env(SLEW_MARGIN) 15
 repair_design_helper
 global_route -start_incremental
 detailed_placement
