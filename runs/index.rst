@@ -5,7 +5,7 @@ Every run that decided something, in order. Slack is setup at SS in
 functional mode after global placement, with scan flops, clock gates, 5%
 derates (10% on the SRAMs), 30 ps uncertainty and placement parasitics; the
 clocks are ideal, so hold is before any tree or repair, unless the row says
-otherwise; for runs that went through sign-off (S5, S6, S9, T6) slack is
+otherwise; for runs that went through sign-off (S5, S6, S9, S10, T6) slack is
 sign-off's, on the extracted layout; S7's and S8's are the flow's finishing report and
 T7's that of global routing after its repair, T8's and later tops' as their rows say. Overflow is that of global routing, DRC that of
 detailed routing and sign-off.
@@ -211,6 +211,17 @@ detailed routing and sign-off.
      - 0 router, 0 DRC
      - 4,406.3 (cells)
      - `S9 <s9_slice_signoff.rst>`_
+   * - S10
+     - slice
+     - 00c1e3e
+     - GDS and sign-off
+     - +42.9 (sign-off)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 4,407.4 (cells)
+     - `S10 <s10_slice_pass.rst>`_
    * - T11
      - top
      - 6ab1fd4

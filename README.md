@@ -18,17 +18,18 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. The slice's last full `signoff run` is S9: every check passes but
-the slew limit (27 pins, worst 0.337 ns against 0.32 ns), which stays open
-in `signoff/pending`, so its verdict is SIGNOFF OPEN. The top's last full
+scripted. The slice's last full `signoff run` is S10: SIGNOFF PASS, with
+setup +42.9 ps at SS and hold +1.4 ps at FF (S9 before it left 27 pins over
+the slew limit). The top's last full
 `signoff run` is still T6 (SIGNOFF FAIL, every miss in `signoff/pending`);
 since then it is synthesized with its units kept as modules and fenced by
 the pins they serve, with a repeated H-tree on M6 and M7 (T8), and the
 crossbar registers its grant before the banks (T11), but no top since T6
 has been routed in detail: T11's global route misses setup by 361.1 ps
 before repair. A scripted ECO stage follows detailed routing at both levels
-(`make slice-eco`, `top-eco`); on S9 its routing left violations, so it
-gave way and the routed database went on unchanged. RTL freeze was declared on the RTL of commit 755f70d;
+(`make slice-eco`, `top-eco`); on S10 it added 5 buffers and routed them
+clean, on S9 its routing left violations, so it gave way and the routed
+database went on unchanged. RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
 since names the report, review or failing test that called for it.
@@ -40,22 +41,22 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed +38.8 ps; top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs); top T11 -88.8 ps after the tree (placement parasitics), -361.1 ps on its global route before repair | S9 (8478cd1), T6 (656651b), sign-off; T11 (6ab1fd4), flow |
-| hold at SS and FF | no violation | slice +9.1 ps at SS, +0.8 ps at FF; top -385.4 ps | S9, T6, sign-off |
+| clock at SS, setup | 943.3 ps | slice routed +42.9 ps; top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs); top T11 -88.8 ps after the tree (placement parasitics), -361.1 ps on its global route before repair | S10 (00c1e3e), T6 (656651b), sign-off; T11 (6ab1fd4), flow |
+| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -385.4 ps | S10, T6, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
-| slice cells | about 22,000 | 28,520 at synthesis (sign-off's count; clock gates from the RTL only), 31,481 placed and routed | S9 |
+| slice cells | about 22,000 | 28,520 at synthesis (sign-off's count; clock gates from the RTL only), 31,492 placed and routed | S10 |
 | top cells | about 53,000 (plan, corrected at first synthesis) | 57,878 at synthesis (T6), 58,260 (T7), 62,460 with the units kept as modules (T8); the locked bar is now 106,000, not yet judged by a sign-off run | T6, T7, T8 |
-| slice utilization | 54% | 53.85% routed on the 179.55 x 64.80 um outline | S9, `check_layout_targets.tcl` |
+| slice utilization | 54% | 53.86% routed on the 179.55 x 64.80 um outline | S10, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
-| SLVT share | at most 25% of cells | slice 9.77%, top 3.26%, routed | S9, T6, `check_layout_targets.tcl` |
-| hold-buffer area | under 10% of cell area | slice 4.53% (2,739 buffers), top 8.63% (8,974), routed | `check_layout_targets.tcl` on S9 and T6 |
+| SLVT share | at most 25% of cells | slice 9.77%, top 3.26%, routed | S10, T6, `check_layout_targets.tcl` |
+| hold-buffer area | under 10% of cell area | slice 4.53% (2,739 buffers), top 8.63% (8,974), routed | `check_layout_targets.tcl` on S10 and T6 |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30 (2 more proved equivalent) and 20 of 20; top 30 of 30 and 19 of 20 (the survivor is `zrop_tile_comp.sv:245`, equivalent, see below) | CI's `signoff --only ...,mutants` at 21aed12 |
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7 to T11), not routed in detail | S9, T6 (pending), T11 |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9, S10); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7 to T11), not routed in detail | S10, T6 (pending), T11 |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
@@ -103,13 +104,13 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
-- The slice (S9) misses only the slew limit: 27 pins over 0.32 ns at SS
-  (worst 0.337 ns), 19 at TT, 22 at FF. The routed ECO that would buffer
-  them left router violations every time it was tried on S9's databases (14
-  to 187, at its new cells or at a scan flop's pin it left without access,
-  DRT-1231), so it gives way and the routed database goes on unchanged
-  (`flow/lib/eco_route.tcl` lists the attempts). Its hold is +0.8 ps at FF,
-  with no margin for the 4 to 6 ps that flat timing may take.
+- The slice passes sign-off (S10), but its hold at FF is +1.4 ps, with no
+  margin for the few ps that flat timing inside the top may take; flat
+  timing has not been run on it. Its routed ECO left router violations on
+  S9's databases every time it inserted hold buffers (14 to 187, at its new
+  cells or at a scan flop's pin it left without access, DRT-1231); it now
+  repairs hold to 0 ps and gives way when its routing is left with
+  violations (`flow/lib/eco_route.tcl` lists the attempts).
 - The top (run T8) is now synthesized with its units kept as modules and
   fenced by the pins they serve: every fenced unit's registers lie inside
   their fence after placement (`make unit-positions`). The crossbar has no
