@@ -83,7 +83,7 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 `tests/cases/floorplan_bad.tcl` makes; and the bench's cases at four lanes
 (`make lanes`) with its self-test. The last line counts passed and failed
 steps. In a fresh clone with an empty HOME it passed all 11 of its steps in
-about 16 minutes at b9fc5df.
+about 15 minutes at 836884f.
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
