@@ -31,11 +31,14 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # them whatever scan_en is. Outside shift these ports carry no functional
 # path, since the chains only shift with scan_en = 1. The scan shift
 # simulation traces every chain port to port.
+#
+# The inputs are cut at slice 0's scan pins, not at the ports: a cut at the
+# ports stops their arrivals there, and the pins then count as
+# unconstrained endpoints.
 if { $mode != "shift" } {
   set_false_path -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
     scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-  set_false_path -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-    scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_false_path -to [get_pins -of_objects [get_cells u_slice0] -filter "name =~ scan_in*"]
 }
 
 # Between slices the chains hop from one slice's scan outputs, launched by its
