@@ -23,11 +23,16 @@ ci_step = if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_O
 
 # The function checks and the flow run side by side: two signoff runs of
 # CI_JOBS threads beside one flow run of NUM_CORES threads.
-ci-steps: ci-lock ci-top-function ci-slice-function ci-flow ci-lanes
+ci-steps: ci-lock ci-markers ci-top-function ci-slice-function ci-flow ci-lanes
 
-.PHONY: ci-lock ci-top-function ci-slice-function ci-flow
+.PHONY: ci-lock ci-markers ci-top-function ci-slice-function ci-flow
 ci-lock:
 	@$(call ci_step,lock,signoff lock)
+
+# The router marker summary reads a good report and stops at a line it does not know
+ci-markers:
+	@$(call ci_step,markers_check_catches_faults,$(PYTHON_EXE) scripts/drc_markers.py tests/cases/drc_markers_good.rpt && \
+	  ! $(PYTHON_EXE) scripts/drc_markers.py tests/cases/drc_markers_bad.rpt)
 
 # The check list goes in through a variable: written out in the call, its
 # commas split make's arguments, and only the lock check was run.

@@ -47,10 +47,11 @@ export ECO_ROUTE_ITERATIONS  = 8
 
 # Clock leaves padded to the slices' registers after the tree (see
 # lib/clock_balance.tcl): the slice's own tree from its clock pin to its
-# registers averages 266 ps at SS on its tree's placement parasitics (the
-# clock script on the slice's 4_cts database, run T11), and one BUFx12 that
-# drives the next adds about 22 ps there (run T13's tree).
+# registers averages 277 ps at SS on the routed slice's parasitics (the clock
+# script on run S11's final database and SPEF; 266 ps on its tree's placement
+# parasitics), and one BUFx12 that drives the next adds about 22 ps (run
+# T13's tree).
 export CLOCK_BALANCE_BUFFER     = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_STEP       = 22
 export CLOCK_BALANCE_TOLERANCE  = 12
-export CLOCK_BALANCE_SLICE_TREE = 266
+export CLOCK_BALANCE_SLICE_TREE = 277
