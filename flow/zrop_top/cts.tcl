@@ -25,11 +25,13 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # route a 280 um net from slice port 0 towards bank 3 that the placement
 # estimate gave 86 ps of wire came out at 203 ps with 610 ps of slew.
 #
-# The repair keeps 30% of the slew limit in hand. On run T15's global route
-# the fill data bus to slice port 3 still ran 167 um from one BUFx3 to its
-# registers, largely on M2, with up to 803 ps of slew.
+# The repair keeps 30% of the slew limit in hand and puts a repeater every
+# 100 um, as the plan derives for the crossbar's long hops. On the global
+# routes of runs T15 and T16 the fill data bus to slice port 3 still ran 157
+# to 167 um from one BUFx3 to its registers, largely on M2, with up to 803
+# ps of slew; the slew margin alone left it so.
 set_wire_rc -signal -layer M2
-repair_design -verbose -slew_margin 30 -cap_margin 20
+repair_design -verbose -slew_margin 30 -cap_margin 20 -max_wire_length 100
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
