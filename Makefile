@@ -55,12 +55,13 @@ pdn_inputs       = flow/$(1)/pdn.tcl
 cts_inputs       = $(cts_views_$(1)) flow/backend.mk flow/$(1)/backend.mk flow/$(1)/cts_pre.tcl flow/$(1)/cts.tcl flow/lib/sram_clock.tcl flow/lib/branches.tcl $(wildcard flow/$(1)/htree.tcl) $(cts_lib_$(1))
 route_inputs     = $(wildcard flow/$(1)/route.tcl flow/$(1)/grt.tcl)
 final_inputs     = $(wildcard flow/$(1)/final.tcl) $(final_views_$(1))
-place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.tcl
+place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.tcl $(place_lib_$(1))
 
 # Synthesis and the floorplan read only the slice's LEF, placement its timing too
 place_views_zrop_top = $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_slice_fast.lib
 cts_views_zrop_top = $(TREE_VIEWS)/zrop_slice.lef $(TREE_VIEWS)/zrop_slice_slow.lib $(TREE_VIEWS)/zrop_slice_fast.lib
-cts_lib_zrop_top   = flow/lib/clock_balance.tcl
+place_lib_zrop_top = flow/zrop_top/detail_place_pre.tcl flow/lib/fence_members.tcl
+cts_lib_zrop_top   = flow/lib/clock_balance.tcl flow/lib/fence_members.tcl
 final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds
 
 # Both levels route globally with their own scripts (see zrop_*/grt.tcl)
