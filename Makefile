@@ -60,8 +60,8 @@ place_inputs     = flow/$(1)/config.mk flow/common.mk flow/lib/connect_supplies.
 # Synthesis and the floorplan read only the slice's LEF, placement its timing too
 place_views_zrop_top = $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_slice_fast.lib
 cts_views_zrop_top = $(TREE_VIEWS)/zrop_slice.lef $(TREE_VIEWS)/zrop_slice_slow.lib $(TREE_VIEWS)/zrop_slice_fast.lib
-place_lib_zrop_top = flow/zrop_top/detail_place_pre.tcl flow/lib/fence_members.tcl
-cts_lib_zrop_top   = flow/lib/clock_balance.tcl flow/lib/fence_members.tcl
+place_lib_zrop_top = flow/zrop_top/resize_pre.tcl flow/lib/fences.tcl
+cts_lib_zrop_top   = flow/lib/clock_balance.tcl
 final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds
 
 # Both levels route globally with their own scripts (see zrop_*/grt.tcl)

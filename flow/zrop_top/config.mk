@@ -37,9 +37,8 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Repair and port buffers join the fence of the unit they serve before
-# detailed placement; the clock tree stage lifts the fences
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/zrop_top/detail_place_pre.tcl
+# Fences guide global placement only (see lib/fences.tcl)
+export PRE_RESIZE_TCL = $(FLOW_DIR)/zrop_top/resize_pre.tcl
 
 # Scan: seven core_clk chains west to east by clock branch, with a lockup
 # latch wherever a chain changes branch, and one apb_pclk chain. The bank

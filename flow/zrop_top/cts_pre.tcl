@@ -1,7 +1,4 @@
-# Before the clock tree: fences lifted, SRAM clock pins off, then the H-tree
-
-source $::env(FLOW_DIR)/lib/fence_members.tcl
-lift_unit_fences
+# Before the clock tree: SRAM clock pins off, then the H-tree
 
 source $::env(FLOW_DIR)/lib/sram_clock.tcl
 take_sram_clocks_off
