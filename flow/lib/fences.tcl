@@ -12,15 +12,14 @@
 #
 # Lifted before the placement's repair, the buffers are legalized beside
 # their loads. Detailed placement moves cells only locally, so no unit
-# drifts from where global placement put it.
+# drifts from where global placement put it. Only the groups go: the empty
+# regions bind no cell in detailed placement, and the H-tree script finds
+# the banks by them.
 proc lift_unit_fences {} {
   set block [ord::get_db_block]
-  set regions [llength [$block getRegions]]
+  set groups [llength [$block getGroups]]
   foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
   }
-  foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-  }
-  utl::info FLW 332 "$regions unit fences lifted after global placement"
+  utl::info FLW 332 "$groups unit fences lifted after global placement"
 }
