@@ -258,7 +258,7 @@ detailed routing and sign-off.
    * - T14
      - top
      - 8241da4
-     - detailed route, in its third round when recorded
+     - detailed route, in its third round when the machine was replaced; no routed database
      - -83.1 (global route, before repair)
      - not read
      - -13.1 (global route, before repair)
@@ -266,3 +266,47 @@ detailed routing and sign-off.
      - 47,273, 13,550 after rounds 1 and 2
      - not read
      - `T14 <t13_top_clock_balance.rst>`_
+   * - S11
+     - slice
+     - 4d51ebc
+     - GDS and sign-off, S10 rebuilt on a new machine
+     - +42.9 (sign-off)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 4,407.4 (cells)
+     - `S11 <t15_top_fences.rst>`_
+   * - T15
+     - top
+     - 4d51ebc
+     - detailed route, stopped after its third round as not converging
+     - -127.8 (global route, before repair); -2.7 after the tree (placement)
+     - not read
+     - -26.9 (global route, before repair)
+     - 0
+     - 47,464, 13,764, 12,795 after rounds 1 to 3
+     - not read
+     - `T15 <t15_top_fences.rst>`_
+   * - T16
+     - top
+     - a90fcac
+     - global route (T15's placement)
+     - -57.7 (global route, before repair); +0.1 after the tree (placement)
+     - not read
+     - -8.4 (global route, before repair)
+     - 0
+     - not routed
+     - not read
+     - `T16 <t15_top_fences.rst>`_
+   * - T17
+     - top
+     - d3c33fe
+     - global route (T15's placement)
+     - -67.0 (global route, before repair); +0.1 after the tree (placement)
+     - not read
+     - -8.4 (global route, before repair)
+     - 0
+     - not routed
+     - not read
+     - `T17 <t15_top_fences.rst>`_

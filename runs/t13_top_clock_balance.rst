@@ -157,6 +157,6 @@ skid register, the address hazard compare), hold -13.1 ps, and 941 pins
 over the 320 ps slew limit (up to 779 ps, slice 3's fill data bus from the
 L2 arbiter). Its detailed route (six rounds at most, 8 threads) left
 47,273 violations after the first round and 13,550 after the second (T13:
-43,787 and 10,790), and was in its third round when this record was
-written; its ECO, final report, sign-off and clock targets on the routed
-and extracted top are still to be run.
+43,787 and 10,790). It was in its third round when the build folder was
+lost with the machine, so T14 has no routed database, ECO or sign-off (run
+T15 rebuilt the top).

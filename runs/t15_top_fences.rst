@@ -1,0 +1,114 @@
+T15 to T18: the top rebuilt, its clock estimate, repeaters and fences
+=====================================================================
+
+The build folder did not survive the move to a new machine, so both levels
+were built again from commit 4d51ebc. The slice (run S11) took an hour from
+synthesis to its views and gave the same sign-off as S10: SIGNOFF PASS,
+setup +42.9 ps at SS, hold +1.4 ps at FF, 28,520 cells at synthesis,
+4,407.4 um2 of cells and 248,230 um of wire. Its ECO stage again added five
+buffers and routed them clean. Run T15 is the top of the same commit; T16
+to T18 start from T15's placement or floorplan and change one stage each,
+outside the stage stamps, so that each idea is judged at global route.
+
+T15
+---
+
+T15 is T13's flow with slice 0's scan inputs cut at its pins. Synthesis gave
+63,307 cells. The leaves were padded to 649.7 ps (443 nets, 1,132 cells),
+and after the tree's repair setup stood at -2.7 ps on one endpoint and hold
+at -16.2 ps (``u_l2_arb/due[3]``) on placement parasitics. The global route
+(40 minutes, no overflow) missed setup by 127.8 ps, hold by 26.9 ps, and left
+918 pins over the 320 ps slew limit::
+
+    Startpoint: u_l2_arb/gen_pack[1].u_pack/rows[1]$_SDFFE_PN0P_
+    Endpoint: u_l2_arb/destination[0][2]$_DFFE_PP_
+      608.5 ^ clkbal_1_19627999/Y (BUFx12_ASAP7_75t_L)   8 padding buffers
+      614.6 ^ u_l2_arb/gen_pack[1].u_pack/rows[1]$_SDFFE_PN0P_/CLK
+     1379.3 ^ clkbal_1_44128244/Y (BUFx12_ASAP7_75t_L)   2 padding buffers
+     1382.3 ^ u_l2_arb/destination[0][2]$_DFFE_PP_/CLK
+     -127.8   slack (VIOLATED)
+
+Two registers of one unit were clocked 175 ps apart. The padding follows the
+placement estimate, which takes clock wires at the platform's 51 ohm/um,
+while the resistance-aware global route lays the tree builder's nets mostly
+on M6 and M7. Their guides on T15's route::
+
+    layers     M2, M3    M4, M5    M6, M7
+    guide um   5,386     12,893    22,812     about 18 ohm/um on average
+
+The clock script on T15's tree with the routed slice (S11's database and
+SPEF; the top on placement parasitics, SS) read the slice's own tree at
+236.8 to 301.0 ps, 277.4 ps on average (266 ps on its tree's placement
+parasitics), the taps at 356.8 to 374.2 ps (spread 17.4 ps), insertion
+685.3 ps and skew 91.6 ps.
+
+T15's detailed route
+~~~~~~~~~~~~~~~~~~~~
+
+The router now writes its markers after every round
+(``scripts/drc_markers.py`` reads them). 47,464 violations after the first
+round (33 minutes, 27.9 GB at peak), 13,764 after the second and 12,795 after
+the third (T13: 43,787 and 10,790 after its first two), so it was stopped as
+not converging. After the third round::
+
+    rule                  markers        layer   markers
+    Lef58EolKeepOut         5,783        M2        4,683
+    Short                   2,203        M3        4,300
+    Metal Spacing           2,058        M4        2,356
+    Lef58SpacingEndOfLine   1,346        M5          590
+    Lef58CutSpacingTable      722        vias        837
+
+    markers by place (x and y, um)
+            240   280   320   360   400   440   480   520
+     20     343   713   465    79 1,041 1,126   549    30
+     10     142   424   174   262   358   645   141     8
+      0      21   102    65 1,305    18    24    10     0
+
+Half of them lay between y = 10 and 30 um over the L2 arbiter, 64% below
+y = 30 um. The L2 arbiter's fence is two boxes 138 um wide, up to y = 22 um,
+filled to about 55% cell area. Every buffer that the flow makes after the
+floorplan joins no group, so legalizing puts it outside the exclusive
+fences. Ungrouped cells between x = 220 and 540 um, y = 22 and 30 um::
+
+    hold 3,105   clock padding 703   tree 390   repair 663   ports 428
+
+and the rows just above the fence stood at 75 to 86% cell area against 50
+to 57% inside it. The other clusters (the 12 um column at the center, the
+rows under the port fences) have the same make-up.
+
+T16: the clock estimated on M5
+------------------------------
+
+Commit a90fcac estimates the clock on M5 (19 ohm/um), repairs long nets
+with 30% of the slew limit in hand, and pads the leaves to the routed
+slice's 277 ps. On T15's placement: padding target 562.4 ps (831 nets,
+1,581 cells), after the repair setup +0.1 ps and hold +10.0 ps. The global
+route: setup -57.7 ps, hold -8.4 ps, 329 slew pins. The worst path is now
+logic, not skew (launch 563 ps, capture 494 ps): the evict packer's phase
+register drives the write queue's 280 data bits through four buffers in a
+chain (fanouts 64, 74, 67, 32), about 500 ps. The fill data bus to port 3
+still ran 157 um from one BUFx3 to its registers, with 774 ps of slew.
+
+T17: repeaters every 100 um
+---------------------------
+
+Commit d3c33fe puts a repeater every 100 um (``-max_wire_length 100``), as
+the plan derives for the crossbar hop. The tree's repair then added 5,164
+buffers in 4,269 nets (T16: 922 in 464), setup +0.1 ps and hold +10.0 ps.
+Global route: setup -67.0 ps, hold -8.4 ps, 258 slew pins, the worst 589 ps
+(the fill data bus into port 0, repair buffers of the evict merge).
+
+T18: fences lifted after global placement
+-----------------------------------------
+
+The first try (commit 89ede44) joined each flow buffer within 10 um of a
+fence to the unit it serves. On T15's tree that joined 12,645 buffers,
+which legalizing packed into the fences' edge rows at 88 to 94% cell area;
+at placement the L2 arbiter's own cells then found no site (DPL-0017). The
+fences' groups are now lifted before the placement's repair (commits
+c4b40e1 and 7308ff4): global placement still places the units by their
+pins, and every later buffer is legalized beside its loads. The regions
+stay, empty, since the H-tree script finds the banks by them; an empty
+region binds no cell in detailed placement (200 hold buffers moved into the
+L2 arbiter's region stayed there, 1.1 um at most). ``make unit-positions``
+reads global placement's database, the last one with the groups.
