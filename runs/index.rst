@@ -310,3 +310,14 @@ detailed routing and sign-off.
      - not routed
      - not read
      - `T17 <t15_top_fences.rst>`_
+   * - T18
+     - top
+     - 7308ff4
+     - detailed route (T15's global placement, fences lifted)
+     - -38.0 (global route, before repair); +0.6 after the tree (placement)
+     - not read
+     - +4.1 (global route, before repair)
+     - 0
+     - see the record
+     - not read
+     - `T18 <t15_top_fences.rst>`_

@@ -112,3 +112,29 @@ stay, empty, since the H-tree script finds the banks by them; an empty
 region binds no cell in detailed placement (200 hold buffers moved into the
 L2 arbiter's region stayed there, 1.1 um at most). ``make unit-positions``
 reads global placement's database, the last one with the groups.
+
+On T15's global placement with commit 7308ff4 (T18), the tree padded 956
+nets with 1,971 cells to 563.1 ps, the repair added 5,153 buffers, and
+after it setup stood at +0.6 ps and hold at -3.0 ps (one endpoint) on
+placement parasitics. Cell area after the tree, per 20 x 5 um, between x =
+260 and 500 um::
+
+    y (um)          T15          T18
+    20 to 25        47 to 86%    20 to 57%   (rows above the fence)
+    10 to 20        41 to 62%    49 to 94%   (inside it)
+
+The rows above the fence are free again, but the L2 arbiter's region itself
+now holds its buffers at up to 94%, so commit 133adbb makes its fence 30 um
+tall (run T19). T18's global route (37 minutes, no overflow, 19.1% of the
+routing resources against T15's 20.7%) gave the best figures of the top so
+far::
+
+                      T15       T16      T17      T18
+    setup (ps)        -127.8    -57.7    -67.0    -38.0
+    hold (ps)         -26.9     -8.4     -8.4     +4.1
+    slew pins         918       329      258      223
+    worst slew (ps)   803       774      589      630
+
+T18's worst path is T16's: the evict packer's phase register into the
+write queue's data through a chain of fanout buffers, which the routed
+database's ECO is to repair.
