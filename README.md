@@ -18,24 +18,23 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. The slice's last full `signoff run` is S10: SIGNOFF PASS, with
-setup +42.9 ps at SS and hold +1.4 ps at FF (S9 before it left 27 pins over
-the slew limit). The top's last full
-`signoff run` is still T6 (SIGNOFF FAIL, every miss in `signoff/pending`);
-since then it is synthesized with its units kept as modules and fenced by
-the pins they serve, with a repeated H-tree on M6 and M7 (T8), and the
-crossbar registers its grant before the banks (T11), and every clock leaf
-is padded to the slices' registers after the tree (T13: setup met and skew
-100.8 ps after the tree on placement parasitics). No top since T6 has been
-routed to the end: T13's detailed route was stopped in its third round
-(9,821 violations) after its global route, which laid the H-tree over the
-slices and long nets on M2, missed setup by 364.3 ps; with layers assigned
-by resistance the same tree's global route misses by 83.1 ps with the
-H-tree on M6 and M7 (T14, whose detailed route left 13,550 violations after
-its second round and was still running when this was written). A scripted ECO stage follows detailed routing at both levels
-(`make slice-eco`, `top-eco`); on S10 it added 5 buffers and routed them
-clean, on S9 its routing left violations, so it gave way and the routed
-database went on unchanged. RTL freeze was declared on the RTL of commit 755f70d;
+scripted. The slice passes sign-off: S10, and S11, the same commit's inputs
+rebuilt on a new machine, give SIGNOFF PASS with setup +42.9 ps at SS and
+hold +1.4 ps at FF. The top's last full `signoff run` is still T6 (SIGNOFF
+FAIL, every miss in `signoff/pending`), and no top since has been routed to
+the end. Since T6 the top is synthesized with its units kept as modules and
+fenced by the pins they serve (T8), the crossbar registers its grant (T11),
+every clock leaf is padded to the slices' registers (T13) and the global
+route assigns layers by resistance (T14). Run T15 found why detailed routing
+does not converge (12,795 violations after three rounds): the buffers made
+after the floorplan were legalized out of the fences into the rows around
+them, at up to 86% cell area. T16 to T18 estimate the clock where the route
+lays it, put a repeater every 100 um, and lift the fences after global
+placement; T18's global route misses setup by 38.0 ps before any repair,
+meets hold and leaves 223 slew pins (T15: -127.8 ps and 918). A scripted ECO
+stage follows detailed routing at both levels (`make slice-eco`,
+`top-eco`); on S10 and S11 it added 5 buffers and routed them clean.
+RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
 since names the report, review or failing test that called for it.
@@ -47,7 +46,7 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed +42.9 ps; top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs); top T13 +0.008 ps after the tree (placement parasitics), -364.3 ps on its global route before repair; T14 (same tree, layers by resistance) -83.1 ps on its global route before repair | S10 (00c1e3e), T6 (656651b), sign-off; T13 (da48858), T14 (8241da4), flow |
+| clock at SS, setup | 943.3 ps | slice routed +42.9 ps; top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs); top T18 +0.6 ps after the tree (placement parasitics), -38.0 ps on its global route before repair | S10 and S11 (00c1e3e, 4d51ebc), T6 (656651b), sign-off; T18 (7308ff4), flow |
 | hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -385.4 ps | S10, T6, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
@@ -62,11 +61,11 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9, S10); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow with the pairs at W/4 and 3W/4 (T7 to T14); T13's detailed route left 43,787, 10,790 and 9,821 (stopped at 60% of round 3) | S10, T6 (pending), T13 |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S11); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow since T7; T15's detailed route left 47,464, 13,764 and 12,795 violations after three rounds, 64% of them below y = 30 um (stopped) | S11, T6 (pending), T15 |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics 14.8, 918.2 and 508.0 ps (T7), 15.8, 712.5 and 216.3 ps (T8), 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded; SS only, clock wires estimated at 51 ohm/um) | `make clock-targets` on T6; `scripts/clock_targets.sh` on the tree databases of T7, T8, T11 and T13 |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics, clock wires at 51 ohm/um: 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded), 17.4, 685.3 and 91.6 ps (T15, with the routed slice S11) | `make clock-targets` on T6; `scripts/clock_targets.sh` on the tree databases of T11, T13 and T15 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
 ## Building and testing
@@ -87,7 +86,8 @@ unconnected supplies); `signoff --early` on the placed slice and on the
 synthesized top; and `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan targets and must fail on the broken copy that
 `tests/cases/floorplan_bad.tcl` makes; and the bench's cases at four lanes
-(`make lanes`) with its self-test. The last line counts passed and failed
+(`make lanes`) with its self-test, and the self-test of the router marker
+summary `scripts/drc_markers.py`. The last line counts passed and failed
 steps. In a fresh clone with an empty HOME it passed all 11 of its steps in
 about 15 minutes at 836884f, and again at b8498e0 (run beside a detailed route, at lower priority).
 
@@ -98,7 +98,7 @@ area, SLVT share, utilization, slice row and strip), `make clock-targets`
 (slice tap spread, insertion, skew at every corner), `make flat-timing` (both
 levels flat in sta), `make scan-shift`, `make reset-sim` (four-state, Icarus)
 `make lookup-count`, `make unit-positions` (every fenced unit's registers in
-its fence on the placed top) and `make handoff` with `make handoff-check`
+its fence after global placement) and `make handoff` with `make handoff-check`
 (the hand-off views, see the integration notes); `make targets-selftest` and the like run the
 self-tests. `make signoff` builds both levels to GDS from the checkout, runs
 `signoff` at each and then every project check; it takes hours and runs
@@ -117,66 +117,38 @@ figure and run.
   cells or at a scan flop's pin it left without access, DRT-1231); it now
   repairs hold to 0 ps and gives way when its routing is left with
   violations (`flow/lib/eco_route.tcl` lists the attempts).
-- The top (run T8) is now synthesized with its units kept as modules and
-  fenced by the pins they serve: every fenced unit's registers lie inside
-  their fence after placement (`make unit-positions`). The crossbar has no
-  fence and gathers at the middle of the band (review C13). Placed setup
-  went from -332.7 to -237.9 ps after the L2 read hazard was compared per
-  requester (4392124), and global routing ends without overflow, but on its
-  parasitics setup is -426.7 ps and hold -145.5 ps before repair, and the
-  setup repair did not converge and was stopped: the L2 read request from a
-  bank crossed up to 225 um to the arbiter and its ready came back in the
-  same cycle. Two RTL changes with those reports as their reasons followed:
-  a slot at the arbiter for each bank's read request (9b4bbe5; run T9, whose
-  global-route repair then stopped on the fill unit's word-base adder fed
-  from a slice port up to 600 um away), and a local register for the picked
-  slice's tile pair address in the fill unit. Placed setup is now -84.7 ps
-  (T10; T8 -237.9, T9 -111.4), the worst path the L2 read data's return to
-  bank 3. T10's global route then missed setup by 278.5 ps before repair
-  and its repair stopped at -266 ps on slice 0's port to bank 3's SRAM
-  address: the arbitration and the bank's input select took about 300 ps
-  and the SRAM clock stood 215 ps before the port's gated register. Two
-  more RTL changes followed (6ab1fd4): the crossbar registers each bank's
-  grant and line index (the lookup's spare cycle, now 7 cycles), and the L2
-  write channel leaves through a two-word queue, so that l2_wr_ready no
-  longer enables 578 register bits. After T11's tree setup is -88.8 ps on
-  placement parasitics, with the hops between the L2 arbiter and the banks
-  left (40 to 67 ps both ways, the arbiter's registers spread over 190 ps),
-  but -361.1 ps on its global route before repair, a loss that could not be
-  read (see the T11 record); its repair was stopped. A split of the center
-  branch (T12) made skew worse and was taken back. Read in its own session
-  (T13 record), T11's global route lost mostly skew: the tree builder
-  builds each clock gate's tree apart from the branch above it, so the
-  crossbar and the L2 arbiter's ungated registers came up to 250 ps before
-  the ports. T13 pads every leaf net to the slices' registers after the tree
-  (`flow/lib/clock_balance.tcl`, 1,156 cells): setup met after the tree on
-  placement parasitics. Its global route still missed by 364.3 ps, now from
-  the route itself: the H-tree's west and east nets went over the slices to
-  the north margin (371 ps of slew at the west leaf) and long data nets lay
-  on M2 and M3 (1.42 ns of slew on a 350 um net). With
-  `global_route -resistance_aware` (8241da4) the same tree routes with the
-  H-tree on M6 and M7, taps within 11 ps and setup -83.1 ps (T14). T13's
-  detailed route was stopped in its third round at 9,821 violations; T14's
-  left 47,273 and 13,550 after its first two rounds and was still running
-  when this was written. T6 stays the top's sign-off record:
-  no top ECO, final report, sign-off, flat timing or routed clock figures
-  since. The global route itself reports no repair any more (the repair
-  read about 1,000 nets in two minutes); the routed database's ECO is to
-  repair T14's 941 slew pins and its setup misses inside the L2 arbiter
-  (-83.1 ps, the read hazard compare) and towards the L2 ports.
-- The top's clock (T13, after the tree, placement parasitics, clock wires
-  at 51 ohm/um): taps within 17.5 ps (limit 15), registers from 607.7 to
-  672.6 ps (insertion 690.5 ps against 595, skew 100.8 ps against 100). On
-  T14's global route (layers by resistance) the taps stood at 253 to 264 ps
-  and the top's registers mostly at 508 to 588 ps, but the clock script has
-  not yet been run on a routed and extracted top with this tree. The
-  padding is judged once, after the tree: a second pass on the global
-  route's parasitics inserted about ten nets a minute and was dropped.
-- In functional mode the hand-off check reports 8 unconstrained endpoints,
-  slice 0's scan inputs from `scan_in[0]` to `scan_in[7]`, whose ports the
-  SDC cuts outside shift; the check counts a cut endpoint as unconstrained,
-  and the fix (a port budget in place of the cut) waits for the next run
-  from synthesis.
+- The top has not been routed to the end since T6. Its units are placed by
+  fences (T8, `make unit-positions` on global placement), the crossbar
+  unfenced in the middle of the band (review C13). RTL changes after freeze,
+  each for a report, brought placed setup from -332.7 ps (T8) to -84.7 ps
+  (T10): the L2 read hazard compared per requester (4392124), a slot at the
+  arbiter for each bank's read request (9b4bbe5), the crossbar's grant
+  register and a two-word L2 write queue (6ab1fd4). On the global route the
+  clock then decided: the tree builder's skew (T11), leaves padded to the
+  slices' registers (T13), the route's layers by resistance (T14) and the
+  clock estimated where that route lays it (T16). Detailed routing stalls at
+  about 12,800 violations after three rounds (T15), where the buffers made
+  after the floorplan were legalized out of the fences: T18 lifts the fences
+  after global placement, and its global route misses setup by 38.0 ps and
+  meets hold before any repair. T19 makes the L2 arbiter's fence 30 um tall.
+  Neither has been routed in detail to the end, so the ECO stage, the top's
+  sign-off, flat timing and the clock targets on a routed top are still to
+  run; T6 stays the top's sign-off record. The worst path on T18's route is
+  the evict packer's phase register into the write queue's 280 data bits
+  through a chain of fanout buffers.
+- The top's clock (T15, after the tree, placement parasitics, clock wires
+  at 51 ohm/um, with the routed slice S11): taps within 17.4 ps (limit 15),
+  insertion 685.3 ps (limit 595), skew 91.6 ps. The slice's own tree is
+  277.4 ps on its routed parasitics (266 ps on its tree's placement). With
+  the resistance-aware route the taps came at 253 to 264 ps (T14's probe),
+  so insertion is expected near 540 ps, but the clock script has not been
+  run on a routed and extracted top since T6. The padding is judged once,
+  after the tree: a second pass on the global route's parasitics inserted
+  about ten nets a minute and was dropped.
+- In functional mode the hand-off check reported 8 unconstrained endpoints,
+  slice 0's scan inputs, whose ports the SDC cut outside shift. The SDC now
+  cuts them at slice 0's pins instead (4d51ebc), as it does for the other
+  slices; no top has reached the hand-off check since.
 - The scan hops between slices are now cut outside shift (ee901b6), with the
   scan shift simulation's chain trace as the proof that each reaches only a
   scan input; flat timing has not been run with it yet.
