@@ -88,8 +88,9 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 `tests/cases/floorplan_bad.tcl` makes; and the bench's cases at four lanes
 (`make lanes`) with its self-test, and the self-test of the router marker
 summary `scripts/drc_markers.py`. The last line counts passed and failed
-steps. In a fresh clone with an empty HOME it passed all 11 of its steps in
-about 15 minutes at 836884f, and again at b8498e0 (run beside a detailed route, at lower priority).
+steps. In a fresh clone with an empty HOME it passed all 12 of its steps at
+133adbb (about 30 minutes at lower priority beside two flow runs; about 15
+minutes alone at b8498e0).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
