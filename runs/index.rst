@@ -321,3 +321,14 @@ detailed routing and sign-off.
      - see the record
      - not read
      - `T18 <t15_top_fences.rst>`_
+   * - T19
+     - top
+     - 133adbb
+     - global route (T15's netlist, L2 arbiter's fence 30 um tall)
+     - -83.8 (global route, before repair); +0.2 after the tree (placement)
+     - not read
+     - +3.4 (global route, before repair)
+     - 0
+     - not routed
+     - not read
+     - `T19 <t15_top_fences.rst>`_

@@ -138,3 +138,21 @@ far::
 T18's worst path is T16's: the evict packer's phase register into the
 write queue's data through a chain of fanout buffers, which the routed
 database's ECO is to repair.
+
+T19: the L2 arbiter's fence 30 um tall
+--------------------------------------
+
+T19 (commit 133adbb) is T18 from the floorplan, with the L2 arbiter's fence
+raised from 22 to 30 um and the APB block's moved above it. After the tree
+(2,028 padding cells, 5,025 repair buffers) setup stood at +0.2 ps and hold
+at +3.5 ps on placement parasitics. Its global route (45 minutes, no
+overflow, 18.9%) left 165 slew pins and met hold (+3.4 ps), but setup fell
+to -83.8 ps, from the write queue's output register to the ``l2_wr_data``
+ports, which the taller fence set farther from the south edge. The larger
+fence did not lower the peak either: global placement packed the arbiter
+into part of it, and after the tree its rows held up to 91% cell area
+(x = 400 to 500 um, y = 20 to 30 um) beside empty ones. The peak follows
+the global placer's density target (0.60) plus the tree and repair
+buffers, about 7,000 cells in this region, so the next step is room for
+them at global placement (a lower target or cell padding in the L2
+arbiter), with the fence as in T18.
