@@ -119,13 +119,13 @@ foreach bank {1 3} x [list $pair_west_x1 $pair_east_x1] {
 # L2 arbiter and APB registers at the south edge, evict merges by the inner slices' evict pins
 # The L2 arbiter's fence is two boxes either side of a 12 um column at the
 # center, so that the clock root buffer and the trunk's center branch have
-# sites by the clock port. It is 30 um tall: at 22 um, its region held 60
-# to 94% cell area once the tree's padding, hold and repeater buffers had
-# joined it (run T18).
+# sites by the clock port. A fence 30 um tall did not lower the region's
+# peak cell area after the tree and set the write queue farther from its
+# ports (run T19).
 dict set fences u_l2_arb. [list \
-  [list [expr { $middle - 144.0 }] $core_y0 [expr { $middle - 6.0 }] 30.0] \
-  [list [expr { $middle + 6.0 }] $core_y0 [expr { $middle + 144.0 }] 30.0]]
-dict set fences u_apb_regs. [list [expr { $middle - 40.0 }] 32.0 [expr { $middle + 40.0 }] 40.0]
+  [list [expr { $middle - 144.0 }] $core_y0 [expr { $middle - 6.0 }] 22.0] \
+  [list [expr { $middle + 6.0 }] $core_y0 [expr { $middle + 144.0 }] 22.0]]
+dict set fences u_apb_regs. [list [expr { $middle - 40.0 }] 24.0 [expr { $middle + 40.0 }] 32.0]
 set evict_x 93.0
 dict set fences u_evict_merge_west. [list [expr { [lindex $slice_x 1] + $evict_x }] 50.0 [expr { [lindex $slice_x 1] + $evict_x + 40.0 }] 58.0]
 dict set fences u_evict_merge_east. [list [expr { [lindex $slice_x 2] + $evict_x }] 50.0 [expr { [lindex $slice_x 2] + $evict_x + 40.0 }] 58.0]
