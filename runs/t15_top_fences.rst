@@ -155,4 +155,5 @@ into part of it, and after the tree its rows held up to 91% cell area
 the global placer's density target (0.60) plus the tree and repair
 buffers, about 7,000 cells in this region, so the next step is room for
 them at global placement (a lower target or cell padding in the L2
-arbiter), with the fence as in T18.
+arbiter), with the fence as in T18. Commit 865331f takes the fence back to
+22 um.

@@ -131,8 +131,9 @@ figure and run.
   about 12,800 violations after three rounds (T15), where the buffers made
   after the floorplan were legalized out of the fences: T18 lifts the fences
   after global placement, and its global route misses setup by 38.0 ps and
-  meets hold before any repair. T19 makes the L2 arbiter's fence 30 um tall.
-  Neither has been routed in detail to the end, so the ECO stage, the top's
+  meets hold before any repair. A taller fence for the L2 arbiter (T19) did
+  not lower the region's peak cell area and was taken back. T18 has not
+  been routed in detail to the end, so the ECO stage, the top's
   sign-off, flat timing and the clock targets on a routed top are still to
   run; T6 stays the top's sign-off record. The worst path on T18's route is
   the evict packer's phase register into the write queue's 280 data bits
