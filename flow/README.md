@@ -153,8 +153,15 @@ The top's units are kept as modules by synthesis (modules above about 150
 NAND2 equivalents) and fenced by `zrop_top/floorplan.tcl`: each slice port
 under its slice, each bank beside its SRAM's pins, the L2 arbiter and the
 APB registers at the south edge, and the evict merges under slices 1 and 2.
+The fences guide global placement only: `zrop_top/resize_pre.tcl` lifts
+their groups before the placement's repair (`lib/fences.tcl`), so that the
+repair, tree, padding and hold buffers are legalized beside their loads.
 `make unit-positions` reports every fenced unit's registers against its
-fence on the placed top and fails if one is outside.
+fence after global placement and fails if one is outside.
+
+The top's detailed route writes the router's markers after every round
+(`5_route_drc.rpt-N.rpt` in its reports), and `scripts/drc_markers.py`
+counts them by rule, layer, place and source.
 
 ## Constraints
 
