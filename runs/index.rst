@@ -313,12 +313,12 @@ detailed routing and sign-off.
    * - T18
      - top
      - 7308ff4
-     - detailed route (T15's global placement, fences lifted)
+     - detailed route (T15's global placement, fences lifted), in its third round when recorded
      - -38.0 (global route, before repair); +0.6 after the tree (placement)
      - not read
      - +4.1 (global route, before repair)
      - 0
-     - see the record
+     - 41,052, 9,132 after rounds 1 and 2
      - not read
      - `T18 <t15_top_fences.rst>`_
    * - T19

@@ -157,3 +157,35 @@ buffers, about 7,000 cells in this region, so the next step is room for
 them at global placement (a lower target or cell padding in the L2
 arbiter), with the fence as in T18. Commit 865331f takes the fence back to
 22 um.
+
+T18's detailed route
+--------------------
+
+T18's detailed route (the same six rounds at most, 8 threads) left 41,052
+violations after its first round and 9,132 after its second (T15: 47,464
+and 13,764), and was in its third round when this record was written. After
+the second round::
+
+    rule                  markers        layer   markers
+    Lef58EolKeepOut         4,035        M2        4,182
+    Metal Spacing           1,513        M3        2,288
+    Short                   1,178        M4        1,866
+    Recheck                   979        vias        496
+    Lef58SpacingEndOfLine     938        M5, M6      279
+
+    markers by place (x and y, um)
+            160   200   240   280   320   360   400   440   480   520
+     70       4     9   105   230    47   416     1    31    30    23
+     60     100   155    22    16    19   318    64   173     5   249
+     50      94   222    15   111     0    27   149   212    54   315
+     20      49    71     7    14    54    63   114   117    16    34
+     10      21    13    55   175   117   118   215   299   122    36
+      0       4     7    34    91   139   313    47    44    25     5
+
+The rows above the L2 arbiter are clear (T15 held 343 to 1,126 markers
+per 40 um there); 28% of the markers now lie below y = 30 um, against 64%.
+What is left is spread over the bank pairs (x = 160 to 240 and 520 to 560
+um), the crossbar (x = 360 um, y = 60 to 80 um), the port fences' rows and
+the inside of the L2 arbiter's region, mostly on M2 and M3. Its ECO, final
+report and sign-off are still to be run; the route runs outside the stage
+stamps and its databases are not kept.
