@@ -93,11 +93,13 @@ between the two itself through two-flop synchronizers inside a request and
 acknowledge handshake. In scan shift both clocks run at 10 ns.
 
 The H-tree is built by ``flow/zrop_top/htree.tcl`` ahead of the tree builder.
-It runs from the root buffer at the clock port up the center column, then
-west and east along the lane under the slices through a repeater on each side
-to the buffers above the bank pairs, each of which feeds the leaves of two
-slices. Every path from the root to a slice tap thus has the same buffers and
-the same wire. Positions are the script's, before legalization.
+It runs from the root buffer at the clock port in the center of the south
+edge up the center column to the row buffer in the lane under the slices,
+then west and east along that lane through a repeater on each side to the
+west and east buffers above the bank pairs, each of which feeds the leaves of
+two slices. Every path from the root to a slice tap thus has the same buffers
+and the same wire. Positions are the script's, before legalization; the
+slices' bottom edge is at y = ``slice_y``.
 
 .. list-table::
    :header-rows: 1
@@ -107,36 +109,49 @@ the same wire. Positions are the script's, before legalization.
      - drives
    * - ``htree_root`` (W/2, 1.5)
      - the trunk up the center column to ``htree_row``
-   * - ``htree_row`` (W/2, 74.99)
-     - both row repeaters and, through two delay buffers, ``htree_center``
-   * - ``htree_row_west`` (282.33, 74.99), ``htree_row_east`` (469.89, 74.99)
+   * - ``htree_row`` (W/2, ``slice_y`` - 13)
+     - both row repeaters and, through ``HTREE_CENTER_DELAY`` delay
+       buffers, ``htree_center``
+   * - ``htree_row_west`` and ``htree_row_east`` (halfway between W/2 and
+       the west or east buffer, ``slice_y`` - 13)
      - ``htree_west`` and ``htree_east``
-   * - ``htree_west`` (188.55, 85.99), ``htree_east`` (563.67, 85.99)
-     - two leaves each, and through one delay buffer the bank buffers of
-       their pair
-   * - ``htree_leaf<s>`` (center of slice s, 75.99)
-     - through two delay buffers the slice's ``core_clk`` pin (its tap), and
-       a port buffer for each half of slice s that has clock gates
-   * - ``htree_ports<s>_<half>`` (middle of the half, 76.99)
-     - the clock gates of the top's interface registers in that half, and
-       under slices 1 and 2 those of the evict merges
-   * - ``htree_bank<b>`` (middle of bank b's fence, 74.99)
+   * - ``htree_west`` and ``htree_east`` (between the centers of slices 0
+       and 1, or 2 and 3, ``slice_y`` - 2)
+     - two leaves each, and through ``HTREE_BANK_DELAY`` delay buffers the
+       bank buffers of their pair
+   * - ``htree_leaf<s>`` (center of slice s, ``slice_y`` - 12)
+     - the slice's ``core_clk`` pin (its tap) through ``HTREE_SLICE_DELAY``
+       delay buffers, and a port buffer for each half of slice s that has
+       clock gates or interface registers
+   * - ``htree_ports<s>_<half>`` (middle of the half, ``slice_y`` - 11)
+     - the clock gates and ungated interface registers of the top in that
+       half, and under slices 1 and 2 those of the evict merges
+   * - ``htree_bank<b>`` (middle of bank b's fence, ``slice_y`` - 13)
      - the bank's registers and clock gates
-   * - ``htree_center`` (W/2 + 2, 74.99)
-     - every other ``core_clk`` register: the crossbar, the L2 arbiter, the
-       core side of the APB block and the ungated interface registers
+   * - ``htree_center`` (W/2 + 2, ``slice_y`` - 13)
+     - every other ``core_clk`` register: the crossbar, the L2 arbiter and
+       the core side of the APB block
 
 Tree buffers are ``BUFx24_ASAP7_75t_L`` and delay buffers
-``BUFx12_ASAP7_75t_L``. The chain lengths (``HTREE_SLICE_DELAY`` = 2,
-``HTREE_CENTER_DELAY`` = 2, ``HTREE_BANK_DELAY`` = 1) are kept in the flow's
-clock tree settings and set the balance between the branches. The output
-nets of the root, row, row repeater, west, east and leaf buffers and the
-clock port's net carry a non-default rule of double width and spacing (0.064
-um on M6 and M7), and global routing holds only these nets to M6 and M7.
-The tree builder works only below the center and bank buffers and below every
-clock gate, and builds the ``apb_pclk`` tree whole. Each SRAM gets a clock
-buffer of its own, joined about 40 ps ahead of its registers, and a bank's
-SRAM joins its own pair's branch only.
+``BUFx12_ASAP7_75t_L``. The chain lengths are kept in the flow's clock tree
+settings (``flow/zrop_top/backend.mk``): ``HTREE_SLICE_DELAY`` = 0,
+``HTREE_CENTER_DELAY`` = 2, ``HTREE_PORT_DELAY`` = 0 and
+``HTREE_BANK_DELAY`` = 6. The output nets of the root, row, row repeater,
+west, east and leaf buffers and the clock port's net carry a non-default rule
+of double width and spacing (0.064 um on M6 and M7), and global routing holds
+only these nets to M6 and M7. The tree builder works only below the center,
+port and bank buffers and below every clock gate, and builds the
+``apb_pclk`` tree whole. Each SRAM gets a clock buffer of its own, joined
+about 40 ps ahead of its registers, and a bank's SRAM joins its own pair's
+branch only.
+
+After the tree is built, ``flow/lib/clock_balance.tcl`` pads each net that
+clocks top registers whose mean arrival lies more than 12 ps before the
+slices' registers (the mean arrival at the slices' clock pins plus the
+slice's own tree, 277 ps at SS on the routed slice), with one
+``BUFx12_ASAP7_75t_L`` for each 22 ps it lacks. It makes two passes,
+right after the tree, on placement parasitics with the clock wires estimated
+on M5, and none later.
 
 The chip's clock tree is balanced against the insertion limit below, which
 applies at every corner. The targets are the plan's, and the limits are those
