@@ -255,10 +255,18 @@ proc violations_in { file } {
   close $stream
   return $count
 }
+# A route that itself ended with violations (the top's, bounded in rounds)
+# is the bar instead of zero: the ECO gives way only where it leaves more
+# than the route did.
 set left [violations_in $drc_report]
-utl::info FLW 504 "ECO: detailed routing left $left violations, see $drc_report"
-if { $left > 0 } {
-  utl::warn FLW 505 "ECO: $left routing violations left, the ECO's changes are dropped and 5_route.odb goes on unchanged"
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { ![file exists $route_report] } {
+  utl::error FLW 506 "ECO: the route's violation report $route_report is missing"
+}
+set route_left [violations_in $route_report]
+utl::info FLW 504 "ECO: detailed routing left $left violations (the route left $route_left), see $drc_report"
+if { $left > $route_left } {
+  utl::warn FLW 505 "ECO: $left routing violations left against the route's $route_left, the ECO's changes are dropped and 5_route.odb goes on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   exit
