@@ -332,3 +332,25 @@ detailed routing and sign-off.
      - not routed
      - not read
      - `T19 <t15_top_fences.rst>`_
+   * - S12
+     - slice
+     - baa8923
+     - sign-off (S11's inputs rebuilt on a new machine)
+     - +42.9
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 4,407.4
+     - `S12 <t20_top_route.rst>`_
+   * - T20
+     - top
+     - baa8923
+     - detailed route, in its stubborn-tile rounds when recorded
+     - -38.0 (global route, before repair)
+     - not read
+     - +4.1 (global route, before repair)
+     - 0
+     - 41,052, 9,132, 7,610, 684, 215, 105, 40, 31, 31 after rounds 0 to 8
+     - not read
+     - `T20 <t20_top_route.rst>`_

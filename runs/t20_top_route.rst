@@ -1,0 +1,80 @@
+S12 and T20: both levels rebuilt, the top's router given its repair rounds
+==========================================================================
+
+The build folder did not survive another move to a new machine, so both
+levels were built again, the slice from commit baa8923 (run S12) and the top
+from the same commit (run T20), whose only change to the flow is the bound
+on the top's detailed route (``flow/zrop_top/route.mk``).
+
+S12
+---
+
+The slice's inputs are S11's, and S12 repeats it: SIGNOFF PASS (29 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable), setup
++42.9 ps at SS, hold +1.4 ps at FF, 28,520 cells at synthesis, 4,407.4 um2 of
+cells and 248,230 um of wire. Its ECO stage repaired 10 nets and routed them
+clean (setup +40.9 to +42.9 ps, hold +1.7 to +1.6 ps on its extraction). From
+synthesis to its final views it took 56 minutes beside the top's
+placement, tree and global route.
+
+Why the router was given more rounds
+------------------------------------
+
+Runs T13, T15 and T18 were each judged after the router's third round (T15
+stopped as not converging at 47,464, 13,764 and 12,795 violations). The
+router's schedule explains the flat third round: rounds 0 to 2 rip up and
+route again every net of a tile, with no cost on the markers, and only from
+round 3 on does it rip up around the markers with a cost on them
+(``strategy()`` in OpenROAD's detailed router, rounds 0 to 2
+``RipUpMode::ALL`` without marker cost, rounds 3 on ``RipUpMode::DRC`` with
+``MARKERCOST``). None of those runs reached a marker-driven round. Commit
+baa8923 bounds the top's route at 20 rounds instead of 6.
+
+T20
+---
+
+T20 reproduces T18 up to its first detailed round: the leaves padded to
+563.1 ps (956 nets, 1,971 cells), 5,153 repair buffers, and the global route
+(42 minutes beside the slice's route, no overflow, 1,537,267 um) at setup
+-38.0 ps and hold +4.1 ps on its parasitics before any repair. Its usage by
+layer::
+
+    layer    M2      M3      M4      M5      M6      M7
+    usage    35.3%   18.3%   31.3%   6.1%    26.2%   4.4%
+
+The horizontal layers (M2, M4, M6) carry the strip's long east-west nets;
+M2, where the cells' pins are, is the fullest.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Violations after each round (8 threads, on cores 0 to 7, 28.3 GB at peak)::
+
+    round         0        1       2       3      4      5      6      7      8
+    violations    41,052   9,132   7,610   684    215    105    40     31     31
+    minutes       53       62      31      21     7      3      2      4      2
+
+Rounds 0 and 1 repeat T18's counts exactly. Round 2, the last that rips up
+everything, took 9,132 only to 7,610; the first marker-driven round took
+7,610 to 684. After round 8 the router went on to its stubborn-tile rounds,
+which were running when this record was written. The 31 markers left after
+round 8 (``scripts/drc_markers.py`` on ``5_route_drc.rpt-8.rpt``)::
+
+    rule     Lef58EolKeepOut 15, Short 7, Metal Spacing 4,
+             Lef58SpacingEndOfLine 3, Lef58CutSpacingTable 2
+    layer    M6 23, M2 4, M4 2, V6 2
+    place    x = 160 to 180 um (19) and 540 to 560 um (12), y = 20 to 80 um
+
+They lie at the two bank pairs, on the nets of the banks' response data and
+of the evict merges, mostly on M6. What was left after round 1 lay
+everywhere in the band (T18's table); the rows over the L2 arbiter and the
+crossbar cleared in rounds 3 and 4.
+
+A side global route
+~~~~~~~~~~~~~~~~~~~
+
+While rounds 1 to 3 ran, and before they showed the fall, a global route of
+T20's tree with M2 derated by a half and M3 by 0.30 (instead of 0.25 and
+0.10) was started outside the stage stamps as a fallback, to move the long
+east-west nets from M2 to M4. The route's fall made it unnecessary; its
+figures are not recorded.
