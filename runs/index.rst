@@ -346,11 +346,11 @@ detailed routing and sign-off.
    * - T20
      - top
      - baa8923
-     - detailed route, in its stubborn-tile rounds when recorded
+     - detailed route, without a violation after round 9
      - -38.0 (global route, before repair)
      - not read
      - +4.1 (global route, before repair)
      - 0
-     - 41,052, 9,132, 7,610, 684, 215, 105, 40, 31, 31 after rounds 0 to 8
+     - 41,052, 9,132, 7,610, 684, 215, 105, 40, 31, 31, 0 after rounds 0 to 9
      - not read
      - `T20 <t20_top_route.rst>`_

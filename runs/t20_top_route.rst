@@ -50,25 +50,28 @@ Detailed route
 
 Violations after each round (8 threads, on cores 0 to 7, 28.3 GB at peak)::
 
-    round         0        1       2       3      4      5      6      7      8
-    violations    41,052   9,132   7,610   684    215    105    40     31     31
-    minutes       53       62      31      21     7      3      2      4      2
+    round         0        1       2       3      4      5      6      7      8      9
+    violations    41,052   9,132   7,610   684    215    105    40     31     31     0
+    minutes       53       62      31      21     7      3      2      4      2      10
 
 Rounds 0 and 1 repeat T18's counts exactly. Round 2, the last that rips up
 everything, took 9,132 only to 7,610; the first marker-driven round took
-7,610 to 684. After round 8 the router went on to its stubborn-tile rounds,
-which were running when this record was written. The 31 markers left after
-round 8 (``scripts/drc_markers.py`` on ``5_route_drc.rpt-8.rpt``)::
+7,610 to 684. Rounds 7 and 8 (the router's guide-tile rounds) stayed at 31;
+the 31 markers after round 8 (``scripts/drc_markers.py`` on
+``5_route_drc.rpt-8.rpt``)::
 
     rule     Lef58EolKeepOut 15, Short 7, Metal Spacing 4,
              Lef58SpacingEndOfLine 3, Lef58CutSpacingTable 2
     layer    M6 23, M2 4, M4 2, V6 2
     place    x = 160 to 180 um (19) and 540 to 560 um (12), y = 20 to 80 um
 
-They lie at the two bank pairs, on the nets of the banks' response data and
-of the evict merges, mostly on M6. What was left after round 1 lay
-everywhere in the band (T18's table); the rows over the L2 arbiter and the
-crossbar cleared in rounds 3 and 4.
+lay at the two bank pairs, on the nets of the banks' response data and of
+the evict merges, mostly on M6. Round 9, the first stubborn-tile round,
+cleared them: **the top is routed in detail with no violation**, for the
+first time, in 3 h 29 min (1,386,980 um of wire, 1,063,009 vias; M2 319,499
+um, M3 292,606, M4 372,782, M5 73,086, M6 269,234, M7 59,771). What was left
+after round 1 lay everywhere in the band (T18's table); the rows over the L2
+arbiter and the crossbar cleared in rounds 3 and 4.
 
 A side global route
 ~~~~~~~~~~~~~~~~~~~
@@ -76,5 +79,6 @@ A side global route
 While rounds 1 to 3 ran, and before they showed the fall, a global route of
 T20's tree with M2 derated by a half and M3 by 0.30 (instead of 0.25 and
 0.10) was started outside the stage stamps as a fallback, to move the long
-east-west nets from M2 to M4. The route's fall made it unnecessary; its
-figures are not recorded.
+east-west nets from M2 to M4. Once the detailed route had ended clean it was
+stopped unfinished in its overflow passes after 73 minutes, and none of
+its figures is used.

@@ -36,8 +36,9 @@ detailed route left 9,132 violations after two rounds (T15: 13,764). Those
 runs were all judged before the router's first marker-driven round (round 3;
 rounds 0 to 2 rip up every net without a cost on the markers). T20, T18's
 flow with up to 20 rounds, fell from 7,610 violations after round 2 to 684
-after round 3 and 31 after round 8, all 31 at the bank pairs, and was in its
-stubborn-tile rounds when this was written (`runs/t20_top_route.rst`). A scripted ECO
+after round 3 and 31 after round 8, all 31 at the bank pairs, and to none
+in round 9: the top's first detailed route without a violation
+(`runs/t20_top_route.rst`). A scripted ECO
 stage follows detailed routing at both levels (`make slice-eco`,
 `top-eco`); on S10 and S11 it added 5 buffers and routed them clean.
 RTL freeze was declared on the RTL of commit 755f70d;
@@ -67,7 +68,7 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S11); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow since T7; T15's detailed route left 47,464, 13,764 and 12,795 violations after three rounds, 64% of them below y = 30 um (stopped); T18's 41,052 and 9,132 after two; T20's 684 after round 3 and 31 after round 8, at the bank pairs (still routing) | S11, S12, T6 (pending), T15, T18, T20 (baa8923) |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S11); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow since T7; T15's detailed route left 47,464, 13,764 and 12,795 violations after three rounds, 64% of them below y = 30 um (stopped); T18's 41,052 and 9,132 after two; T20's 684 after round 3, 31 after round 8 and none after round 9 | S11, S12, T6 (pending), T15, T18, T20 (baa8923) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
@@ -141,7 +142,7 @@ figure and run.
   not lower the region's peak cell area and was taken back. T13 to T18 were
   judged before the router's first marker-driven round; T20 (T18's flow, up
   to 20 rounds) fell to 31 violations after round 8, at the bank pairs on
-  M6, and was in its stubborn-tile rounds when this was written. The ECO
+  M6, and to none in round 9 (3 h 29 min on 8 threads). The ECO
   stage, the top's sign-off, flat timing and the clock targets on a routed
   top are still to run on it; T6 stays the top's sign-off record. The worst path on T18's route is
   the evict packer's phase register into the write queue's 280 data bits
