@@ -73,6 +73,78 @@ um, M3 292,606, M4 372,782, M5 73,086, M6 269,234, M7 59,771). What was left
 after round 1 lay everywhere in the band (T18's table); the rows over the L2
 arbiter and the crossbar cleared in rounds 3 and 4.
 
+ECO stage
+~~~~~~~~~
+
+The ECO stage read the routed database on its own extraction: setup -94.6
+ps at SS (TNS -9,267.8 ps), hold -27.1 ps, 678 slew violations (global route:
+-38.0 ps and +4.1 ps). Its repair, on those parasitics and the global
+route's estimate for the nets it changed, took 34 s for the slew (40 buffers
+in 101 nets), 131 s for setup (444 cells resized, 426 of them to a faster Vt
+only; 2 clones; setup +0.063 ps on its estimate) and 13 s for hold (239 hold
+buffers, +0.155 ps), and left 1,490 nets to route again around 82,623 locked
+cells. Its detailed route of those nets then worked over the whole die in
+the router's round 0, with 4,154 violations at 30% of it after 12 minutes
+and 27 GB, where the slice's ECO had routed its 10 nets clean at once. It
+was stopped there, since at that pace its eight rounds could not end in the
+session, and the routed database went on to the final report and GDS
+unchanged, as the stage does when it gives way.
+
+Where the violations stood was not read before the stop. A likely cause,
+not checked: the 279 buffers went into the
+filler sites of a routed band, under M1 and M2 wires of nets that keep no
+guides in the ECO and so cannot move, and their pins then short those wires
+until the router gives up the round. The ECO's 426 Vt swaps need no new
+routing at all. Next: route again every net whose wires cross a new cell's
+site, and reach the global route with hold margin, so that the ECO needs
+fewer hold buffers.
+
+Final report and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final report and GDS were made from the routed database (5_route.odb as
+6_1_fill.odb, by the flow's own final targets, outside the stage stamps,
+since the ECO stage had not ended). The flow's final report: setup -94.58 ps
+(TNS -9,309.5 ps), hold violations on 110 endpoints, 638 slew pins.
+
+The clock script on the final database and SPEF with the slice's (S12),
+``make clock-targets``, the first measure of a routed top since T6::
+
+    corner    tap spread   insertion   skew    taps (ps)
+    SS        20.1 FAIL    595.4 FAIL  85.0    290.8, 294.4, 278.1, 274.3
+    TT        17.7 FAIL    473.0       78.4
+    FF        16.2 FAIL    403.0       75.6
+    limit     15           595         100
+    T6 (SS)   50.1         990.8       498.3
+
+Skew passes at every corner and insertion at TT and FF; insertion misses by
+0.4 ps at SS. The taps of the west slices (0 and 1) come 16 to 20 ps after
+the east ones at SS: the H-tree's west and east halves are drawn alike, so
+the difference is in their routing and loads, not yet read.
+
+``signoff run signoff/zrop_top.toml -j 8`` on it, the top's first sign-off
+since T6::
+
+    FAIL  size, crossings, lvs, clocks   each passes all its own items; only
+          the pending row left from T6 fails ("remove the row")
+    OPEN  slack       setup -95.4 ps at SS (417 endpoints, 9.28 ns in all),
+                      slice 0's port request register through the crossbar
+                      into bank 3's held entry; hold -27.4 ps at FF (94
+                      endpoints), -18.5 at TT, -4.8 at SS (1), the L2 fill
+                      bus into port 1's fill data; both modes alike
+    OPEN  electrical  638 slew pins at SS (worst 0.504 ns), 460 at TT, 516 at
+                      FF; no capacitance miss
+    PASS  lock, placement, design, bench, structure, coverage, equiv, grid,
+          parasitics, corners, macros, power, gatesim, mutants, ir,
+          constrained, exceptions, sdc, rtl
+
+The routing, drc, levels, goals and record checks were still running when
+this was written. The rows for size, crossings, LVS and clocks leave
+``signoff/pending``: the
+planned size, the crossing entries written after T6, the traced
+connectivity of the GDS and the clock checks (port register skew, clock
+slew) all pass.
+
 A side global route
 ~~~~~~~~~~~~~~~~~~~
 

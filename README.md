@@ -38,7 +38,12 @@ rounds 0 to 2 rip up every net without a cost on the markers). T20, T18's
 flow with up to 20 rounds, fell from 7,610 violations after round 2 to 684
 after round 3 and 31 after round 8, all 31 at the bank pairs, and to none
 in round 9: the top's first detailed route without a violation
-(`runs/t20_top_route.rst`). A scripted ECO
+(`runs/t20_top_route.rst`). Its first sign-off since T6, on the routed
+database without the ECO stage (stopped in its routing), misses setup by
+95.4 ps at SS and hold by 27.4 ps at FF and leaves 638 slew pins; size,
+crossings, LVS and the clock checks pass. The clock script on it: taps
+within 20.1 ps (limit 15), insertion 595.4 ps (limit 595), skew 85.0 ps
+(limit 100) at SS. A scripted ECO
 stage follows detailed routing at both levels (`make slice-eco`,
 `top-eco`); on S10 and S11 it added 5 buffers and routed them clean.
 RTL freeze was declared on the RTL of commit 755f70d;
