@@ -125,8 +125,8 @@ the difference is in their routing and loads, not yet read.
 ``signoff run signoff/zrop_top.toml -j 8`` on it, the top's first sign-off
 since T6::
 
-    FAIL  size, crossings, lvs, clocks   each passes all its own items; only
-          the pending row left from T6 fails ("remove the row")
+    FAIL  size, crossings, lvs, clocks, routing   each passes all its own
+          items; only the pending row left from T6 fails ("remove the row")
     OPEN  slack       setup -95.4 ps at SS (417 endpoints, 9.28 ns in all),
                       slice 0's port request register through the crossbar
                       into bank 3's held entry; hold -27.4 ps at FF (94
@@ -138,12 +138,12 @@ since T6::
           parasitics, corners, macros, power, gatesim, mutants, ir,
           constrained, exceptions, sdc, rtl
 
-The routing, drc, levels, goals and record checks were still running when
-this was written. The rows for size, crossings, LVS and clocks leave
-``signoff/pending``: the
-planned size, the crossing entries written after T6, the traced
-connectivity of the GDS and the clock checks (port register skew, clock
-slew) all pass.
+The drc, levels, goals and record checks were still running when this was
+written. The rows for size, crossings, LVS, clocks and routing leave
+``signoff/pending``: the planned size, the crossing entries written after
+T6, the traced connectivity of the GDS, the clock checks (port register
+skew, clock slew) and the routing check (the technology LEF's rules, no open
+or short) all pass.
 
 A side global route
 ~~~~~~~~~~~~~~~~~~~

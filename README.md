@@ -41,7 +41,7 @@ in round 9: the top's first detailed route without a violation
 (`runs/t20_top_route.rst`). Its first sign-off since T6, on the routed
 database without the ECO stage (stopped in its routing), misses setup by
 95.4 ps at SS and hold by 27.4 ps at FF and leaves 638 slew pins; size,
-crossings, LVS and the clock checks pass. The clock script on it: taps
+crossings, routing, LVS and the clock checks pass. The clock script on it: taps
 within 20.1 ps (limit 15), insertion 595.4 ps (limit 595), skew 85.0 ps
 (limit 100) at SS. A scripted ECO
 stage follows detailed routing at both levels (`make slice-eco`,
