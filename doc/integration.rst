@@ -157,43 +157,51 @@ The chip's clock tree is balanced against the insertion limit below, which
 applies at every corner. The targets are the plan's, and the limits are those
 that the project's clock script checks at SS, TT and FF on the routed and
 extracted top with the slices' trees included (``make clock-targets``, output
-in ``build/clock_targets``). The measured figures are at SS, routed in run
-T6 and after the tree on placement parasitics in runs T6 and T7 (T7 with
-``scripts/clock_targets.sh`` on the tree's database).
+in ``build/clock_targets``). The figures below are from ``make
+clock-targets`` on run T20's routed and extracted top (commit baa8923, the
+tree described above, routed without the ECO stage) with the slice of run
+S12, at each corner, and from run T6's routed top at SS, which predates this
+tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 10 14 13 13
+   :widths: 34 9 9 12 12 12 12
 
    * - figure (ps)
      - target
      - limit
-     - T6 routed
-     - T6 tree
-     - T7 tree
+     - T20 SS
+     - T20 TT
+     - T20 FF
+     - T6 SS
    * - insertion, root port to any register of either level
      - 550
      - 595
+     - 595.4
+     - 473.0
+     - 403.0
      - 990.8
-     - 768.9
-     - 918.2
    * - skew across all registers of both levels
      - 90
      - 100
+     - 85.0
+     - 78.4
+     - 75.6
      - 498.3
-     - 300.7
-     - 508.0
    * - spread of the four slice tap arrivals
      - 5
      - 15
+     - 20.1
+     - 17.7
+     - 16.2
      - 50.1
-     - 3.5
-     - 14.8
 
-Run T6's routed top fails all three at every corner. Both runs predate the
-tree described above, which adds the row repeaters, the bank buffers at their
-fences, the fenced units and the M6 and M7 routing of the H-tree. No run
-record measures that tree yet, placed or routed.
+T20 meets the skew limit at every corner and the insertion limit at TT and
+FF, and misses insertion by 0.4 ps at SS. The tap spread fails at every
+corner: at SS the taps of slices 0 and 1 arrive at 290.8 and 294.4 ps, those
+of slices 2 and 3 at 278.1 and 274.3 ps. The two halves of the H-tree are
+drawn alike, so the difference lies in their routing and loads, which have
+not been read yet.
 
 Port budgets
 ------------

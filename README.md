@@ -58,8 +58,8 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed +42.9 ps; top routed -553.4 ps (2,039 endpoints, routed over the overflowed bank pairs); top T18 +0.6 ps after the tree (placement parasitics), -38.0 ps on its global route before repair | S10 and S11 (00c1e3e, 4d51ebc), T6 (656651b), sign-off; T18 (7308ff4), flow |
-| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -385.4 ps | S10, T6, sign-off |
+| clock at SS, setup | 943.3 ps | slice routed +42.9 ps; top routed -95.4 ps (417 endpoints; slice 0's port into bank 3 through the crossbar), without the ECO stage | S10 to S12 (00c1e3e, 4d51ebc, baa8923), T20 (baa8923), sign-off |
+| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -4.8 ps at SS, -27.4 ps at FF (94 endpoints), without the ECO stage | S10, S12, T20, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
@@ -77,7 +77,7 @@ at the commit given.
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics, clock wires at 51 ohm/um: 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded), 17.4, 685.3 and 91.6 ps (T15, with the routed slice S11) | `make clock-targets` on T6; `scripts/clock_targets.sh` on the tree databases of T11, T13 and T15 |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T20: 20.1, 595.4 and 85.0 ps at SS, 17.7, 473.0 and 78.4 at TT, 16.2, 403.0 and 75.6 at FF (spread fails at every corner, insertion at SS by 0.4 ps); routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics, clock wires at 51 ohm/um: 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded), 17.4, 685.3 and 91.6 ps (T15, with the routed slice S11) | `make clock-targets` on T20 and T6; `scripts/clock_targets.sh` on the tree databases of T11, T13 and T15 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
 ## Building and testing
