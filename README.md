@@ -147,20 +147,26 @@ figure and run.
   not lower the region's peak cell area and was taken back. T13 to T18 were
   judged before the router's first marker-driven round; T20 (T18's flow, up
   to 20 rounds) fell to 31 violations after round 8, at the bank pairs on
-  M6, and to none in round 9 (3 h 29 min on 8 threads). The ECO
-  stage, the top's sign-off, flat timing and the clock targets on a routed
-  top are still to run on it; T6 stays the top's sign-off record. The worst path on T18's route is
+  M6, and to none in round 9 (3 h 29 min on 8 threads). Its sign-off
+  without the ECO stage (`runs/t20_top_route.rst`) leaves setup -95.4 ps,
+  hold -27.4 ps and 638 slew pins; its DRC check had not ended when the
+  session had to land, so the drc row still holds T6's figures. The worst path on T18's route is
   the evict packer's phase register into the write queue's 280 data bits
   through a chain of fanout buffers.
-- The top's clock (T15, after the tree, placement parasitics, clock wires
-  at 51 ohm/um, with the routed slice S11): taps within 17.4 ps (limit 15),
-  insertion 685.3 ps (limit 595), skew 91.6 ps. The slice's own tree is
-  277.4 ps on its routed parasitics (266 ps on its tree's placement). With
-  the resistance-aware route the taps came at 253 to 264 ps (T14's probe),
-  so insertion is expected near 540 ps, but the clock script has not been
-  run on a routed and extracted top since T6. The padding is judged once,
-  after the tree: a second pass on the global route's parasitics inserted
-  about ten nets a minute and was dropped.
+- The top's clock on the routed and extracted T20 with the slice S12
+  (`make clock-targets`): skew 85.0, 78.4 and 75.6 ps at SS, TT and FF
+  (limit 100), insertion 595.4, 473.0 and 403.0 ps (limit 595: 0.4 ps over
+  at SS), tap spread 20.1, 17.7 and 16.2 ps (limit 15, fails at every
+  corner; the west slices' taps come 16 to 20 ps after the east ones at SS,
+  cause not yet read). The padding is judged once, after the tree: a
+  second pass on the global route's parasitics inserted about ten nets a
+  minute and was dropped.
+- The top's ECO stage was stopped in its routing on T20 (1,490 nets, 4,154
+  violations at 30% of its first round, over the whole die); T20 was signed
+  off without it. Its repair had reached setup +0.06 ps and hold +0.16 ps on
+  its own estimate with 40 slew buffers, 444 resized cells (426 Vt swaps)
+  and 239 hold buffers. A likely cause, not checked: the new buffers' pins
+  under the wires of nets that keep no guides in the ECO.
 - In functional mode the hand-off check reported 8 unconstrained endpoints,
   slice 0's scan inputs, whose ports the SDC cut outside shift. The SDC now
   cuts them at slice 0's pins instead (4d51ebc), as it does for the other
