@@ -145,6 +145,17 @@ T6, the traced connectivity of the GDS, the clock checks (port register
 skew, clock slew) and the routing check (the technology LEF's rules, no open
 or short) all pass.
 
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` (``FLAT_OUT=build/flat_t20``) on the sign-off exports of
+S12 and T20 ran its four sessions (SS and FF, both modes, 5 to 6 minutes
+each) and failed every one on the parasitics: 2,088,856 SPEF warnings of
+names not in the netlist, and 136,476 of 211,495 loaded drivers annotated
+(64.53%). Its slacks are therefore not used. The mismatch has not been
+traced; T6's flat run, on a top synthesized flat, annotated every driver,
+and T20's top keeps its units as modules.
+
 A side global route
 ~~~~~~~~~~~~~~~~~~~
 

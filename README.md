@@ -76,7 +76,7 @@ at the commit given.
 | routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S11); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow since T7; T15's detailed route left 47,464, 13,764 and 12,795 violations after three rounds, 64% of them below y = 30 um (stopped); T18's 41,052 and 9,132 after two; T20's 684 after round 3, 31 after round 8 and none after round 9 | S11, S12, T6 (pending), T15, T18, T20 (baa8923) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| flat timing across both levels | no violation | 32 of 124 items fail; the flush hops pass at SS and FF (hold +147.5 ps at FF, least); slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S6 and T6 |
+| flat timing across both levels | no violation | on S12 and T20 the script fails on its parasitics (64.53% of loaded drivers annotated, 2,088,856 SPEF names not in the netlist; not traced), so no figure; on S6 and T6: 32 of 124 items fail, the flush hops pass at SS and FF (hold +147.5 ps at FF, least), slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S12 and T20, S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T20: 20.1, 595.4 and 85.0 ps at SS, 17.7, 473.0 and 78.4 at TT, 16.2, 403.0 and 75.6 at FF (spread fails at every corner, insertion at SS by 0.4 ps); routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics, clock wires at 51 ohm/um: 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded), 17.4, 685.3 and 91.6 ps (T15, with the routed slice S11) | `make clock-targets` on T20 and T6; `scripts/clock_targets.sh` on the tree databases of T11, T13 and T15 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
 
