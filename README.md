@@ -64,7 +64,7 @@ at the commit given.
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
 | slice cells | about 22,000 | 28,520 at synthesis (sign-off's count; clock gates from the RTL only), 31,492 placed and routed | S10 |
-| top cells | about 53,000 (plan, corrected at first synthesis) | 57,878 at synthesis (T6), 58,260 (T7), 62,460 with the units kept as modules (T8); the locked bar is now 106,000, not yet judged by a sign-off run | T6, T7, T8 |
+| top cells | about 53,000 (plan, corrected at first synthesis) | 57,878 at synthesis (T6), 58,260 (T7), 62,460 with the units kept as modules (T8); sign-off's size check passes against the locked bar of 106,000 (T20) | T6, T7, T8, T20 sign-off |
 | slice utilization | 54% | 53.86% routed on the 179.55 x 64.80 um outline | S10, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
 | SLVT share | at most 25% of cells | slice 9.77%, top 3.26%, routed | S10, T6, `check_layout_targets.tcl` |
@@ -73,7 +73,7 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S11); top: 43,441 router violations, 213 shorts, over the bank pairs (T6); global route without overflow since T7; T15's detailed route left 47,464, 13,764 and 12,795 violations after three rounds, 64% of them below y = 30 um (stopped); T18's 41,052 and 9,132 after two; T20's 684 after round 3, 31 after round 8 and none after round 9 | S11, S12, T6 (pending), T15, T18, T20 (baa8923) |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S12); top T20: no router violation after round 9 of its detailed route, sign-off's routing and LVS checks pass, its DRC check had not ended at landing (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S12, T20 (baa8923), T6 (pending) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | on S12 and T20 the script fails on its parasitics (64.53% of loaded drivers annotated, 2,088,856 SPEF names not in the netlist; not traced), so no figure; on S6 and T6: 32 of 124 items fail, the flush hops pass at SS and FF (hold +147.5 ps at FF, least), slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S12 and T20, S6 and T6 |
