@@ -125,8 +125,16 @@ the difference is in their routing and loads, not yet read.
 ``signoff run signoff/zrop_top.toml -j 8`` on it, the top's first sign-off
 since T6::
 
-    FAIL  size, crossings, lvs, clocks, routing   each passes all its own
-          items; only the pending row left from T6 fails ("remove the row")
+    SIGNOFF FAIL zrop_top: 20 passed; failed: size, crossings, routing,
+          drc, lvs, clocks, levels, record; open: slack, electrical
+    FAIL  size, crossings, routing, drc, lvs, clocks, levels   each passes
+          all its own items; only the pending row left from T6 fails
+          ("remove the row"); drc ran its deck on 244 of the die's 1,216
+          windows (74 minutes) and judged no marker outside the 20 rules
+          that stock blocks break too
+    FAIL  record      runs/signoff.csv holds T6's figures; this run was not
+          recorded (synth_cells 63,299, cell area 12,538 um2, wire
+          1,387,000 um, power 270.53 mW, setup -0.0954 ns, hold -0.0274 ns)
     OPEN  slack       setup -95.4 ps at SS (417 endpoints, 9.28 ns in all),
                       slice 0's port request register through the crossbar
                       into bank 3's held entry; hold -27.4 ps at FF (94
@@ -138,12 +146,11 @@ since T6::
           parasitics, corners, macros, power, gatesim, mutants, ir,
           constrained, exceptions, sdc, rtl
 
-The drc, levels, goals and record checks were still running when this was
-written. The rows for size, crossings, LVS, clocks and routing leave
+The rows for size, crossings, LVS, clocks, routing, drc and levels leave
 ``signoff/pending``: the planned size, the crossing entries written after
 T6, the traced connectivity of the GDS, the clock checks (port register
-skew, clock slew) and the routing check (the technology LEF's rules, no open
-or short) all pass.
+skew, clock slew), the routing check (the technology LEF's rules, no open
+or short), the drc deck on its windows and the levels check all pass.
 
 Flat timing
 ~~~~~~~~~~~

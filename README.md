@@ -40,8 +40,10 @@ after round 3 and 31 after round 8, all 31 at the bank pairs, and to none
 in round 9: the top's first detailed route without a violation
 (`runs/t20_top_route.rst`). Its first sign-off since T6, on the routed
 database without the ECO stage (stopped in its routing), misses setup by
-95.4 ps at SS and hold by 27.4 ps at FF and leaves 638 slew pins; size,
-crossings, routing, LVS and the clock checks pass. The clock script on it: taps
+95.4 ps at SS and hold by 27.4 ps at FF and leaves 638 slew pins (SIGNOFF
+FAIL); size, crossings, routing, DRC, LVS, levels and the clock checks pass
+all their items, and fail only on the pending rows written after T6, which
+now leave. The clock script on it: taps
 within 20.1 ps (limit 15), insertion 595.4 ps (limit 595), skew 85.0 ps
 (limit 100) at SS. A scripted ECO
 stage follows detailed routing at both levels (`make slice-eco`,
@@ -73,7 +75,7 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S12); top T20: no router violation after round 9 of its detailed route, sign-off's routing and LVS checks pass, its DRC check had not ended at landing (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S12, T20 (baa8923), T6 (pending) |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S12); top T20: no router violation after round 9 of its detailed route, sign-off's routing, DRC and LVS checks pass (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S12, T20 (baa8923), T6 (pending) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | on S12 and T20 the script fails on its parasitics (64.53% of loaded drivers annotated, 2,088,856 SPEF names not in the netlist; not traced), so no figure; on S6 and T6: 32 of 124 items fail, the flush hops pass at SS and FF (hold +147.5 ps at FF, least), slice-to-top and top-to-slice miss by up to 364.4 ps of setup and 199.2 ps of hold | `make flat-timing` on S12 and T20, S6 and T6 |
@@ -149,8 +151,9 @@ figure and run.
   to 20 rounds) fell to 31 violations after round 8, at the bank pairs on
   M6, and to none in round 9 (3 h 29 min on 8 threads). Its sign-off
   without the ECO stage (`runs/t20_top_route.rst`) leaves setup -95.4 ps,
-  hold -27.4 ps and 638 slew pins; its DRC check had not ended when the
-  session had to land, so the drc row still holds T6's figures. The worst path on T18's route is
+  hold -27.4 ps and 638 slew pins; DRC, LVS and routing pass. Its run was
+  not recorded, so `runs/signoff.csv` still holds T6's top figures and the
+  record check fails against them. The worst path on T18's route is
   the evict packer's phase register into the write queue's 280 data bits
   through a chain of fanout buffers.
 - The top's clock on the routed and extracted T20 with the slice S12
