@@ -346,11 +346,11 @@ detailed routing and sign-off.
    * - T20
      - top
      - baa8923
-     - detailed route, without a violation after round 9
-     - -38.0 (global route, before repair)
-     - not read
-     - +4.1 (global route, before repair)
+     - sign-off without the ECO stage (SIGNOFF FAIL: slack, slew, record)
+     - -95.4 (sign-off); -38.0 on the global route before repair
+     - -9,278
+     - -27.4 (FF, sign-off)
      - 0
-     - 41,052, 9,132, 7,610, 684, 215, 105, 40, 31, 31, 0 after rounds 0 to 9
-     - not read
+     - 41,052, 9,132, 7,610, 684, 215, 105, 40, 31, 31, 0 after rounds 0 to 9; sign-off's drc passes
+     - 12,538
      - `T20 <t20_top_route.rst>`_
