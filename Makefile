@@ -71,7 +71,7 @@ grt_run_zrop_top   = run RUN_SCRIPT=$(CURDIR)/flow/zrop_top/grt.tcl RUN_LOG_NAME
 # Stages of one block
 define block_stages
 .PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final \
-	$(2)-timing $(2)-image
+	$(2)-timing $(2)-image $(2)-final-image
 $(2)-synth: $(3)
 	@PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(4) > /dev/null
 	$(call stage,$(1),synth,$(call results,$(1))/1_synth.odb,,$(synth_inputs_$(1))) \
@@ -125,6 +125,11 @@ $(2)-image: $(2)-place
 	$(call stage,$(1),image,$(BUILD)/$(1).png,place,flow/lib/image.tcl) \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
 	  IMAGE_FILE=$(CURDIR)/$(BUILD)/$(1).png
+
+$(2)-final-image: $(2)-final
+	$(call stage,$(1),image_final,$(BUILD)/$(1)_final.png,final,flow/lib/image.tcl) \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
+	  IMAGE_DB=6_final.odb IMAGE_FILE=$(CURDIR)/$(BUILD)/$(1)_final.png
 endef
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
@@ -152,11 +157,12 @@ slice-views-cts: slice-cts
 	$(call views_of,4_cts,$(TREE_VIEWS),cts)
 
 # Both levels
-.PHONY: synth place timing images
+.PHONY: synth place timing images final-images
 synth: slice-synth top-synth
 place: slice-place top-place
 timing: slice-timing top-timing
 images: slice-image top-image
+final-images: slice-final-image top-final-image
 
 # CI gate: the slice through global placement, then the checks in each mode
 CI_LOG = $(BUILD)/zrop_slice/logs/asap7/zrop_slice/base

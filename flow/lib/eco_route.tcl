@@ -32,13 +32,127 @@ proc read_extracted_parasitics { database spef } {
   }
 }
 
-load_design 5_route.odb 5_route.sdc
-set block [ord::get_db_block]
+proc report_eco_state { when } {
+  puts "ECO $when: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+proc unroute_nets { names } {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc nets_named_in { file pattern } {
+  set names {}
+  if { [file exists $file] } {
+    set stream [open $file]
+    foreach { match name } [regexp -all -inline $pattern [read $stream]] {
+      lappend names $name
+    }
+    close $stream
+  }
+  return [lsort -unique $names]
+}
+
+proc violations_in { file } {
+  set stream [open $file]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Settings of the detailed route, shared by both sessions
 foreach setting { ECO_LAYER_ADJUSTMENTS ECO_ROUTE_ITERATIONS } {
   if { ![info exists ::env($setting)] } {
     utl::error FLW 500 "$setting is not set in the level's backend.mk"
   }
 }
+set ::eco_guides $::env(RESULTS_DIR)/5_4_eco.guide
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 1]
+
+# Detailed routing of the changed nets, in a session of its own
+# The router keeps every net that still has its wires: its rounds 0 to 2 route
+# only the nets without them (incremental rip-up), and its marker-driven
+# repair from round 3 on may touch a neighbour at a marker. Round 0 visits
+# every region of the die, so it takes about as long as the route's own first
+# round whatever the number of changed nets; later rounds visit only the
+# regions with markers.
+# Each attempt starts from the repaired and unrouted database in a new
+# session. Both of run T22's ECO routes stopped with DRT-1231 in round 0 (at
+# 3,012 and 6,181 violations), were started again in the same session, and
+# then stayed near those counts (3,091 after round 5; 6,181 from round 11
+# to 20), which points to markers kept from the stopped round.
+if { [info exists ::env(ECO_ROUTE)] } {
+  load_design 5_4_eco_unrouted.odb 5_4_eco_unrouted.sdc
+  set block [ord::get_db_block]
+  set_thread_count $::env(NUM_CORES)
+  set_propagated_clock [all_clocks]
+
+  # Nets that an earlier attempt named in DRT-1231 lose their wires too.
+  set stream [open $::env(ECO_ROUTE)]
+  set extra [read $stream]
+  close $stream
+  unroute_nets $extra
+  read_guides $::eco_guides
+
+  if { [catch { detailed_route {*}$route_args } message] } {
+    puts "ECO: detailed route stopped: $message"
+    exit 3
+  }
+
+  # Routing that the ECO leaves worse
+  # On run S9's first database the incremental route left 14 to 16 M2 shorts,
+  # each between a new hold buffer's net and a neighbour's. Routing the nets
+  # named in them again, then every net of a cell within 1 or 2 um (up to
+  # 1,350 nets), then the whole design from a new global route, gave the same
+  # shorts at the same places each time; moving the new cells apart made more,
+  # and a detailed route of the whole design on the ECO's own global route
+  # stopped at 187 violations in its fifth to eighth rounds. With six new
+  # cells the router still lost a scan flop's pin access (DRT-1231) and left
+  # 125 violations. An ECO whose routing is left with violations therefore
+  # gives way: the routed database goes on unchanged as 5_4_eco.odb, and the
+  # misses it would have repaired stay for sign-off to report.
+  set left [violations_in $drc_report]
+  set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if { ![file exists $route_report] } {
+    utl::error FLW 506 "ECO: the route's violation report $route_report is missing"
+  }
+  set route_left [violations_in $route_report]
+  utl::info FLW 504 "ECO: detailed routing left $left violations (the route left $route_left), see $drc_report"
+  if { $left > $route_left } {
+    utl::warn FLW 505 "ECO: $left routing violations left against the route's $route_left, the ECO's changes are dropped and 5_route.odb goes on unchanged"
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+    exit
+  }
+
+  # Fill and supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+  # Slack on the new database's extraction, for the log
+  read_extracted_parasitics 5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco.spef
+  report_eco_state after
+  report_check_types -max_slew -max_capacitance -violators
+  exit
+}
+
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 read_extracted_parasitics 5_route.odb $::env(OBJECTS_DIR)/5_route.spef
@@ -48,13 +162,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-proc report_eco_state { when } {
-  puts "ECO $when: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
-    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
-    slew violations [sta::max_slew_violation_count],\
-    capacitance violations [sta::max_capacitance_violation_count]"
-}
 report_eco_state before
 
 # State before the repair
@@ -191,15 +298,6 @@ foreach net [$block getNets] {
   }
 }
 
-proc unroute_nets { names } {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 unroute_nets [dict keys $touched]
 utl::info FLW 501 "ECO: [llength $locked] cells locked, [dict size $touched] nets to route again"
 
@@ -211,117 +309,50 @@ global_route -end_incremental -allow_congestion \
 # wires it rips up at a marker from round 3 on can be routed again only on
 # guides. With the guides of the changed nets alone, run T22's first ECO
 # did not converge: 3,303 violations after round 1 and 3,091 after round 5,
-# half of them shorts, on M2 to M4 and M6. The guides are kept in a file, to
-# be read again before a second route.
-set ::eco_guides $::env(RESULTS_DIR)/5_4_eco.guide
+# half of them shorts, on M2 to M4 and M6. The repaired database without the
+# changed nets' wires and the guides of every net are written, and each
+# routing attempt starts from them.
 write_guides $::eco_guides
-set routed_again [lsort [dict keys $touched]]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_unrouted.sdc
 
-# Detailed routing of the changed nets
-# The router keeps every net that still has its wires: its rounds 0 to 2 route
-# only the nets without them (incremental rip-up), and its marker-driven
-# repair from round 3 on may touch a neighbour at a marker. Round 0 visits
-# every region of the die, so it takes about as long as the route's own first
-# round whatever the number of changed nets; later rounds visit only the
-# regions with markers.
+# Routing attempts
 # The router can stop with DRT-1231 on a pin that the new cells left without
-# an access point, on a net that was not changed too; the nets of the pins it
-# names then lose their wires and are routed again as well, up to three
-# times, on the ECO's global route. With a new global route of the whole
-# design for them instead, run S9's second ECO left 185 violations.
-proc route_again { names } {
-  unroute_nets $names
-  grt::clear_route_guides
-  read_guides $::eco_guides
-}
-
-proc nets_named_in { file pattern } {
-  set names {}
-  if { [file exists $file] } {
-    set stream [open $file]
-    foreach { match name } [regexp -all -inline $pattern [read $stream]] {
-      lappend names $name
-    }
-    close $stream
+# an access point, on a net that was not changed too (run T22: a scan flop's
+# scan-enable pin). The nets of the pins it names then lose their wires as
+# well, and the next attempt starts afresh, up to three attempts. With a new
+# global route of the whole design for them instead, run S9's second ECO
+# left 185 violations.
+set extra {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  set extra_file $::env(RESULTS_DIR)/5_4_eco_extra_nets.txt
+  set stream [open $extra_file w]
+  puts $stream $extra
+  close $stream
+  set attempt_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  set ::env(ECO_ROUTE) $extra_file
+  set failed [catch {
+    exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+      $::eco_script |& tee $attempt_log >@ stdout
+  } message]
+  unset ::env(ECO_ROUTE)
+  if { !$failed } {
+    break
   }
-  return [lsort -unique $names]
-}
-
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args [list -output_drc $drc_report \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 1]
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-
-proc detailed_route_of { names } {
-  global block route_args log_file
-  set failures 0
-  while { [catch { detailed_route {*}$route_args } message] } {
-    set nets {}
-    foreach pin [nets_named_in $log_file {DRT-1231\] Pin (\S+) does not have}] {
-      set parts [split $pin /]
-      set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-      if { $inst != "NULL" } {
-        set iterm [$inst findITerm [lindex $parts end]]
-        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-          lappend nets [[$iterm getNet] getName]
-        }
+  set nets {}
+  foreach pin [nets_named_in $attempt_log {DRT-1231\] Pin (\S+) does not have}] {
+    set parts [split $pin /]
+    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+    if { $inst != "NULL" } {
+      set iterm [$inst findITerm [lindex $parts end]]
+      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+        lappend nets [[$iterm getNet] getName]
       }
     }
-    incr failures
-    if { $failures >= 3 || $nets == {} } {
-      utl::error FLW 502 "ECO detailed route failed: $message"
-    }
-    utl::warn FLW 503 "ECO: DRT-1231 on [lsort -unique $nets], routing those nets again"
-    set names [lsort -unique [concat $names $nets]]
-    route_again $names
   }
+  if { $attempt >= 3 || $nets == {} } {
+    utl::error FLW 502 "ECO detailed route failed in attempt $attempt, see $attempt_log"
+  }
+  utl::warn FLW 503 "ECO: DRT-1231 on [lsort -unique $nets] in attempt $attempt, routing those nets again"
+  set extra [lsort -unique [concat $extra $nets]]
 }
-detailed_route_of $routed_again
-
-# Routing that the ECO leaves worse
-# On run S9's first database the incremental route left 14 to 16 M2 shorts,
-# each between a new hold buffer's net and a neighbour's. Routing the nets
-# named in them again, then every net of a cell within 1 or 2 um (up to
-# 1,350 nets), then the whole design from a new global route, gave the same
-# shorts at the same places each time; moving the new cells apart made more,
-# and a detailed route of the whole design on the ECO's own global route
-# stopped at 187 violations in its fifth to eighth rounds. With six new
-# cells the router still lost a scan flop's pin access (DRT-1231) and left
-# 125 violations. An ECO whose routing is left with violations therefore
-# gives way: the routed database goes on unchanged as 5_4_eco.odb, and the
-# misses it would have repaired stay for sign-off to report.
-proc violations_in { file } {
-  set stream [open $file]
-  set count [regexp -all {violation type} [read $stream]]
-  close $stream
-  return $count
-}
-# A route that itself ended with violations (the top's, bounded in rounds)
-# is the bar instead of zero: the ECO gives way only where it leaves more
-# than the route did.
-set left [violations_in $drc_report]
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { ![file exists $route_report] } {
-  utl::error FLW 506 "ECO: the route's violation report $route_report is missing"
-}
-set route_left [violations_in $route_report]
-utl::info FLW 504 "ECO: detailed routing left $left violations (the route left $route_left), see $drc_report"
-if { $left > $route_left } {
-  utl::warn FLW 505 "ECO: $left routing violations left against the route's $route_left, the ECO's changes are dropped and 5_route.odb goes on unchanged"
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  exit
-}
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-
-# Slack on the new database's extraction, for the log
-read_extracted_parasitics 5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco.spef
-report_eco_state after
-report_check_types -max_slew -max_capacitance -violators

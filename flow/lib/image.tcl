@@ -1,6 +1,13 @@
-# Layout picture of the placed block, about 800 pixels wide
+# Layout picture of the block, about 800 pixels wide
+# The placed database by default; IMAGE_DB names another one of the level's
+# results, such as the final 6_final.odb, whose picture leaves the signal
+# wires out and shows the clock's.
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set image_db 3_place.odb
+if { [info exists ::env(IMAGE_DB)] } {
+  set image_db $::env(IMAGE_DB)
+}
+read_db $::env(RESULTS_DIR)/$image_db
 
 # Fenced units in colors
 # Each highlight group has a color of its own; units of one kind share one:
@@ -27,8 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Supply straps hide the cells, so they are left out
-save_image -width 800 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  $::env(IMAGE_FILE)
+# Supply straps hide the cells, so they are left out, and so are the signal
+# wires of a routed database.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if { $image_db != "3_place.odb" } {
+  lappend options -display_option {Nets/Signal false}
+}
+save_image -width 800 {*}$options $::env(IMAGE_FILE)

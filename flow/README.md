@@ -111,12 +111,18 @@ whose pins changed, or that touch a new, moved or differently sized cell,
 lose their wires and are routed again globally (incrementally) and then in
 detail. Every net keeps its guides: the router's rounds 0 to 2 route only
 the nets without wires, and from round 3 on it may rip up a neighbour at a
-marker and route it again on its guides. Where the router stops with
-DRT-1231 on a pin without an access point, the nets of the pins it names
-are routed again too, up to three times. The ECO's changes are dropped, and
-the routed database goes on, if its routing leaves more violations than
-the route itself did. Fill and the supply connections follow, and
-`5_4_eco.odb` is written. Each level sets the global route's layer
+marker and route it again on its guides. The repaired database without
+those wires (`5_4_eco_unrouted.odb`) and every net's guides are written,
+and the detailed route runs in a session of its own that starts from them.
+Where the router stops with DRT-1231 on a pin without an access point, the
+nets of the pins it names lose their wires too and a new session routes
+again, up to three attempts (logs `5_4_eco_route_N.log`). Run T22 routed
+again in the stopped session, and both its ECO routes then stayed near the
+count at which round 0 had stopped (3,012 to 3,091, and 6,181 to 6,181),
+which points to markers kept from the stopped round.
+The ECO's changes are dropped, and the routed database goes on, if its
+routing leaves more violations than the route itself did. Fill and the
+supply connections follow, and `5_4_eco.odb` is written. Each level sets the global route's layer
 adjustments (`ECO_LAYER_ADJUSTMENTS`) and the bound on detailed rounds
 (`ECO_ROUTE_ITERATIONS`) in its `backend.mk`; the top's bound, 20 rounds
 as its route's, is given in `zrop_top/eco.mk`. The finishing stage takes
