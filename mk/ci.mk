@@ -1,6 +1,4 @@
-# Continuous integration: function checks and mutants at both levels, the
-# slice through global placement, early constraint checks and the floorplan
-# targets. Each step prints a line to the summary; the last line counts them.
+# Continuous integration, one summary line a step
 
 CI_OUT  = $(BUILD)/ci
 CI_JOBS ?= 4
@@ -21,15 +19,15 @@ ci:
 ci_step = if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_OUT)/summary.txt; \
 	else echo "FAIL $(1) (see $(CI_OUT)/$(1).log)" >> $(CI_OUT)/summary.txt; tail -20 $(CI_OUT)/$(1).log; fi
 
-# The function checks and the flow run side by side: two signoff runs of
-# CI_JOBS threads beside one flow run of NUM_CORES threads.
+# The function checks run beside the flow, two signoff runs of CI_JOBS
+# threads next to one flow run of NUM_CORES threads.
 ci-steps: ci-lock ci-markers ci-top-function ci-slice-function ci-flow ci-lanes
 
 .PHONY: ci-lock ci-markers ci-top-function ci-slice-function ci-flow
 ci-lock:
 	@$(call ci_step,lock,signoff lock)
 
-# The router marker summary reads a good report and stops at a line it does not know
+# Marker summary on a good and a bad report
 ci-markers:
 	@$(call ci_step,markers_check_catches_faults,$(PYTHON_EXE) scripts/drc_markers.py tests/cases/drc_markers_good.rpt && \
 	  ! $(PYTHON_EXE) scripts/drc_markers.py tests/cases/drc_markers_bad.rpt)

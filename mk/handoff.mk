@@ -9,8 +9,9 @@ HANDOFF_LEVELS        = zrop_slice zrop_top
 HANDOFF_SLICE_FILES   = zrop_slice.lef zrop_slice_slow.lib zrop_slice_typical.lib zrop_slice_fast.lib
 handoff_source        = $(if $(filter zrop_slice,$(1)),$(HANDOFF_SOURCE_SLICE),$(HANDOFF_SOURCE_TOP))
 
-# ORFS session on a hand-off input, with its logs under the hand-off folder
-# and the slice's hand-off views as the top's hard block: $(call handoff_orfs,LEVEL)
+# ORFS session on hand-off inputs: $(call handoff_orfs,LEVEL)
+# Its logs go under the hand-off folder, and the top reads the slice's
+# hand-off views as its hard block.
 handoff_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(HANDOFF_WORK))/$(1) \
@@ -63,7 +64,7 @@ handoff:
 	@test -n "$(HANDOFF_OUT)" && rm -rf $(HANDOFF_OUT)/zrop_slice $(HANDOFF_OUT)/zrop_top $(HANDOFF_OUT)/manifest.md $(HANDOFF_OUT)/check* $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_LEVELS))
 
-# The slice's views are the very files that the top's flow and sign-off read.
+# Copy the slice's views unchanged, because the top's flow and sign-off read these files.
 	@for file in $(HANDOFF_SLICE_FILES); do \
 	  cp -p $(HANDOFF_SLICE_VIEWS)/$$file $(HANDOFF_OUT)/zrop_slice/ && cmp -s $(HANDOFF_SLICE_VIEWS)/$$file $(HANDOFF_OUT)/zrop_slice/$$file || exit 1; \
 	done

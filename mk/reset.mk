@@ -1,4 +1,4 @@
-# Four-state reset simulation and the metadata lookup count, in Icarus on a Yosys netlist of the RTL
+# Four-state reset simulation and metadata lookup count
 
 RESET_OUT ?= $(BUILD)/reset_sim
 

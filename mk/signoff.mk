@@ -1,6 +1,4 @@
-# Full sign-off: both levels from the checkout to GDS, the sign-off command at
-# each level, then the project's own checks. It takes hours and runs outside
-# CI. Every step runs, and the last line counts the failed ones.
+# Full sign-off of both levels and the project checks, hours long and outside CI
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG   = $(BUILD)/signoff_summary.txt

@@ -32,7 +32,7 @@ targets-selftest:
 	$(call targets_fault,zrop_slice,$(TARGETS_SLICE_DB),hold_buffer_area slvt_share utilization)
 	$(call targets_fault,zrop_top,$(TARGETS_TOP_DB),hold_buffer_area slvt_share slice_orientation slice_row slice_channels strip_aspect)
 
-# Unit positions on the placed top: every fenced unit's registers in its fence
+# Unit positions on the placed top
 # Global placement's database, the last one with the fences
 UNITS_DB ?= $(BUILD)/zrop_top/results/asap7/zrop_top/base/3_3_place_gp.odb
 unit_positions = openroad -exit -no_init -no_splash scripts/unit_positions.tcl

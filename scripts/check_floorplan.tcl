@@ -1,8 +1,4 @@
-# Floorplan and scan targets on a placed database
-# Usage: openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-# with TARGETS (a targets file), DB (the placed .odb) and FLOW_CONFIG (the
-# block's config.mk) in the environment. Prints one line a check and ends with
-# "FLOORPLAN PASS" or "FLOORPLAN FAIL"; exits 1 on a failure.
+# Floorplan and scan targets on a placed database (TARGETS, DB, FLOW_CONFIG)
 
 set failures 0
 set checks 0
@@ -69,7 +65,7 @@ set height [expr { double([$die dy]) / $dbu }]
 verdict outline [expr { abs($width - $target(width)) < 0.01 && abs($height - $target(height)) < 0.01 }] \
   [format "%.2f x %.2f um (target %s x %s)" $width $height $target(width) $target(height)]
 
-# Macros: count, orientation, placement status, keep-out
+# Macro count and orientation
 set bad_orient {}
 foreach inst $macros {
   if { [$inst getOrient] ni $target(macro_orients) || [$inst getPlacementStatus] ni {FIRM LOCKED} } {
@@ -79,6 +75,7 @@ foreach inst $macros {
 verdict macros [expr { [llength $macros] == $target(macros) && [llength $bad_orient] == 0 }] \
   "[llength $macros] macros (target $target(macros)), orientations $target(macro_orients): [expr { [llength $bad_orient] ? $bad_orient : {all} }]"
 
+# Keep-out around macros
 set halo [expr { round($target(halo) * $dbu) }]
 set intruders {}
 foreach inst [$block getInsts] {
@@ -142,7 +139,7 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr { [llength $wrong] == 0 }] "[llength $wrong] ports off their edge [lrange $wrong 0 4]"
 verdict pin_layers [expr { [llength $high_pins] == 0 }] "[llength $high_pins] pins above $target(max_layer) [lrange $high_pins 0 4]"
 
-# Routing layers of the flow
+# Flow routing layer
 set config [open $::env(FLOW_CONFIG)]
 set text [read $config]
 close $config
@@ -150,6 +147,7 @@ set max_layer ""
 regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*[?:]?=\s*(\S+)} $text -> max_layer
 verdict routing_layer [expr { $max_layer eq $target(max_layer) }] "MAX_ROUTING_LAYER $max_layer (target $target(max_layer))"
 
+# Verdict
 if { $checks == 0 } {
   set failures 1
 }

@@ -158,6 +158,7 @@ set slices [lsort -command { apply { { a b } {
   expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }
 } } } $slices]
 
+# Orientation and row
 set orientations {}
 set rows {}
 foreach inst $slices {
@@ -170,6 +171,7 @@ set row_spread [expr { ([tcl::mathfunc::max {*}$rows] - [tcl::mathfunc::min {*}$
 report_target slice_row [format "bottom edges within %.3f um" $row_spread] "one row" \
   [expr { $row_spread == 0 }]
 
+# Channels between slices
 set channel_limit 10.0
 set channels {}
 foreach west [lrange $slices 0 2] east [lrange $slices 1 3] {

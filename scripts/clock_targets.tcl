@@ -159,6 +159,7 @@ if { ![llength $registers] } {
 lassign [stats $registers] register_min register_mean register_max
 puts [format "%d register clock pins: min %.1f mean %.1f max %.1f ps from the core_clk port" \
   [llength $registers] $register_min $register_mean $register_max]
+
 # Arrivals by unit, for balancing the tree's branches
 foreach unit [lsort [dict keys $units]] {
   lassign [stats [dict get $units $unit]] unit_min unit_mean unit_max
@@ -216,6 +217,7 @@ set skew [expr { $latest - $earliest }]
 puts [format "slice registers via the taps: %.1f to %.1f ps, %d a slice" \
   [expr { $tap_min + [dict get $slice min] }] [expr { $tap_max + [dict get $slice max] }] [dict get $slice registers]]
 
+# Table row
 proc judge {value limit} {
   return [expr { $value <= $limit ? "pass" : "FAIL" }]
 }

@@ -100,7 +100,7 @@ def main():
             regions[name] += 1
         show("region", regions, total, 40)
 
-    # Instances and nets named as sources
+    # Source instances and nets
     instances = collections.Counter()
     nets = collections.Counter()
     for marker in markers:

@@ -175,13 +175,12 @@ source constraints/zrop_top.sdc
 
 # Scan exceptions at the slice pins
 # Outside shift, the top's SDC cuts the scan chains at the slices' scan
-# inputs (set_false_path -to the pins of u_slice0 to u_slice3), which in the
-# flat netlist are hierarchical pins and no endpoints, so the SDC's lines
-# match nothing here (the notes below). Read flat they time the chains into
-# the slices' SI pins in functional mode (run T20: -346.0 ps from scan_in[3]
-# and -62.4 to -97.3 ps on the hops). The same cut is made here through those
-# pins, with the SDC's reason: outside shift the chains carry no functional
-# path.
+# inputs (set_false_path -to the pins of u_slice0 to u_slice3). Flat, those
+# are hierarchical pins and no endpoints, so the SDC's lines match nothing
+# (see the constraint notes) and the chains are timed into the slices' SI pins
+# in functional mode (run T20: -346.0 ps from scan_in[3] and -62.4 to -97.3 ps
+# on the hops). We make the same cut through those pins, because outside
+# shift the chains carry no functional path.
 if { $mode ne "shift" } {
   set_false_path -through [get_pins -of_objects [get_cells $slices] -filter "name =~ scan_in*"]
 }
@@ -283,8 +282,8 @@ proc worst {side arguments} {
   return [list - - none]
 }
 
-# One row a check. A group that must have paths fails without one; one that
-# should have none passes empty and is judged by its slack otherwise.
+# One row a check. A group that must have paths fails without one. A group
+# that should have none passes when empty and is judged by its slack otherwise.
 proc judge {group expect builder} {
   if { [catch { uplevel 1 $builder } arguments] } {
     row - $group - - FAIL "not timed: $arguments"

@@ -11,8 +11,8 @@ import tomllib
 
 LEVELS = ("zrop_slice", "zrop_top")
 
-# What each hand-off file is, by its name after the level's; the mode SDCs
-# follow from the sign-off configuration.
+# Hand-off files by suffix. The mode SDCs are added from the sign-off
+# configuration.
 KINDS = [
     (".gds", "layout, the flow's 6_final.gds"),
     (".lef", "abstract LEF (write_abstract_lef -bloat_occupied_layers)"),

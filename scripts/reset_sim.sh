@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset and metadata lookup simulations in Icarus Verilog
-#   reset_sim.sh reset|lookup OUT_DIR [SOURCE_ROOT]
 set -uo pipefail
 
 mode=${1:-}
@@ -40,8 +39,10 @@ top_files=$(PROJECT_ROOT=$root "$project/flow/lib/filelist.sh" "$root/rtl/slice.
   verdict "FAIL, rtl/top.f does not resolve" 1
 models=$(ls "$root"/rtl/models/*.sv | tr '\n' ' ') || verdict "FAIL, no models in rtl/models" 1
 
-# Icarus does not take every construct of the RTL, so the bench runs on a netlist that Yosys writes
-# from it. Registers stay always blocks without init values, so they start unknown.
+# RTL in Icarus
+# Icarus does not take every construct of the RTL, so the bench runs on a
+# netlist that Yosys writes from it. Registers stay always blocks without init
+# values, so they start unknown.
 status=0
 iverilog -g2012 -o "$out/rtl_top.vvp" -s zrop_top $top_files $models "$cell_model" > "$out/icarus_rtl.log" 2>&1 || status=$?
 if [ $status -eq 0 ]; then
@@ -51,6 +52,7 @@ else
   echo "reset-sim $mode: Icarus rejects the RTL at $lines (see $out/icarus_rtl.log), so the Yosys netlist is simulated"
 fi
 
+# Yosys netlist of one level
 netlist() {
   local top=$1
   shift
@@ -85,6 +87,7 @@ simulate() {
   grep -q -E '^(RESET|LOOKUP) PASS' "$out/$name.log" && [ $status -eq 0 ]
 }
 
+# Benches
 failed=()
 if [ "$mode" = reset ]; then
   netlist zrop_slice $slice_files || verdict "FAIL, Yosys stopped on zrop_slice, see $out/zrop_slice.yosys.log" 1

@@ -334,7 +334,7 @@ def write_testbench(path, top, ports, cycles, stimulus_file, response_file):
         "  integer response;",
     ]
 
-    # Both clocks run from one shift clock, and the resets are held inactive.
+    # Both clocks on the shift clock, resets inactive
     held = {"scan_en": "1'b1", "test_mode": "1'b1", "core_rst_n": "1'b1", "apb_presetn": "1'b1"}
     connections = []
     for name, direction, width in ports:

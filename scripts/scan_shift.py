@@ -264,7 +264,7 @@ def trace_module(module, cells, chain_count, children):
             net = module.net(net)
         chains.append(chain)
 
-    # Clock gates whose test enable is a tie cell pass no shift clock
+    # Clock gates with SE tied low pass no shift clock
     tie_low = set()
     for name, (cell_name, pins) in module.instances.items():
         cell = cells.get(cell_name)

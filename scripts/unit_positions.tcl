@@ -1,10 +1,4 @@
-# Unit positions of the placed top: registers of each fenced unit against its fence
-#
-# DB names the database. Prints, for every region of the block and for the
-# unfenced units, the count of registers and their x and y percentiles (10th,
-# 50th, 90th, um), and fails when a fenced unit has no register, or any
-# register lies outside its fence. Registers here are the flops, latches
-# and clock gates.
+# Registers of each fenced unit of the placed top against its fence (DB)
 
 set db_path $::env(DB)
 if { ![file exists $db_path] } {
@@ -13,6 +7,8 @@ if { ![file exists $db_path] } {
 }
 read_db $db_path
 set block [ord::get_db_block]
+
+# Fences by region
 set unit_of_group [dict create]
 set boxes [dict create]
 foreach region [$block getRegions] {
@@ -49,6 +45,8 @@ proc inside { boxes x y } {
   return 0
 }
 
+# Register positions by unit
+# Registers here are the flops, latches and clock gates.
 set xs [dict create]
 set ys [dict create]
 set outside [dict create]
