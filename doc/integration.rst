@@ -491,8 +491,14 @@ read them. It fails on a missing input, an instance without a timing model,
 an unconstrained endpoint, a loaded driver without parasitics or a run past
 1,800 s, and writes setup and hold to ``build/handoff/check.txt``.
 ``make handoff-selftest`` runs both targets on six broken inputs, each of
-which must fail for its own fault. No run record holds a hand-off or its
-check yet.
+which must fail for its own fault.
+
+The hand-off of the slice S12 and the top T20 (commit 4313c0b, 13 minutes
+on 6 threads, ``runs/t20_handoff.txt``) wrote all 20 files, and its check
+linked 83,059 instances with no unconstrained endpoint and every loaded
+driver annotated. It read setup -95.4 ps and hold -4.8 ps at SS, the same as
+sign-off on T20 at SS. ``make handoff-selftest`` on that hand-off caught
+all six broken inputs.
 
 Slice budgets and flat timing
 -----------------------------

@@ -111,8 +111,8 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 (`make lanes`) with its self-test, and the self-test of the router marker
 summary `scripts/drc_markers.py`. The last line counts passed and failed
 steps. In a fresh clone with an empty HOME it passed all 12 of its steps at
-133adbb (about 30 minutes at lower priority beside two flow runs; about 15
-minutes alone at b8498e0).
+115db1c (27 minutes on 7 cores at lower priority beside the top's detailed
+route; about 15 minutes alone at b8498e0).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -193,10 +193,12 @@ figure and run.
   Both routes stopped once on DRT-1231 at an unchanged scan-enable net's pin
   and routed that net again, which costs a second pin access and round 0
   (about 50 minutes).
-- In functional mode the hand-off check reported 8 unconstrained endpoints,
-  slice 0's scan inputs, whose ports the SDC cut outside shift. The SDC now
-  cuts them at slice 0's pins instead (4d51ebc), as it does for the other
-  slices; no top has reached the hand-off check since.
+- The hand-off (`make handoff`, `make handoff-check`) was run on the slice
+  S12 and the top T20 (`runs/t20_handoff.txt`): all 20 files written, and
+  the check, from the hand-off files and the kit's own files alone, links
+  83,059 instances with no unconstrained endpoint and reads setup -95.4 ps
+  and hold -4.8 ps at SS, as sign-off does on T20. It has not been run on a
+  top with the ECO stage.
 - The scan hops between slices are cut outside shift (ee901b6), with the
   scan shift simulation's chain trace as the proof that each reaches only a
   scan input. Flat timing makes the same cut through the slices' scan pins,
