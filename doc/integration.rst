@@ -292,19 +292,22 @@ resistance of the extraction rules, which the platform leaves out.
 
    * - level
      - IR drop limit
-     - sign-off ``ir``
-     - sign-off ``power``
+     - sign-off ``ir``, worst rail
+     - sign-off ``power`` (TT, workload)
    * - ``zrop_slice``
      - 0.5%
-     - pass (runs S5, S6)
-     - 56.7 mW (run S6)
+     - 0.226% (1.58 mV on VSS at an SRAM clock buffer, run S12); VDD 0.206%
+     - 56.6 mW (run S12)
    * - ``zrop_top``
      - 2.5%
-     - pass (run T6)
-     - 266.5 mW (run T6)
+     - 2.474% (17.3 mV on VSS in slice 3's corner, run T20); VDD 2.432%
+     - 270.5 mW (run T20)
 
-The run records give the IR check as a pass only, without the drop that it
-measured. The SRAM power rests on estimates (1.5 mW for each
+Both levels' drops are read from the sign-off reports of S12 and T20, whose
+IR check feeds each rail over all its pin shapes (83 M5 shapes at the
+slice, 30 M9 shapes at the top) as ideal supplies. The top's drop lies 0.026
+points under its share, at the east end of the strip. The top's power counts
+each slice at the 56.56 mW of its own run. The SRAM power rests on estimates (1.5 mW for each
 ``fakeregfile_128x64`` and 3 mW for each ``fakeram_256x128``), because the kit
 has only abstract, typical-only views of these macros.
 

@@ -88,7 +88,7 @@ at the commit given.
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T20: 20.1, 595.4 and 85.0 ps at SS, 17.7, 473.0 and 78.4 at TT, 16.2, 403.0 and 75.6 at FF (spread fails at every corner, insertion at SS by 0.4 ps); routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics, clock wires at 51 ohm/um: 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded), 17.4, 685.3 and 91.6 ps (T15, with the routed slice S11) | `make clock-targets` on T20 and T6; `scripts/clock_targets.sh` on the tree databases of T11, T13 and T15 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | both levels pass sign-off's ir check | S6, T6 |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.226%, top 2.474% (worst rail VSS, at slice 3's corner), both pass sign-off's ir check | S12, T20 sign-off |
 
 ## Building and testing
 
