@@ -123,14 +123,16 @@ $(2)-timing: $(2)-place
 
 $(2)-image: $(2)-place
 	$(call stage,$(1),image,$(BUILD)/$(1).png,place,flow/lib/image.tcl) \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
-	  IMAGE_FILE=$(CURDIR)/$(BUILD)/$(1).png
+	  $(call image_run,$(1),3_place.odb,$(BUILD)/$(1).png)
 
 $(2)-final-image: $(2)-final
 	$(call stage,$(1),image_final,$(BUILD)/$(1)_final.png,final,flow/lib/image.tcl) \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/image.tcl \
-	  IMAGE_DB=6_final.odb IMAGE_FILE=$(CURDIR)/$(BUILD)/$(1)_final.png
+	  $(call image_run,$(1),6_final.odb,$(BUILD)/$(1)_final.png)
 endef
+
+# Layout picture in the GUI without a display: $(call image_run,LEVEL,DATABASE,FILE)
+image_run = env RESULTS_DIR=$(abspath $(call results,$(1))) IMAGE_DB=$(2) IMAGE_FILE=$(abspath $(3)) \
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/lib/image.tcl
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
 $(eval $(call block_stages,zrop_top,top,slice-views-placed,$(TOP_FILELIST),$(TOP_SDC)))

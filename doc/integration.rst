@@ -162,11 +162,11 @@ The chip's clock tree is balanced against the insertion limit below, which
 applies at every corner. The targets are the plan's, and the limits are those
 that the project's clock script checks at SS, TT and FF on the routed and
 extracted top with the slices' trees included (``make clock-targets``, output
-in ``build/clock_targets``). The figures below are from ``make
-clock-targets`` on run T20's routed and extracted top (commit baa8923, the
-tree described above, routed without the ECO stage) with the slice of run
-S12, at each corner, and from run T6's routed top at SS, which predates this
-tree.
+in ``build/clock_targets``). The figures below are from the clock script on
+run T24's routed and extracted top (commit 681d56f, the tree described
+above, before the ECO stage) with the slice of run S12, and from run T20's,
+whose tree predates the fixed leaves and port buffers and the H-tree's own
+route.
 
 .. list-table::
    :header-rows: 1
@@ -175,42 +175,40 @@ tree.
    * - figure (ps)
      - target
      - limit
+     - T24 SS
+     - T24 TT
+     - T24 FF
      - T20 SS
-     - T20 TT
-     - T20 FF
-     - T6 SS
    * - insertion, root port to any register of either level
      - 550
      - 595
+     - 585.6
+     - 464.7
+     - 395.7
      - 595.4
-     - 473.0
-     - 403.0
-     - 990.8
    * - skew across all registers of both levels
      - 90
      - 100
+     - 82.2
+     - 75.5
+     - 73.2
      - 85.0
-     - 78.4
-     - 75.6
-     - 498.3
    * - spread of the four slice tap arrivals
      - 5
      - 15
+     - 13.5
+     - 12.0
+     - 11.0
      - 20.1
-     - 17.7
-     - 16.2
-     - 50.1
 
-T20 meets the skew limit at every corner and the insertion limit at TT and
-FF, and misses insertion by 0.4 ps at SS. The tap spread fails at every
-corner: at SS the taps of slices 0 and 1 arrive at 290.8 and 294.4 ps, those
-of slices 2 and 3 at 278.1 and 274.3 ps. T20's tree predates the fixed
-leaves and port buffers and the H-tree's own route: its router took 52.8 um
-of the west buffer's net down to M4 beside leaf 0's net, where the east
-buffer's net stayed on M6, and leaf 3 drove one port buffer against two at
-the other leaves (run T22's record). The tree described above has been
-taken through global routing and the H-tree's own route only (run T23), not
-yet through detailed routing, extraction and the clock script.
+T24 meets all three limits at every corner, and the skew target too, but
+not the insertion target at SS or the spread target. At SS the taps of
+slices 0 to 3 arrive at 284.6, 278.5, 272.2 and 271.1 ps. The west pair
+still comes about 6 ps after the east pair, and slice 0 6 ps after slice 1:
+the router took 12.3 um of the west buffer's net from M6 to M4 ahead of
+leaf 0, where the M6 wire runs beside the lane's supply straps and their
+vias (``runs/t24_top_htree.rst``). T20's router had taken 52.8 um there,
+and leaf 3 drove one port buffer against two at the others.
 
 Port budgets
 ------------

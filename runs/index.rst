@@ -376,3 +376,25 @@ detailed routing and sign-off.
      - H-tree alone: 43, 3, 2, 0 after rounds 0 to 3
      - not read
      - `T23 <t22_top_eco.rst>`_
+   * - S13
+     - slice
+     - 115db1c
+     - ECO stage trial on S12's routed database in a folder of its own, the detailed route in a session of its own
+     - +42.8 after the ECO (its extraction)
+     - 0
+     - +1.6 after the ECO
+     - 0
+     - 142 after round 0, 0 after round 1 (10 nets)
+     - not read
+     - `S13 <t24_top_htree.rst>`_
+   * - T24
+     - top
+     - 681d56f
+     - detailed route with the fixed H-tree, finishing report without the ECO stage; clock targets pass at SS, TT and FF
+     - -84.6 (flow's finishing report); -37.5 on the global route before repair
+     - -7,256
+     - -21.0 (flow's finishing report)
+     - 0
+     - 42,542, 6,265, 3,969, 499, 95, 20, 13, 13, 0 after rounds 0 to 8
+     - 64,998 (56%)
+     - `T24 <t24_top_htree.rst>`_

@@ -10,7 +10,7 @@ with a joint metadata cache of 1,024 tile pairs, a 4x4 crossbar, an L2 fill and
 evict arbiter and APB registers. It is built in ASAP7 for 1.06 GHz (943.3 ps) at
 SS, 0.63 V and 100 C.
 
-![zrop_top, placed with its units fenced: the four slices along the north edge, the slice ports under them, the bank pairs at W/4 and 3W/4 with each bank's fence beside its pins, the L2 arbiter and APB registers at the south edge (run T8)](runs/zrop_top.png)
+![zrop_top routed (run T24): the four slices along the north edge; under them the slice ports (green), the bank pairs with their SRAMs at W/4 and 3W/4 (yellow), the crossbar (dark green) and evict merges (red) between them, the L2 arbiter (cyan) and APB registers (magenta) at the south edge; the lines are the clock wires, with the H-tree's row along the lane under the slices](runs/t24_top_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes, the review table and the
@@ -20,42 +20,22 @@ protocol models. Run records are in `runs/`.
 committed scripts, with scan chains stitched and the top's clock H-tree
 scripted. The slice passes sign-off: S10, and S11 and S12, the same inputs
 rebuilt on new machines, give SIGNOFF PASS with setup +42.9 ps at SS and
-hold +1.4 ps at FF. The top's last full `signoff run` is still T6 (SIGNOFF
-FAIL, every miss in `signoff/pending`), and no top since has been routed to
-the end. Since T6 the top is synthesized with its units kept as modules and
-fenced by the pins they serve (T8), the crossbar registers its grant (T11),
-every clock leaf is padded to the slices' registers (T13) and the global
-route assigns layers by resistance (T14). Run T15 found why detailed routing
-does not converge (12,795 violations after three rounds): the buffers made
-after the floorplan were legalized out of the fences into the rows around
-them, at up to 86% cell area. T16 to T18 estimate the clock where the route
-lays it, put a repeater every 100 um, and lift the fences after global
-placement; T18's global route misses setup by 38.0 ps before any repair,
-meets hold and leaves 223 slew pins (T15: -127.8 ps and 918), and its
-detailed route left 9,132 violations after two rounds (T15: 13,764). Those
-runs were all judged before the router's first marker-driven round (round 3;
-rounds 0 to 2 rip up every net without a cost on the markers). T20, T18's
-flow with up to 20 rounds, fell from 7,610 violations after round 2 to 684
-after round 3 and 31 after round 8, all 31 at the bank pairs, and to none
-in round 9: the top's first detailed route without a violation
-(`runs/t20_top_route.rst`). Its first sign-off since T6, on the routed
-database without the ECO stage (stopped in its routing), misses setup by
-95.4 ps at SS and hold by 27.4 ps at FF and leaves 638 slew pins (SIGNOFF
-FAIL); size, crossings, routing, DRC, LVS, levels and the clock checks pass
-all their items, and fail only on the pending rows written after T6, which
-now leave. The clock script on it: taps
-within 20.1 ps (limit 15), insertion 595.4 ps (limit 595), skew 85.0 ps
-(limit 100) at SS. Flat timing of S12 with T20 now annotates every driver
-and passes every hop between the slices and the top; its four misses are
-the top's own worst paths (`runs/t20_flat_timing.txt`). The ECO stage on
-T20's database (T22) left 3,091 router violations without the unchanged
-nets' guides and 6,181 with them, and gave way both times; the late
-west taps come from the H-tree's routing and leaf loads, and the tree now
-fixes its leaves and port buffers and is routed first and fixed (probe T23;
-three drops of about 12 um still leave M6 and M7;
-`runs/t22_top_eco.rst`). A scripted ECO
-stage follows detailed routing at both levels (`make slice-eco`,
-`top-eco`); on S10 and S11 it added 5 buffers and routed them clean.
+hold +1.4 ps at FF. The top does not yet. Its units are synthesized as
+modules and placed by the pins they serve (T8 to T18), and its detailed
+route ends without a violation (T20 after round 9, T24 after round 8). Its
+last sign-off run, T20 without the ECO stage, misses setup by 95.4 ps at SS
+and hold by 27.4 ps at FF and leaves 638 slew pins; size, crossings,
+routing, DRC, LVS, levels and the clock checks pass. T24 builds the H-tree
+with its leaves and port buffers fixed and routes the tree first with fixed
+wires, and the clock script passes at every corner for the first time (tap
+spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
+`runs/t24_top_htree.rst`). Its routed database reads setup -84.6 ps, hold
+-21.0 ps and 533 slew pins in the flow's report; the ECO stage repairs that
+to +0.17 and +0.05 ps on its estimate, but has not yet routed a repair of
+the top clean (T22), and it now routes each attempt in a session of its
+own. Flat timing of S12 with T20 passes every hop between the slices and
+the top (`runs/t20_flat_timing.txt`), and the hand-off views build and link
+(`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -87,7 +67,7 @@ at the commit given.
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T20: 20.1, 595.4 and 85.0 ps at SS, 17.7, 473.0 and 78.4 at TT, 16.2, 403.0 and 75.6 at FF (spread fails at every corner, insertion at SS by 0.4 ps); routed top at SS: 50.1, 990.8 and 498.3 ps (T6, all fail, every corner); after the tree on placement parasitics, clock wires at 51 ohm/um: 15.7, 679.2 and 216.8 ps (T11), 17.5, 690.5 and 100.8 ps (T13, leaves padded), 17.4, 685.3 and 91.6 ps (T15, with the routed slice S11) | `make clock-targets` on T20 and T6; `scripts/clock_targets.sh` on the tree databases of T11, T13 and T15 |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T24 with S12: 13.5, 585.6 and 82.2 ps at SS, 12.0, 464.7 and 75.5 at TT, 11.0, 395.7 and 73.2 at FF, all pass; T20: 20.1, 595.4 and 85.0 ps at SS (spread fails at every corner); T6: 50.1, 990.8 and 498.3 ps at SS | `scripts/clock_targets.sh` on T24's routed database before its ECO (681d56f); `make clock-targets` on T20 and T6 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.226%, top 2.474% (worst rail VSS, at slice 3's corner), both pass sign-off's ir check | S12, T20 sign-off |
 
 ## Building and testing
@@ -166,33 +146,31 @@ figure and run.
   record check fails against them. The worst path on T18's route is
   the evict packer's phase register into the write queue's 280 data bits
   through a chain of fanout buffers.
-- The top's clock on the routed and extracted T20 with the slice S12
-  (`make clock-targets`): skew 85.0, 78.4 and 75.6 ps at SS, TT and FF
-  (limit 100), insertion 595.4, 473.0 and 403.0 ps (limit 595: 0.4 ps over
-  at SS), tap spread 20.1, 17.7 and 16.2 ps (limit 15, fails at every
-  corner). The west slices' taps come 16 to 20 ps after the east ones at SS
-  because the router took 52.8 um of the west buffer's net off M6 onto M4,
-  beside leaf 0's net in the lane (also when the H-tree was routed alone),
-  against the specification's M6 and M7, and leaf 3 drove one port buffer
-  where the others drove two (`runs/t22_top_eco.rst`). The flow now fixes
-  the leaves with their two port buffers beside them and routes the H-tree
-  first and fixes its wires (see that record for the probe T23); no full
-  run has taken that tree through detailed routing yet. The padding is judged once, after the tree: a
-  second pass on the global route's parasitics inserted about ten nets a
-  minute and was dropped.
-- The top's ECO stage on T20's routed database (T22) has not yet routed its
-  changes clean. Its repair reaches setup +0.06 ps and hold +0.16 ps on its
-  own estimate (40 slew buffers, 444 resized cells of which 426 Vt swaps
-  that now keep their wires, 239 hold buffers; 540 nets to route again).
-  With only the changed nets' guides its route stalled at about 3,100
-  violations (rounds 1 to 5); with every net's guides (now the stage's
-  setting) at 6,181 after 20 rounds, shorts between signal nets and
-  against the supply straps among them, and the stage gave way, so T20's
-  routed database stays the top's latest (`runs/t22_top_eco.rst`). Which
-  nets and which step made those shorts was not read.
-  Both routes stopped once on DRT-1231 at an unchanged scan-enable net's pin
-  and routed that net again, which costs a second pin access and round 0
-  (about 50 minutes).
+- The top's clock passes the clock script at every corner on T24's routed
+  and extracted database with S12 (tap spread 13.5, 12.0 and 11.0 ps,
+  insertion 585.6, 464.7 and 395.7 ps, skew 82.2, 75.5 and 73.2 ps at SS,
+  TT and FF), but that database has no ECO and no sign-off run yet, and the
+  plan's tighter targets (5 ps spread, 550 ps insertion at SS) are not met.
+  The west taps still come about 6 ps after the east ones: the router took
+  12.3 um of the west buffer's net from M6 to M4 beside the lane's supply
+  straps, and two other drops of about 12 um run on M5, so the
+  specification's M6 and M7 for the H-tree still hold for all but those
+  pieces (`runs/t24_top_htree.rst`). T20's tree, whose west net ran 52.8 um
+  on M4 and whose leaf 3 drove one port buffer, failed the spread at every
+  corner (20.1 ps at SS). The padding of the tree's branches is judged once,
+  after the tree: a second pass on the global route's parasitics inserted
+  about ten nets a minute and was dropped.
+- The top's ECO stage has not yet routed a repair clean. On T20 (T22) its
+  repair reached setup +0.06 ps and hold +0.16 ps on its own estimate, and
+  its two routes stalled at about 3,100 and 6,181 violations, each near the
+  count at which its round 0 had stopped with DRT-1231 on an unchanged
+  scan-enable pin before the route was started again in the same session
+  (`runs/t22_top_eco.rst`). Each attempt now runs in a session of its own
+  from the repaired, unrouted database, which routed the slice's trial S13
+  clean after one round. On T24 the repair reaches setup +0.17 ps and hold
+  +0.05 ps on its estimate (46 slew buffers, 330 resized cells of which 315
+  Vt swaps, 184 hold buffers, 462 nets to route again); its route had not
+  ended when these notes were written.
 - The hand-off (`make handoff`, `make handoff-check`) was run on the slice
   S12 and the top T20 (`runs/t20_handoff.txt`): all 20 files written, and
   the check, from the hand-off files and the kit's own files alone, links
