@@ -39,9 +39,9 @@ TOP_SDC     = constraints/zrop_top.sdc constraints/zrop_top_scan.sdc
 SLICE_RTL   = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh $(SLICE_FILELIST))
 TOP_RTL     = $(shell PROJECT_ROOT=$(CURDIR) flow/lib/filelist.sh -x zrop_slice $(SLICE_FILELIST) $(TOP_FILELIST))
 # The top is floorplanned and placed against the placed slice's views, and
-# from its clock tree on it reads the views of the slice with its tree built,
-# so that it can go ahead while the slice is routed. Sign-off reads the
-# routed slice's views.
+# from its clock tree to its detailed route it reads the views of the slice
+# with its tree built, so that it can go ahead while the slice is routed. Its
+# ECO, its finishing report and sign-off read the routed slice's views.
 SLICE_VIEWS = $(BUILD)/zrop_slice/views
 EARLY_VIEWS = $(BUILD)/zrop_slice/views/placed
 TREE_VIEWS  = $(BUILD)/zrop_slice/views/cts
@@ -62,7 +62,13 @@ place_views_zrop_top = $(EARLY_VIEWS)/zrop_slice_slow.lib $(EARLY_VIEWS)/zrop_sl
 cts_views_zrop_top = $(TREE_VIEWS)/zrop_slice.lef $(TREE_VIEWS)/zrop_slice_slow.lib $(TREE_VIEWS)/zrop_slice_fast.lib
 place_lib_zrop_top = flow/zrop_top/resize_pre.tcl flow/lib/fences.tcl
 cts_lib_zrop_top   = flow/lib/clock_balance.tcl
-final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds
+final_views_zrop_top = $(BUILD)/zrop_slice/results/asap7/zrop_slice/base/6_final.gds $(eco_views_zrop_top)
+
+# The ECO and the finishing report read the routed slice's views, as sign-off
+# does. The tree's views ask 22 ps less setup of flush_in at SS than the
+# routed slice's (37.8 against 59.7 ps), so a repair against them can leave
+# misses that only sign-off and flat timing see.
+eco_views_zrop_top = $(SLICE_VIEWS)/zrop_slice.lef $(SLICE_VIEWS)/zrop_slice_slow.lib $(SLICE_VIEWS)/zrop_slice_fast.lib
 
 # Both levels route globally with their own scripts (see zrop_*/grt.tcl)
 grt_run_zrop_slice = run RUN_SCRIPT=$(CURDIR)/flow/zrop_slice/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
@@ -105,8 +111,8 @@ $(2)-route: $(2)-grt
 # Repair on the routed database's extracted parasitics and a routing ECO of
 # the nets it changed (lib/eco_route.tcl), written as 5_4_eco.odb
 $(2)-eco: $(2)-route
-	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk)) \
-	  $(call orfs,$(1),$(TREE_VIEWS)) $(eco_settings_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk) $(eco_views_$(1))) \
+	  $(call orfs,$(1)) $(eco_settings_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The ECO has placed the fill already and the platform has no metal fill, so
 # its database stands in for 6_1_fill.odb.
@@ -114,7 +120,7 @@ $(2)-final: $(2)-eco
 	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,eco,$(call final_inputs,$(1))) \
 	  sh -c 'cd "$$$$1" && cp 5_4_eco.odb 6_1_fill.odb && cp 5_4_eco.sdc 6_1_fill.sdc && \
 	    cp 5_4_eco.sdc 6_final.sdc && cd "$$$$2" && shift 2 && exec "$$$$@"' final \
-	  $(call results,$(1)) $(CURDIR) $(call orfs,$(1),$(TREE_VIEWS)) do-6_report do-gds
+	  $(call results,$(1)) $(CURDIR) $(call orfs,$(1)) do-6_report do-gds
 
 $(2)-timing: $(2)-place
 	$(call stage,$(1),timing,$(BUILD)/$(1)/reports/placed_timing_ss.txt,place,flow/lib/timing.tcl $(5)) \
@@ -137,6 +143,7 @@ image_run = env RESULTS_DIR=$(abspath $(call results,$(1))) IMAGE_DB=$(2) IMAGE_
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
 $(eval $(call block_stages,zrop_top,top,slice-views-placed,$(TOP_FILELIST),$(TOP_SDC)))
 top-cts: slice-views-cts
+top-eco: slice-views
 top-final: slice-final
 
 # Slice views for the top, one corner a session: $(call views,SOURCE,DIR,UPSTREAM)

@@ -122,6 +122,29 @@ The taps at SS arrive at 284.6, 278.5, 272.2 and 271.1 ps for slices 0 to 3
 after the east pair and slice 0 6 ps after slice 1, which fits the M4
 stretch on the west buffer's net ahead of leaf 0.
 
+Flat timing without the ECO
+---------------------------
+
+The flat timing script on the flow's final netlists and SPEFs of S12 and
+T24 (``FLAT_SOURCE=flow``, one SPEF a level for both corners;
+``runs/t24_flat_timing.txt``) annotated all 211,775 loaded drivers. Four of
+its 124 items fail: the top's own worst paths (setup -84.8 ps at SS, hold
+-19.5 ps at FF, both in ``func``) and, new against T20, the hop from the top
+into slice 0's flush register, setup -52.3 ps at SS in ``func`` (T20: +10.3
+ps). That path starts at ``u_md_cache.flush_request``, whose leaf the clock
+balance padded with five delay buffers to 557.7 ps, and ends at slice 0's
+``u_slice_if.flush_request``, clocked at 495.7 ps, behind seven of the
+slice's hold buffers on ``flush_in``. Its hold margin is wide (339.6 ps at
+FF). Every other hop passes, the least setup into slice 3 (+140.9 ps) and the
+least hold out of slice 3 (+11.7 ps at FF).
+
+The views of the slice with its tree built, which the top's stages read
+until then, ask 37.8 ps of setup of ``flush_in`` at SS, where the routed
+slice's views ask 59.7 ps, so the ECO's repair against them cannot see the
+whole miss. The ECO and finishing stages now read the routed slice's views,
+as sign-off does (the Makefile's ``eco_views_zrop_top``); the ECO below
+still ran against the tree's views.
+
 ECO stage
 ---------
 
@@ -150,5 +173,5 @@ violations when this record was written (T22 at the same point: 2,326).
 Not run
 -------
 
-No sign-off, flat timing or hand-off was run on T24. The figures above are
-the flow's own report and the project's clock script.
+No sign-off or hand-off was run on T24. The figures above are the flow's
+own report and SPEF, read by the project's clock and flat timing scripts.

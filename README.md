@@ -66,7 +66,7 @@ at the commit given.
 | routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S12); top T20: no router violation after round 9 of its detailed route, sign-off's routing, DRC and LVS checks pass (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S12, T20 (baa8923), T6 (pending) |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| flat timing across both levels | no violation | S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
+| flat timing across both levels | no violation | S12 with T24 before its ECO (flow's SPEFs): 4 of 124 items fail, the top's own worst paths (setup -84.8 ps at SS, hold -19.5 ps at FF) and the top into slice 0's flush register (setup -52.3 ps at SS, T20 +10.3 ps); every other hop passes, all 211,775 loaded drivers annotated (`runs/t24_flat_timing.txt`). S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `scripts/flat_timing.sh` with `FLAT_SOURCE=flow` on S12 and T24 (4313c0b); `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T24 with S12: 13.5, 585.6 and 82.2 ps at SS, 12.0, 464.7 and 75.5 at TT, 11.0, 395.7 and 73.2 at FF, all pass; T20: 20.1, 595.4 and 85.0 ps at SS (spread fails at every corner); T6: 50.1, 990.8 and 498.3 ps at SS | `scripts/clock_targets.sh` on T24's routed database before its ECO (681d56f); `make clock-targets` on T20 and T6 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.226%, top 2.474% (worst rail VSS, at slice 3's corner), both pass sign-off's ir check | S12, T20 sign-off |
 
@@ -160,6 +160,14 @@ figure and run.
   corner (20.1 ps at SS). The padding of the tree's branches is judged once,
   after the tree: a second pass on the global route's parasitics inserted
   about ten nets a minute and was dropped.
+- Flat timing of S12 with T24 before its ECO fails the hop from the top
+  into slice 0's flush register by 52.3 ps of setup at SS (T20: +10.3 ps),
+  with 339.6 ps of hold margin at FF (`runs/t24_flat_timing.txt`). The
+  launching register's clock is padded by five delay buffers to 557.7 ps,
+  and the slice's capture register is one of its earliest (495.7 ps). The
+  views of the slice with its tree built ask 22 ps less setup of `flush_in`
+  than the routed slice's, so the ECO and finishing stages now read the
+  routed slice's views; no ECO has yet run against them.
 - The top's ECO stage has not yet routed a repair clean. On T20 (T22) its
   repair reached setup +0.06 ps and hold +0.16 ps on its own estimate, and
   its two routes stalled at about 3,100 and 6,181 violations, each near the

@@ -15,7 +15,8 @@ every build lands under `build/` (`build/zrop_slice`, `build/zrop_top`).
 | `make slice-views-placed` | the placed slice's abstract LEF and slow, fast and typical Liberty, in `build/zrop_slice/views/placed` |
 | `make slice-views` | the same views of the routed slice, in `build/zrop_slice/views` |
 | `make top-synth` ... `top-place` | the top against the placed slice's views |
-| `make top-cts` ... `top-final` | the top from its H-tree on, against the routed slice's views |
+| `make top-cts` ... `top-route` | the top from its H-tree to its detailed route, against the views of the slice with its tree built (`slice-views-cts`) |
+| `make top-eco`, `top-final` | the top's ECO and finishing report, against the routed slice's views |
 | `make place` | both levels through placement |
 | `make slice-timing`, `top-timing`, `timing` | placed timing at SS in `build/<level>/reports/placed_timing_ss.txt` |
 | `make slice-image`, `top-image` | a PNG of the placed level in `build/` |
@@ -29,8 +30,10 @@ content of its inputs (scripts, configuration, constraints, RTL and the
 upstream stamps) and of the thread count and don't-use list. A stage runs
 again only when that hash changes, so a fresh checkout with new file dates
 rebuilds nothing. Runs use 8 threads (`NUM_CORES`). The top starts from the
-placed slice's views, so that it can be placed while the slice is routed, and
-reads the routed slice's views from its clock tree on. To try the flow on other sources, point `SLICE_FILELIST`,
+placed slice's views, so that it can be placed while the slice is routed,
+reads the views of the slice with its tree built from its clock tree to its
+detailed route, and the routed slice's views in its ECO and finishing
+report, as sign-off does. To try the flow on other sources, point `SLICE_FILELIST`,
 `TOP_FILELIST` and `BUILD` elsewhere on the command line.
 
 `ci-place` fails on an unconstrained endpoint, on a constraint that matches
