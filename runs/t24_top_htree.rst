@@ -167,8 +167,10 @@ ps), hold -19.8 ps and 577 slew pins, and made 46 buffers in 89 nets for
 slew, 330 resized cells (315 Vt swaps), 2 pin swaps, 1 clone and 184 hold
 buffers, for setup +0.17 ps and hold +0.05 ps on its estimate (T20's
 repair: 40, 444, 239). 462 nets were left to route around 83,300 locked
-cells. Its first routing session had passed 30% of round 0 with 1,591
-violations when this record was written (T22 at the same point: 2,326).
+cells. Its first routing session finished round 0 without DRT-1231, at
+5,562 violations, and round 1 at 588 (T22's first route: 6,790 and 3,303;
+T24's own route: 42,542 and 6,265). Later rounds were still running when
+this record was written.
 
 Not run
 -------

@@ -91,8 +91,8 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 (`make lanes`) with its self-test, and the self-test of the router marker
 summary `scripts/drc_markers.py`. The last line counts passed and failed
 steps. In a fresh clone with an empty HOME it passed all 12 of its steps at
-115db1c (27 minutes on 7 cores at lower priority beside the top's detailed
-route; about 15 minutes alone at b8498e0).
+67e5bf6 (24 minutes on 7 cores at lower priority beside the top's ECO;
+about 15 minutes alone at b8498e0).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -177,8 +177,10 @@ figure and run.
   from the repaired, unrouted database, which routed the slice's trial S13
   clean after one round. On T24 the repair reaches setup +0.17 ps and hold
   +0.05 ps on its estimate (46 slew buffers, 330 resized cells of which 315
-  Vt swaps, 184 hold buffers, 462 nets to route again); its route had not
-  ended when these notes were written.
+  Vt swaps, 184 hold buffers, 462 nets to route again), against the views
+  of the slice with its tree built; its route fell from 5,562 violations
+  after round 0 to 588 after round 1 and had not ended when these notes
+  were written.
 - The hand-off (`make handoff`, `make handoff-check`) was run on the slice
   S12 and the top T20 (`runs/t20_handoff.txt`): all 20 files written, and
   the check, from the hand-off files and the kit's own files alone, links
