@@ -390,7 +390,7 @@ detailed routing and sign-off.
    * - T24
      - top
      - 681d56f
-     - detailed route with the fixed H-tree, finishing report without the ECO stage; clock targets pass at SS, TT and FF; its ECO (against the tree's views) at 5,562 and 588 violations after rounds 0 and 1, still running
+     - detailed route with the fixed H-tree, finishing report without the ECO stage; clock targets pass at SS, TT and FF; its ECO (against the tree's views) routed clean after round 8 (5,562, 588, 361, 55, 26, 26, 2, 2, 0), then setup -86.0, hold -2.3 ps and 150 slew pins in the finishing report
      - -84.6 (flow's finishing report); -37.5 on the global route before repair
      - -7,256
      - -21.0 (flow's finishing report)

@@ -167,13 +167,53 @@ ps), hold -19.8 ps and 577 slew pins, and made 46 buffers in 89 nets for
 slew, 330 resized cells (315 Vt swaps), 2 pin swaps, 1 clone and 184 hold
 buffers, for setup +0.17 ps and hold +0.05 ps on its estimate (T20's
 repair: 40, 444, 239). 462 nets were left to route around 83,300 locked
-cells. Its first routing session finished round 0 without DRT-1231, at
-5,562 violations, and round 1 at 588 (T22's first route: 6,790 and 3,303;
-T24's own route: 42,542 and 6,265). Later rounds were still running when
-this record was written.
+cells. Its first routing session finished round 0 without DRT-1231 and
+routed the changes clean after round 8, the first ECO of the top to do so
+(about 2 h 15 min from the repair's start to the written database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - T24's ECO
+     - 5,562
+     - 588
+     - 361
+     - 55
+     - 26
+     - 26
+     - 2
+     - 2
+     - 0
+
+T22's first route had read 6,790 and 3,303 after rounds 0 and 1. The repair
+did not hold up once routed. On the ECO's own extraction afterwards::
+
+    ECO after: setup WNS -86.0 ps, TNS -5895.9 ps, hold WNS -0.6 ps, slew violations 178, capacitance violations 0
+
+Hold came from -19.8 to -0.6 ps and the slew pins from 577 to 178, but
+setup stayed at -86.0 ps (TNS from -6,906 to -5,896 ps). The flow's
+finishing report on the ECO's database, with the routed slice's views
+(``do-6_report`` run directly, since the Makefile change above makes the
+stage chain run the ECO again), reads setup -86.0 ps over 120 endpoints,
+hold -2.3 ps over 6 and 150 slew pins. Its worst setup path now runs from
+the L2 arbiter (``u_l2_arb/_11416_``) into bank 2's ``rsp_data[109]``,
+whose clock comes through the bank's delay chain and a balance buffer, and
+was not the repair's worst path. Why the repair's estimate of +0.17 ps
+missed by 86 ps on a routed path was not read.
 
 Not run
 -------
 
-No sign-off or hand-off was run on T24. The figures above are the flow's
-own report and SPEF, read by the project's clock and flat timing scripts.
+No sign-off or hand-off was run on T24, and neither flat timing nor the
+clock script on the ECO's database. The figures above are the flow's own
+report and SPEF, read by the project's clock and flat timing scripts.

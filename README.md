@@ -32,8 +32,9 @@ spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
 `runs/t24_top_htree.rst`). Its routed database reads setup -84.6 ps, hold
 -21.0 ps and 533 slew pins in the flow's report; the ECO stage repairs that
 to +0.17 and +0.05 ps on its estimate, but has not yet routed a repair of
-the top clean (T22), and it now routes each attempt in a session of its
-own. Flat timing of S12 with T20 passes every hop between the slices and
+the top clean on T20 (T22). Routed in a session of its own, T24's ECO
+ends without a router violation, with hold -2.3 ps and 150 slew pins, but
+setup stays at -86.0 ps. Flat timing of S12 with T20 passes every hop between the slices and
 the top (`runs/t20_flat_timing.txt`), and the hand-off views build and link
 (`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
@@ -178,9 +179,12 @@ figure and run.
   clean after one round. On T24 the repair reaches setup +0.17 ps and hold
   +0.05 ps on its estimate (46 slew buffers, 330 resized cells of which 315
   Vt swaps, 184 hold buffers, 462 nets to route again), against the views
-  of the slice with its tree built; its route fell from 5,562 violations
-  after round 0 to 588 after round 1 and had not ended when these notes
-  were written.
+  of the slice with its tree built. Its route ended clean after round 8
+  (5,562 violations after round 0, 588 after round 1), the first ECO of the
+  top to do so, but the repair did not hold once routed: the finishing
+  report on it reads setup -86.0 ps (120 endpoints, the L2 arbiter into
+  bank 2's response data), hold -2.3 ps and 150 slew pins
+  (`runs/t24_top_htree.rst`).
 - The hand-off (`make handoff`, `make handoff-check`) was run on the slice
   S12 and the top T20 (`runs/t20_handoff.txt`): all 20 files written, and
   the check, from the hand-off files and the kit's own files alone, links
