@@ -30,13 +30,13 @@ with its leaves and port buffers fixed and routes the tree first with fixed
 wires, and the clock script passes at every corner for the first time (tap
 spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
 `runs/t24_top_htree.rst`). Its routed database reads setup -84.6 ps, hold
--21.0 ps and 533 slew pins in the flow's report; the ECO stage repairs that
-to +0.17 and +0.05 ps on its estimate, but has not yet routed a repair of
-the top clean on T20 (T22). Routed in a session of its own, T24's ECO
-ends without a router violation, with hold -2.3 ps and 150 slew pins, but
-setup stays at -86.0 ps. Flat timing of S12 with T20 passes every hop between the slices and
-the top (`runs/t20_flat_timing.txt`), and the hand-off views build and link
-(`runs/t20_handoff.txt`).
+-21.0 ps and 533 slew pins in the flow's report. The ECO stage, whose
+routes on T20 stalled (T22), now routes in a session of its own, and on T24
+it ends without a router violation, with hold -2.3 ps and 150 slew pins;
+setup stays at -86.0 ps, although the repair estimated +0.17 ps. Flat
+timing of S12 with T24 before its ECO fails one hop, the top into slice 0's
+flush register (`runs/t24_flat_timing.txt`), and the hand-off views build
+and link (`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
