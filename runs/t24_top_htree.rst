@@ -214,6 +214,10 @@ missed by 86 ps on a routed path was not read.
 Not run
 -------
 
-No sign-off or hand-off was run on T24, and neither flat timing nor the
-clock script on the ECO's database. The figures above are the flow's own
+``make clock-targets`` on the ECO's database passes at every corner: tap
+spread 12.3, 10.9 and 10.0 ps, insertion 584.4, 463.7 and 394.7 ps, skew
+81.0, 74.4 and 72.1 ps at SS, TT and FF.
+
+No sign-off or hand-off was run on T24, and no flat timing on its ECO's
+database. The figures above are the flow's own
 report and SPEF, read by the project's clock and flat timing scripts.
