@@ -16,11 +16,22 @@ if { [info exists ::env(ECO_EXTRACT)] } {
   exit
 }
 
-proc read_extracted_parasitics { database spef } {
+proc read_extracted_parasitics { database spef { estimate 0 } } {
   set ::env(ECO_EXTRACT) [list $database $spef]
   exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
     $::eco_script >@ stdout 2>@ stderr
   unset ::env(ECO_EXTRACT)
+  # With the SPEF alone, the resizer gives a net that it makes or changes no
+  # wire at all: on S12's routed slice, nets of new fanout buffers read 0 fF
+  # of wire, and 1.1 to 1.6 fF with a placement estimate made first. Run
+  # T24's ECO thus saw setup +0.17 ps where its routed result read -86.0 ps:
+  # a buffer that it put ahead of a 128-pin net in metadata bank 2 drove
+  # 108 fF and 176 um of M2 to M6 at a 499 ps slew. The estimate made before
+  # the SPEF is read stays the resizer's source for the nets it changes; the
+  # SPEF overwrites it on every other net.
+  if { $estimate } {
+    estimate_parasitics -placement
+  }
   # A SPEF read without a corner reaches only the first one; the stock final
   # report left hold at the fast corner 6 ps off that way.
   if { [env_var_exists_and_non_empty CORNERS] } {
@@ -155,7 +166,11 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
-read_extracted_parasitics 5_route.odb $::env(OBJECTS_DIR)/5_route.spef
+# Level settings of the repair (the level's eco.mk): a placement estimate for
+# the nets it changes, and its setup and hold margins. Unset, the repair reads
+# the SPEF alone and works to 0 ps, as the slice's ECO of run S12 did.
+set eco_estimate [expr { [info exists ::env(ECO_NEW_NET_ESTIMATE)] && $::env(ECO_NEW_NET_ESTIMATE) == "placement" }]
+read_extracted_parasitics 5_route.odb $::env(OBJECTS_DIR)/5_route.spef $eco_estimate
 
 # Port budgets from the routed tree's mean arrival
 set ::clock_tree_built 1
@@ -233,13 +248,23 @@ proc same_footprint { old_name master } {
 foreach { layers adjustment } $::env(ECO_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# The resizer keeps the extracted parasitics of the nets it leaves alone and
-# estimates those it changes from the global route.
-# Hold is repaired to 0 ps here, not to the level's HOLD_SLACK_MARGIN, which
-# the global-route step has applied already. On run S9's database the margin
-# of 6 ps took 161 hold buffers into a routed block, and the router then
-# left 20 shorts at them (see "Full route" below).
+# The resizer keeps the extracted parasitics of the nets it leaves alone and,
+# with ECO_NEW_NET_ESTIMATE = placement, estimates those it changes from their
+# placement (see read_extracted_parasitics).
+# Hold is repaired to ECO_HOLD_MARGIN (0 ps unless set), not to the level's
+# HOLD_SLACK_MARGIN, which the global-route step has applied already. On run
+# S9's database the margin of 6 ps took 161 hold buffers into a routed block,
+# and the router then left 20 shorts at them (see "Full route" below).
+# Setup is repaired to ECO_SETUP_MARGIN where it is set: a placement estimate
+# of a changed net reads short of its routed wire.
 set ::env(HOLD_SLACK_MARGIN) 0
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
+utl::info FLW 507 "ECO: new nets estimated [expr { $eco_estimate ? "from placement" : "not at all" }], setup margin [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0 }] ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup

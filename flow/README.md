@@ -105,8 +105,18 @@ extracted parasitics, since the global route's estimate can be far off: on
 run S8 the worst path read +39 ps there and -45 ps once routed. A separate
 session extracts `5_route.odb` into a SPEF, which is read for each corner,
 and the SDC is read again so that the port budgets count from the routed
-tree. After the fill cells are removed, repair fixes slew and capacitance,
-then setup, then hold. Every cell that kept its footprint is locked while
+tree. With the SPEF alone, the resizer gives a net that it makes or changes
+no wire at all (S12's routed slice: new fanout buffers' nets read 0 fF of
+wire, and 1.1 to 1.6 fF with a placement estimate). Run T24's ECO thus read
+setup +0.17 ps on its estimate and -86.0 ps once routed, where a buffer it
+put ahead of a 128-pin net in metadata bank 2 drove 176 um of wire at a
+499 ps slew. A level's `eco.mk` can therefore set `ECO_NEW_NET_ESTIMATE =
+placement`: a placement estimate of every net is made before the SPEF is
+read, so that the SPEF holds for the nets the repair leaves alone and the
+estimate for those it changes. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN` set
+the repair's margins (0 ps unless set). The top sets all three (10 and 2 ps);
+the slice sets none. After the fill cells are removed, repair fixes slew and
+capacitance, then setup, then hold. Every cell that kept its footprint is locked while
 the new and resized cells are legalized, so nothing else moves; a Vt swap
 keeps the footprint (the kit's Vt variants differ only in their implant
 layers), so a swapped cell stays and its nets keep their wires. The nets
