@@ -8,13 +8,13 @@ zrop_slice,core_area_um2,11372.1
 zrop_slice,die_area_um2,11634.8
 zrop_slice,excepted_endpoints,8
 zrop_slice,exceptions,5
-zrop_slice,hold_slack_ns,0.001433
+zrop_slice,hold_slack_ns,0.001418
 zrop_slice,period_ns,0.9433
-zrop_slice,power_mw,56.56
-zrop_slice,setup_slack_ns,0.042851
+zrop_slice,power_mw,56.5601
+zrop_slice,setup_slack_ns,0.042829
 zrop_slice,synth_cells,28520
 zrop_slice,timed_endpoints,18708
-zrop_slice,wire_length_um,248230
+zrop_slice,wire_length_um,248235
 zrop_top,bench_lanes,8
 zrop_top,bench_qp_per_kcycle,4000
 zrop_top,bench_window_end_ns,4077
