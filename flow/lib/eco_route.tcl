@@ -266,8 +266,20 @@ if { [info exists ::env(ECO_SETUP_MARGIN)] } {
 }
 utl::info FLW 507 "ECO: new nets estimated [expr { $eco_estimate ? "from placement" : "not at all" }], setup margin [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0 }] ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
 global_route -start_incremental
+if { [info exists ::env(ECO_SPLIT)] } {
+  source [file join [file dirname $::eco_script] eco_split.tcl]
+  eco_split_slow_nets {*}$::env(ECO_SPLIT)
+}
 repair_design_helper
-repair_timing_helper -setup
+# With changed nets estimated, each setup move is judged on wires and the
+# repair takes longer: on T24's database with a margin of 10 ps it went from
+# -85.3 to -30.9 ps in 154 iterations and 45 minutes. ECO_SETUP_ITERATIONS
+# bounds it; the worst endpoints come first.
+if { [info exists ::env(ECO_SETUP_ITERATIONS)] } {
+  repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
+} else {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 
 # Legalization moves only the new and resized cells: every cell that kept its

@@ -1,6 +1,6 @@
 # Settings of the top's routing ECO (lib/eco_route.tcl), given to its stage
 # only, so that a change here reruns the ECO and nothing before it.
-
+#
 # Detailed rounds of the ECO's incremental route
 # The route's own bound (route.mk), not backend.mk's 8: the router's rounds 0
 # to 2 route only the changed nets and its marker-driven repair starts at
@@ -9,9 +9,15 @@
 # Repair
 # Nets that the repair makes or changes get a placement estimate; with the
 # SPEF alone they had no wire, and run T24's ECO read setup +0.17 ps on its
-# estimate and -86.0 ps once routed. Setup is repaired to 10 ps, as room
-# for a placement estimate that reads short of the routed wire (by how much
-# on the top has not been measured), and hold to 2 ps: T24's ECO, repaired
-# to 0 ps, read hold -0.6 ps once routed and extracted.
+# estimate and -86.0 ps once routed. A net with more than 32 loads whose
+# extracted slew passes the specification's 320 ps limit has its loads split
+# behind BUFx12f buffers before the repair (lib/eco_split.tcl): a placement
+# estimate read 159 ps where T24's routed net read 499 ps. Setup repair is
+# bounded at 120 iterations (on T24's database, 154 iterations took 45
+# minutes), and hold is repaired to 2 ps: T24's ECO, repaired to 0 ps, read
+# hold -0.6 ps once routed and extracted. Buffer removal is left out: with
+# changed nets estimated, T24's repair stopped with GRT-0703 (no segment at a
+# pin, in the incremental global route) after removing six buffers.
 eco_settings_zrop_top = ECO_ROUTE_ITERATIONS=20 ECO_NEW_NET_ESTIMATE=placement \
-	ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=2
+	ECO_SPLIT='32 320 BUFx12f_ASAP7_75t_R' ECO_SETUP_ITERATIONS=120 ECO_HOLD_MARGIN=2 \
+	SKIP_BUFFER_REMOVAL=1
