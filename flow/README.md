@@ -113,10 +113,20 @@ put ahead of a 128-pin net in metadata bank 2 drove 176 um of wire at a
 499 ps slew. A level's `eco.mk` can therefore set `ECO_NEW_NET_ESTIMATE =
 placement`: a placement estimate of every net is made before the SPEF is
 read, so that the SPEF holds for the nets the repair leaves alone and the
-estimate for those it changes. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN` set
-the repair's margins (0 ps unless set). The top sets all three (10 and 2 ps);
-the slice sets none. After the fill cells are removed, repair fixes slew and
-capacitance, then setup, then hold. Every cell that kept its footprint is locked while
+estimate for those it changes. That estimate still reads short on a long
+net: it gave the new 126-pin net behind that buffer 159 ps. With `ECO_SPLIT`
+(`FANOUT LIMIT CELL`), a net with more than FANOUT loads whose extracted slew
+passes LIMIT ps has its loads sorted along the longer side of its box, cut
+into groups of at most FANOUT and each group driven by a CELL at its centre
+(`lib/eco_split.tcl`) before the repair; on T24 that split 13 nets with 44
+buffers and left 81 slew pins of 577 on the estimate. `ECO_SETUP_ITERATIONS`
+bounds the setup repair, which with estimated nets went from -85.3 to
+-30.9 ps in 154 iterations and 45 minutes on T24; that repair then stopped
+with GRT-0703 in the incremental global route after six buffer removals, so
+the top sets `SKIP_BUFFER_REMOVAL`. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN`
+set the repair's margins (0 ps unless set). The top's settings are in
+`zrop_top/eco.mk`; the slice sets none of them. After the fill cells are
+removed, repair fixes slew and capacitance, then setup, then hold. Every cell that kept its footprint is locked while
 the new and resized cells are legalized, so nothing else moves; a Vt swap
 keeps the footprint (the kit's Vt variants differ only in their implant
 layers), so a swapped cell stays and its nets keep their wires. The nets
