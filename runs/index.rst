@@ -398,3 +398,14 @@ detailed routing and sign-off.
      - 42,542, 6,265, 3,969, 499, 95, 20, 13, 13, 0 after rounds 0 to 8
      - 64,998 (56%)
      - `T24 <t24_top_htree.rst>`_
+   * - S14
+     - slice
+     - d44af00
+     - sign-off (S12's routed database; the ECO, finishing and view stages run again with the ECO route in a session of its own)
+     - +42.8
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 142 after the ECO's round 0, 0 after round 1; sign-off's drc passes
+     - 4,407.4
+     - `S14 <t25_top_eco.rst>`_

@@ -1,0 +1,72 @@
+S14 and T25: the ECO's repair on estimated wires, and slow nets split before it
+==============================================================================
+
+T25 is T24's routed database (commit 681d56f, record ``t24_top_htree.rst``)
+with the ECO stage of commit 53f5038, against the views of S14. S14 is
+S12's slice with the ECO stage as it stands since commit 115db1c.
+
+Why T24's ECO missed by 86 ps
+-----------------------------
+
+T24's ECO had read setup +0.17 ps on its estimate and -86.0 ps once routed.
+Its worst routed path runs from the L2 arbiter into bank 2's
+``rsp_data[109]``, and 166 ps of it is the wire behind one buffer
+(flow's finishing report on T24's ECO database, SS)::
+
+    u_md_cache.gen_bank[2].u_bank/place19778/Y (BUFx24_ASAP7_75t_SL)   1190.50
+    u_md_cache.gen_bank[2].u_bank/wire42573/Y (BUFx24_ASAP7_75t_R)     1239.49   fanout 126, 107.71 fF
+    u_md_cache.gen_bank[2].u_bank/_6836_/A2 (OA21x2_ASAP7_75t_SL)      1405.56   slew 499.07
+                                                                        -85.95   slack (VIOLATED)
+
+``wire42573`` is one of the ECO's 46 slew buffers. Before the ECO,
+``place19778`` drove the 128 loads of ``net19777`` itself, over 178 um of
+wire (M2 59.6, M3 86.2, M4 20.6, M5 7.8, M6 3.5 um, read from the routed
+database); the ECO put the buffer beside the driver, ahead of 126 of them,
+and the routed net behind it kept 176 um of wire. Two probes on the routed
+databases show why the repair took that for a cure:
+
+- With the SPEF alone, the resizer gives a net that it makes no wire at
+  all. On S12's routed slice, ``repair_design`` under a fanout limit of 6
+  made nets that read 0 fF of wire; with ``estimate_parasitics -placement``
+  run before the SPEF is read, the same nets read 1.1 to 1.6 fF. T24's ECO
+  thus judged every new and changed net by its pins alone.
+- With the placement estimate, the repair still makes the same buffer: on
+  T24's routed database it inserted ``wire42573`` again, ahead of the same
+  126 loads, and estimated their net at 27 fF of wire and a slew of 156 to
+  163 ps at the far loads, where the routed net read 499 to 510 ps.
+
+The ECO stage now gives a level three settings (``flow/zrop_top/eco.mk``):
+a placement estimate for changed nets, a split of the slow nets before the
+repair (``flow/lib/eco_split.tcl``), and a bound on the setup repair's
+iterations. A net with more than 32 loads whose extracted slew passes
+320 ps has its loads sorted along the longer side of its box, cut into
+groups of at most 32, and each group driven by a ``BUFx12f_ASAP7_75t_R`` at
+its centre. On T24's database that split 13 nets with 44 buffers, and the
+slew misses on the estimate fell from 577 pins to 81.
+
+A first ECO with the estimate and a 10 ps setup margin, but without the
+split, ran from -85.3 to -30.9 ps in 154 iterations and 45 minutes, and then
+stopped with GRT-0703 ("no segment was found in the routing that connects
+to the pin position") after its sixth buffer removal. The top now skips
+buffer removal (``SKIP_BUFFER_REMOVAL``) and repairs setup to 0 ps in at
+most 120 iterations.
+
+S14: the slice's ECO stage brought up to date
+---------------------------------------------
+
+S12's ECO had run before commit 115db1c, which moved the ECO's detailed
+route into a session of its own, so S12's stamp no longer matched the
+committed stage. S14 ran the slice's ECO, finishing and view stages again
+at commit d44af00 in the build folder, on S12's routed database. The
+repair and route are S13's: 5 buffers, 10 nets to route again, 142
+violations after round 0 and none after round 1 (22 minutes). The new
+views differ from S12's by at most 0.24 ps in any table entry (slow
+0.245, typical 0.147, fast 0.094 ps), and the abstract LEF is the same file.
+
+``signoff run signoff/zrop_slice.toml --record`` on S14: **SIGNOFF PASS**,
+setup +42.8 ps at SS, hold +1.4 ps at FF, 56.56 mW (``runs/signoff.csv``).
+
+The slice's settings leave the new repair settings unset, so commits
+53f5038 and later change nothing in its ECO, but they change the stage's
+input files: S14's stamp is that of d44af00, and a fresh build runs the
+slice's ECO again.
