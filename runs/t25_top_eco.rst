@@ -70,3 +70,28 @@ The slice's settings leave the new repair settings unset, so commits
 53f5038 and later change nothing in its ECO, but they change the stage's
 input files: S14's stamp is that of d44af00, and a fresh build runs the
 slice's ECO again.
+
+Sign-off of T24's ECO database, stopped
+---------------------------------------
+
+``signoff run signoff/zrop_top.toml -j 6`` on T24's ECO database with S14
+(in a worktree at 38574e6 whose build folder held copies of that database,
+its GDS written by the flow's ``do-gds``) ran beside T25's ECO route. After
+about 24 minutes the kernel's out-of-memory killer ended its main process (13.5 GB)
+while the route's session held about 26 GB, so the run has no verdict and
+wrote no record. The groups that had finished:
+
+- pass: lock, size, placement, design, structure, crossings (8 of 8, the
+  reset and APB handshake entries judged on a layout for the first time),
+  coverage, equiv, grid, bench, parasitics, corners, power, macros and
+  gatesim (24 of 24)
+- open: slack, setup -86.0 ps at SS in ``func`` (120 of 29,245 endpoints,
+  5.916 ns in all; the L2 arbiter into bank 2's ``rsp_data[109]``), hold
+  -0.9 ps at FF in both modes (3 endpoints; the L2 fill bus into port 1's
+  fill data)
+- open: electrical, 150 slew pins at SS, 114 at TT and 135 at FF, in both
+  modes (worst 0.523 ns at ``u_evict_merge_west/place21830/A``)
+- not reached: drc, routing, ir, mutants and the clock and record checks
+
+Sign-off's setup and slew agree with the flow's finishing report on that
+database (-86.0 ps, 150 pins); its hold at FF is 1.4 ps better.
