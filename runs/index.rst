@@ -390,7 +390,7 @@ detailed routing and sign-off.
    * - T24
      - top
      - 681d56f
-     - detailed route with the fixed H-tree, finishing report without the ECO stage; clock targets pass at SS, TT and FF; its ECO (against the tree's views) routed clean after round 8 (5,562, 588, 361, 55, 26, 26, 2, 2, 0), then setup -86.0, hold -2.3 ps and 150 slew pins in the finishing report
+     - detailed route with the fixed H-tree, finishing report without the ECO stage; clock targets pass at SS, TT and FF; its ECO (against the tree's views) routed clean after round 8 (5,562, 588, 361, 55, 26, 26, 2, 2, 0), then setup -86.0, hold -2.3 ps and 150 slew pins in the finishing report; sign-off of that ECO database with S14 (SIGNOFF FAIL: slack, slew, clock slew at TT): setup -86.0, hold -0.9 ps at FF, 150 slew pins, routing, LVS and IR pass
      - -84.6 (flow's finishing report); -37.5 on the global route before repair
      - -7,256
      - -21.0 (flow's finishing report)
@@ -409,3 +409,14 @@ detailed routing and sign-off.
      - 142 after the ECO's round 0, 0 after round 1; sign-off's drc passes
      - 4,407.4
      - `S14 <t25_top_eco.rst>`_
+   * - T25
+     - top
+     - 53f5038
+     - ECO stage on T24's routed database with changed nets estimated and 13 slow nets split (44 buffers): +0.39 on the repair's estimate; its route left one M6 short after 20 rounds and the stage gave way, so nothing of it was kept
+     - -85.3 before repair; +0.39 on the repair's estimate
+     - -6,921 before repair
+     - -20.0 before repair; +2.05 on the repair's estimate
+     - 0 (T24's)
+     - 6,050, 598, 342, 75, 30, 30, 3 (rounds 6 to 16), 8, 7, 7, 1 after rounds 0 to 20
+     - not written
+     - `T25 <t25_top_eco.rst>`_

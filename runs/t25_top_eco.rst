@@ -51,6 +51,76 @@ to the pin position") after its sixth buffer removal. The top now skips
 buffer removal (``SKIP_BUFFER_REMOVAL``) and repairs setup to 0 ps in at
 most 120 iterations.
 
+T25: the ECO with estimated nets and split loads
+------------------------------------------------
+
+On its own extraction, with S14's views, the repair read setup -85.3 ps
+(TNS -6,921 ps), hold -20.0 ps and 577 slew pins. The split took 13 nets of
+47 to 149 loads, whose far loads read 321 to 561 ps, into 2 to 5 groups
+each (44 buffers); among them ``net19777`` of bank 2 (128 loads, 561 ps),
+four of the crossbar's nets and two of the ports'. ``repair_design`` then made
+32 buffers in 75 nets and resized 2 cells. The setup repair found 267
+endpoints; its table, despite ``-max_iterations 120``, ran to iteration 333
+at -23.6 ps (175 resized cells, 11 buffers, 3 pin swaps), and its closing
+Vt swaps brought it to +0.39 ps on its estimate (442 resized cells in all,
+441 of them Vt swaps). So the setting does not bound the table's count. Hold
+repair found 92 endpoints and made 153 buffers, for +2.05 ps. From the
+extraction's SPEF to the unrouted database took 5 minutes (the first
+attempt's 154 iterations had taken 45), and 460 nets were left to route again around 83,314 locked
+cells.
+
+The route, in one session of 2 h 15 min on 8 threads (peak 30.0 GB) and
+20 rounds, came close to T24's ECO route and then stalled at one spot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 16
+     - 17
+     - 18
+     - 19
+     - 20
+   * - T25's ECO
+     - 6,050
+     - 598
+     - 342
+     - 75
+     - 30
+     - 30
+     - 3
+     - 8
+     - 7
+     - 7
+     - 1
+
+(Rounds 9 and 12 to 14 wrote no count.)
+
+The last violation is an M6 short between ``bank_rsp_data[78]`` and
+``u_xbar/net24439`` at (172.6, 64.5) um. The three that stood from round 6
+to 16 were M6 shorts within 2 um of it, each between a bank response data
+net or a bank 0 net and a neighbour (round 11's report). The stage then gave way as it was
+written to (FLW-0505): the ECO's changes were dropped and ``5_route.odb``
+went on unchanged, so T25's repaired and routed database was not kept and
+no timing of it was read. The chain was stopped there.
+
+The ECO stage now keeps an attempt's routed database when it leaves
+violations (``5_4_eco_left.odb``) and starts the next attempt from it, with
+the signal nets named in the violations unrouted, up to three attempts
+before it gives way. On S14's routed database in a folder of its own, with
+the route held to round 0 (``ECO_ROUTE_ITERATIONS=0``) so that violations
+are left, the attempts left 142, 444 and 1,980 violations (the second
+routing 42 nets again, the third 150), and the stage then gave way
+(FLW-0505) and ended without error. With rounds 0 and 1 the first attempt
+was clean (142, then 0), as in S13 and S14. The path has not yet run on the
+top.
+
 S14: the slice's ECO stage brought up to date
 ---------------------------------------------
 
@@ -95,3 +165,23 @@ wrote no record. The groups that had finished:
 
 Sign-off's setup and slew agree with the flow's finishing report on that
 database (-86.0 ps, 150 pins); its hold at FF is 1.4 ps better.
+
+Sign-off of T24's ECO database
+------------------------------
+
+The same run, started again alone with 8 cores once T25's route had ended
+(``signoff run signoff/zrop_top.toml -j 8 --record`` in that worktree),
+judged T24's ECO database with S14:
+
+- open: slack, setup -86.0 ps at SS in ``func`` (120 of 29,245 endpoints,
+  5.916 ns in all), hold -0.9 ps at FF in both modes (3 endpoints, 1.7 ps
+  in all); every other corner and mode meets both
+- open: electrical, 150 slew pins at SS, 114 at TT, 135 at FF in both
+  modes (87 of the 150 at SS in bank 2; worst 0.523 ns at
+  ``u_evict_merge_west/place21830/A``); no capacitance miss
+- fail: clocks, clock slew 67.3 ps against 60 ps at TT in both modes, at 2
+  of 13,329 clock pins (``gen_port[1].u_port/req_tp_addr[13]`` and one
+  more); SS and FF pass. This is new in ``signoff/pending`` and not traced.
+- pass: lock, design, size, bench, coverage, structure, placement,
+  crossings, equiv, grid, parasitics, corners, gatesim (24 of 24), macros,
+  power, mutants, lvs, ir, rtl, constrained, exceptions, sdc and routing

@@ -98,18 +98,20 @@ set route_args [list -output_drc $drc_report \
 # every region of the die, so it takes about as long as the route's own first
 # round whatever the number of changed nets; later rounds visit only the
 # regions with markers.
-# Each attempt starts from the repaired and unrouted database in a new
-# session. Both of run T22's ECO routes stopped with DRT-1231 in round 0 (at
+# Each attempt starts in a new session, from the repaired and unrouted
+# database, or from the last attempt's routed database when that attempt
+# left violations (ECO_ROUTE_FROM). Both of run T22's ECO routes stopped with DRT-1231 in round 0 (at
 # 3,012 and 6,181 violations), were started again in the same session, and
 # then stayed near those counts (3,091 after round 5; 6,181 from round 11
 # to 20), which points to markers kept from the stopped round.
 if { [info exists ::env(ECO_ROUTE)] } {
-  load_design 5_4_eco_unrouted.odb 5_4_eco_unrouted.sdc
+  load_design $::env(ECO_ROUTE_FROM) 5_4_eco_unrouted.sdc
   set block [ord::get_db_block]
   set_thread_count $::env(NUM_CORES)
   set_propagated_clock [all_clocks]
 
-  # Nets that an earlier attempt named in DRT-1231 lose their wires too.
+  # Nets that an earlier attempt named in DRT-1231 or in a violation it left
+  # lose their wires too.
   set stream [open $::env(ECO_ROUTE)]
   set extra [read $stream]
   close $stream
@@ -119,6 +121,11 @@ if { [info exists ::env(ECO_ROUTE)] } {
   if { [catch { detailed_route {*}$route_args } message] } {
     puts "ECO: detailed route stopped: $message"
     exit 3
+  }
+  proc route_status { status } {
+    set stream [open $::env(RESULTS_DIR)/5_4_eco_route_status.txt w]
+    puts $stream $status
+    close $stream
   }
 
   # Routing that the ECO leaves worse
@@ -130,9 +137,10 @@ if { [info exists ::env(ECO_ROUTE)] } {
   # and a detailed route of the whole design on the ECO's own global route
   # stopped at 187 violations in its fifth to eighth rounds. With six new
   # cells the router still lost a scan flop's pin access (DRT-1231) and left
-  # 125 violations. An ECO whose routing is left with violations therefore
-  # gives way: the routed database goes on unchanged as 5_4_eco.odb, and the
-  # misses it would have repaired stay for sign-off to report.
+  # 125 violations. An ECO whose routing is still left with violations after
+  # its last attempt therefore gives way: the routed database goes on
+  # unchanged as 5_4_eco.odb, and the misses it would have repaired stay for
+  # sign-off to report.
   set left [violations_in $drc_report]
   set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
   if { ![file exists $route_report] } {
@@ -140,10 +148,13 @@ if { [info exists ::env(ECO_ROUTE)] } {
   }
   set route_left [violations_in $route_report]
   utl::info FLW 504 "ECO: detailed routing left $left violations (the route left $route_left), see $drc_report"
+  # Run T25's ECO route ended with one short on M6, where three had stood at
+  # one spot for seven rounds, and the ECO gave way. The routed database is
+  # now kept, and the next attempt routes the nets named in the violations
+  # again.
   if { $left > $route_left } {
-    utl::warn FLW 505 "ECO: $left routing violations left against the route's $route_left, the ECO's changes are dropped and 5_route.odb goes on unchanged"
-    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
-    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_left.odb
+    route_status left
     exit
   }
 
@@ -154,6 +165,7 @@ if { [info exists ::env(ECO_ROUTE)] } {
 
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  route_status written
 
   # Slack on the new database's extraction, for the log
   read_extracted_parasitics 5_4_eco.odb $::env(OBJECTS_DIR)/5_4_eco.spef
@@ -274,7 +286,8 @@ repair_design_helper
 # With changed nets estimated, each setup move is judged on wires and the
 # repair takes longer: on T24's database with a margin of 10 ps it went from
 # -85.3 to -30.9 ps in 154 iterations and 45 minutes. ECO_SETUP_ITERATIONS
-# bounds it; the worst endpoints come first.
+# is passed as -max_iterations; on T25, with the slow nets split, the
+# repair's table still ran to iteration 333, in 5 minutes.
 if { [info exists ::env(ECO_SETUP_ITERATIONS)] } {
   repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_ITERATIONS)
 } else {
@@ -357,26 +370,60 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_unrouted.sdc
 # The router can stop with DRT-1231 on a pin that the new cells left without
 # an access point, on a net that was not changed too (run T22: a scan flop's
 # scan-enable pin). The nets of the pins it names then lose their wires as
-# well, and the next attempt starts afresh, up to three attempts. With a new
-# global route of the whole design for them instead, run S9's second ECO
-# left 185 violations.
+# well, and the next attempt starts afresh. With a new global route of the
+# whole design for them instead, run S9's second ECO left 185 violations.
+# An attempt that ends with more violations than the route left keeps its
+# routed database, and the next attempt starts from it with the signal nets
+# named in those violations unrouted. There are up to three attempts; if the
+# last one still leaves violations, the ECO's changes are dropped and the
+# routed database goes on unchanged.
 set extra {}
+set from 5_4_eco_unrouted.odb
+set status_file $::env(RESULTS_DIR)/5_4_eco_route_status.txt
 for { set attempt 1 } { 1 } { incr attempt } {
   set extra_file $::env(RESULTS_DIR)/5_4_eco_extra_nets.txt
   set stream [open $extra_file w]
   puts $stream $extra
   close $stream
+  file delete -force $status_file
   set attempt_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
   set ::env(ECO_ROUTE) $extra_file
-  set failed [catch {
+  set ::env(ECO_ROUTE_FROM) $from
+  catch {
     exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
       $::eco_script |& tee $attempt_log >@ stdout
-  } message]
+  } message
   unset ::env(ECO_ROUTE)
-  if { !$failed } {
+  unset ::env(ECO_ROUTE_FROM)
+  set status stopped
+  if { [file exists $status_file] } {
+    set stream [open $status_file]
+    set status [string trim [read $stream]]
+    close $stream
+  }
+  if { $status == "written" } {
     break
   }
   set nets {}
+  if { $status == "left" } {
+    foreach name [nets_named_in $drc_report {net:(\S+)}] {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        lappend nets $name
+      }
+    }
+    set nets [lsort -unique $nets]
+    if { $attempt >= 3 || $nets == {} } {
+      utl::warn FLW 505 "ECO: [violations_in $drc_report] routing violations left after attempt $attempt, the ECO's changes are dropped and 5_route.odb goes on unchanged"
+      file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
+      file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+      break
+    }
+    utl::warn FLW 508 "ECO: [violations_in $drc_report] violations left in attempt $attempt, routing [llength $nets] nets named in them again from its database"
+    set from 5_4_eco_left.odb
+    set extra $nets
+    continue
+  }
   foreach pin [nets_named_in $attempt_log {DRT-1231\] Pin (\S+) does not have}] {
     set parts [split $pin /]
     set inst [$block findInst [join [lrange $parts 0 end-1] /]]
@@ -388,7 +435,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     }
   }
   if { $attempt >= 3 || $nets == {} } {
-    utl::error FLW 502 "ECO detailed route failed in attempt $attempt, see $attempt_log"
+    utl::error FLW 502 "ECO detailed route failed in attempt $attempt ($message), see $attempt_log"
   }
   utl::warn FLW 503 "ECO: DRT-1231 on [lsort -unique $nets] in attempt $attempt, routing those nets again"
   set extra [lsort -unique [concat $extra $nets]]

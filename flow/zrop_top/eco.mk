@@ -13,8 +13,10 @@
 # extracted slew passes the specification's 320 ps limit has its loads split
 # behind BUFx12f buffers before the repair (lib/eco_split.tcl): a placement
 # estimate read 159 ps where T24's routed net read 499 ps. Setup repair is
-# bounded at 120 iterations (on T24's database, 154 iterations took 45
-# minutes), and hold is repaired to 2 ps: T24's ECO, repaired to 0 ps, read
+# given -max_iterations 120 (on T24's database without the split, 154
+# iterations took 45 minutes); on T25 its table still ran to iteration 333,
+# in 5 minutes, so the bound is not the table's count. Hold is repaired to
+# 2 ps: T24's ECO, repaired to 0 ps, read
 # hold -0.6 ps once routed and extracted. Buffer removal is left out: with
 # changed nets estimated, T24's repair stopped with GRT-0703 (no segment at a
 # pin, in the incremental global route) after removing six buffers.

@@ -18,25 +18,24 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. The slice passes sign-off: S10, and S11 and S12, the same inputs
-rebuilt on new machines, give SIGNOFF PASS with setup +42.9 ps at SS and
-hold +1.4 ps at FF. The top does not yet. Its units are synthesized as
-modules and placed by the pins they serve (T8 to T18), and its detailed
-route ends without a violation (T20 after round 9, T24 after round 8). Its
-last sign-off run, T20 without the ECO stage, misses setup by 95.4 ps at SS
-and hold by 27.4 ps at FF and leaves 638 slew pins; size, crossings,
-routing, DRC, LVS, levels and the clock checks pass. T24 builds the H-tree
-with its leaves and port buffers fixed and routes the tree first with fixed
-wires, and the clock script passes at every corner for the first time (tap
-spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
-`runs/t24_top_htree.rst`). Its routed database reads setup -84.6 ps, hold
--21.0 ps and 533 slew pins in the flow's report. The ECO stage, whose
-routes on T20 stalled (T22), now routes in a session of its own, and on T24
-it ends without a router violation, with hold -2.3 ps and 150 slew pins;
-setup stays at -86.0 ps, although the repair estimated +0.17 ps. Flat
-timing of S12 with T24 before its ECO fails one hop, the top into slice 0's
-flush register (`runs/t24_flat_timing.txt`), and the hand-off views build
-and link (`runs/t20_handoff.txt`).
+scripted. The slice passes sign-off: S10, and S11, S12 and S14, the same
+inputs rebuilt, give SIGNOFF PASS with setup +42.8 ps at SS and hold
++1.4 ps at FF (S14 at d44af00). The top does not yet. Its detailed route
+ends without a violation (T20, T24), and on T24 the clock script passes at
+every corner (tap spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
+`runs/t24_top_htree.rst`). Its ECO stage routed a repair clean for the first
+time on T24, but the repair had judged every net it made without wire: its
+estimate read setup +0.17 ps, and sign-off on the routed result reads setup
+-86.0 ps at SS, hold -0.9 ps at FF and 150 slew pins, behind one buffer that
+the ECO put ahead of a 128-pin net in bank 2 (`runs/t25_top_eco.rst`). The
+ECO now estimates the nets it changes from placement and splits the loads
+of slow nets before repairing; on T25 that repair read +0.39 ps on its
+estimate, but its route ended with one M6 short after 20 rounds and the
+stage gave way. The stage now keeps such an attempt and routes the nets
+named in its violations again. Flat timing of S12 with T24 before its ECO
+fails one hop, the top into slice 0's flush register
+(`runs/t24_flat_timing.txt`), and the hand-off views build and link
+(`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -114,110 +113,61 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
-- The slice passes sign-off (S10), with hold +1.4 ps at FF inside it. Flat
-  timing with the routed top T20 (`runs/t20_flat_timing.txt`) passes every
-  hop into and out of the four slices at SS and FF in both modes, the
-  closest the top into slice 0 (setup +4.9 ps) and slice 3 into the top
-  (hold +10.0 ps at FF). Its routed ECO left router violations on
-  S9's databases every time it inserted hold buffers (14 to 187, at its new
-  cells or at a scan flop's pin it left without access, DRT-1231); it now
-  repairs hold to 0 ps and gives way when its routing is left with
-  violations (`flow/lib/eco_route.tcl` lists the attempts).
-- The top has not been routed to the end since T6. Its units are placed by
-  fences (T8, `make unit-positions` on global placement), the crossbar
-  unfenced in the middle of the band (review C13). RTL changes after freeze,
-  each for a report, brought placed setup from -332.7 ps (T8) to -84.7 ps
-  (T10): the L2 read hazard compared per requester (4392124), a slot at the
-  arbiter for each bank's read request (9b4bbe5), the crossbar's grant
-  register and a two-word L2 write queue (6ab1fd4). On the global route the
-  clock then decided: the tree builder's skew (T11), leaves padded to the
-  slices' registers (T13), the route's layers by resistance (T14) and the
-  clock estimated where that route lays it (T16). T15's detailed route
-  showed about 12,800 violations after three rounds, where the buffers made
-  after the floorplan were legalized out of the fences: T18 lifts the fences
-  after global placement, and its global route misses setup by 38.0 ps and
-  meets hold before any repair. A taller fence for the L2 arbiter (T19) did
-  not lower the region's peak cell area and was taken back. T13 to T18 were
-  judged before the router's first marker-driven round; T20 (T18's flow, up
-  to 20 rounds) fell to 31 violations after round 8, at the bank pairs on
-  M6, and to none in round 9 (3 h 29 min on 8 threads). Its sign-off
-  without the ECO stage (`runs/t20_top_route.rst`) leaves setup -95.4 ps,
-  hold -27.4 ps and 638 slew pins; DRC, LVS and routing pass. Its run was
-  not recorded, so `runs/signoff.csv` still holds T6's top figures and the
-  record check fails against them. The worst path on T18's route is
-  the evict packer's phase register into the write queue's 280 data bits
-  through a chain of fanout buffers.
-- The top's clock passes the clock script at every corner on T24's routed
-  and extracted database with S12 (tap spread 13.5, 12.0 and 11.0 ps,
-  insertion 585.6, 464.7 and 395.7 ps, skew 82.2, 75.5 and 73.2 ps at SS,
-  TT and FF), but that database has no ECO and no sign-off run yet, and the
-  plan's tighter targets (5 ps spread, 550 ps insertion at SS) are not met.
-  The west taps still come about 6 ps after the east ones: the router took
-  12.3 um of the west buffer's net from M6 to M4 beside the lane's supply
-  straps, and two other drops of about 12 um run on M5, so the
-  specification's M6 and M7 for the H-tree still hold for all but those
-  pieces (`runs/t24_top_htree.rst`). T20's tree, whose west net ran 52.8 um
-  on M4 and whose leaf 3 drove one port buffer, failed the spread at every
-  corner (20.1 ps at SS). The padding of the tree's branches is judged once,
-  after the tree: a second pass on the global route's parasitics inserted
-  about ten nets a minute and was dropped.
-- Flat timing of S12 with T24 before its ECO fails the hop from the top
-  into slice 0's flush register by 52.3 ps of setup at SS (T20: +10.3 ps),
-  with 339.6 ps of hold margin at FF (`runs/t24_flat_timing.txt`). The
-  launching register's clock is padded by five delay buffers to 557.7 ps,
-  and the slice's capture register is one of its earliest (495.7 ps). The
-  views of the slice with its tree built ask 22 ps less setup of `flush_in`
-  than the routed slice's, so the ECO and finishing stages now read the
-  routed slice's views; no ECO has yet run against them.
-- The top's ECO stage has not yet routed a repair clean. On T20 (T22) its
-  repair reached setup +0.06 ps and hold +0.16 ps on its own estimate, and
-  its two routes stalled at about 3,100 and 6,181 violations, each near the
-  count at which its round 0 had stopped with DRT-1231 on an unchanged
-  scan-enable pin before the route was started again in the same session
-  (`runs/t22_top_eco.rst`). Each attempt now runs in a session of its own
-  from the repaired, unrouted database, which routed the slice's trial S13
-  clean after one round. On T24 the repair reaches setup +0.17 ps and hold
-  +0.05 ps on its estimate (46 slew buffers, 330 resized cells of which 315
-  Vt swaps, 184 hold buffers, 462 nets to route again), against the views
-  of the slice with its tree built. Its route ended clean after round 8
-  (5,562 violations after round 0, 588 after round 1), the first ECO of the
-  top to do so, but the repair did not hold once routed: the finishing
-  report on it reads setup -86.0 ps (120 endpoints, the L2 arbiter into
-  bank 2's response data), hold -2.3 ps and 150 slew pins
-  (`runs/t24_top_htree.rst`).
-- The hand-off (`make handoff`, `make handoff-check`) was run on the slice
-  S12 and the top T20 (`runs/t20_handoff.txt`): all 20 files written, and
-  the check, from the hand-off files and the kit's own files alone, links
-  83,059 instances with no unconstrained endpoint and reads setup -95.4 ps
-  and hold -4.8 ps at SS, as sign-off does on T20. It has not been run on a
-  top with the ECO stage.
+- The top's slack and slew (`signoff/pending`). Sign-off of T24 with its
+  ECO stage and S14 reads setup -86.0 ps at SS (120 endpoints), hold -0.9 ps
+  at FF (3 endpoints, the L2 fill bus into port 1's fill data) and 150 slew
+  pins; 23 of its groups pass, among them routing, LVS,
+  IR, crossings (the reset and APB handshake entries) and gatesim (24 of 24)
+  (`runs/t25_top_eco.rst`). The ECO behind it had judged each net it made
+  without wire. The ECO stage now estimates changed nets from placement,
+  splits the loads of nets over 32 loads that miss the slew limit on their
+  extracted wire, and keeps an attempt whose route leaves violations so that
+  the next attempt routes the nets named in them again (tried on S14's
+  routed database with the route held to its round 0: 142, 444 and 1,980
+  violations in three attempts on the ECO's changes, then 42 and 150 nets
+  named in them, after which the stage gave way; a route of rounds 0 and 1
+  is clean in one attempt). T25, the first ECO with the estimate and the split,
+  read +0.39 ps on its estimate and stalled at three M6 shorts beside bank 0
+  and the crossbar, ending with one after 20 rounds, before attempts were
+  kept; it gave way, so none of its timing was read. `make top-final` now
+  runs the ECO again from T24's routed database.
+- Clock slew at TT misses by 7.3 ps at two of the top's 13,329 clock pins
+  (`gen_port[1].u_port/req_tp_addr[13]` and one more), in the same run; SS
+  and FF pass. Not yet traced.
+- The top's clock passes the clock script at every corner on T24 (tap
+  spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS before its ECO,
+  12.3, 584.4 and 81.0 after), but the plan's tighter targets (5 ps spread,
+  550 ps insertion at SS) are not met. The west taps come about 6 ps after
+  the east ones: the router took 12.3 um of the west buffer's net from M6 to
+  M4 beside the lane's supply straps, and two other drops of about 12 um run
+  on M5, so the specification's M6 and M7 for the H-tree hold for all but
+  those pieces (`runs/t24_top_htree.rst`).
+- Flat timing of S12 with T24 before its ECO fails the hop from the top into
+  slice 0's flush register by 52.3 ps of setup at SS (T20: +10.3 ps), with
+  339.6 ps of hold margin at FF (`runs/t24_flat_timing.txt`). The clock
+  balance pads the launching register's leaf with five delay buffers to
+  557.7 ps, and the slice's capture register is one of its earliest
+  (495.7 ps). The fix belongs in the balance, which pads every top register
+  to the slices' mean; no flat timing has been run on an ECO'd top.
+- The hold miss on the L2 fill bus into port 1 comes from the tree: its
+  capture clock arrives 82.7 ps after the launch through the port's clock
+  gate. The ECO's hold buffers bring it to -0.9 ps; the tree is unchanged.
+- The slice passes sign-off with hold +1.4 ps at FF inside it (S14). Flat
+  timing with T20 passes every hop into and out of the four slices at SS
+  and FF in both modes, the closest the top into slice 0 (setup +4.9 ps)
+  and slice 3 into the top (hold +10.0 ps at FF).
+- S14's ECO stamp is that of commit d44af00. Later commits change the ECO
+  stage's files only in settings that the slice leaves unset, but a fresh
+  build runs the slice's ECO again.
+- The hand-off (`make handoff`, `make handoff-check`) was run on S12 and T20
+  (`runs/t20_handoff.txt`): all 20 files written, 83,059 instances linked
+  with no unconstrained endpoint, setup -95.4 ps and hold -4.8 ps at SS as
+  sign-off read on T20. It has not been run on a top with the ECO stage.
 - The scan hops between slices are cut outside shift (ee901b6), with the
   scan shift simulation's chain trace as the proof that each reaches only a
   scan input. Flat timing makes the same cut through the slices' scan pins,
   which are no endpoints in the flat netlist; in shift the hops pass with
   4.4 ns of setup and 5.2 ns of hold at SS.
-- The top's gate-level runs of T6 stopped from the all-ones start on the
-  slice RTL's tile store assertion (`zrop_tile_store.sv:73`). Its checks, and
-  the intake's, now start once reset has been seen (an RTL change after
-  freeze, for that report): `signoff --only gatesim` on the T6 netlists then
-  passes 24 of 24. The slice's layout is rebuilt from it (S9, whose own
-  gate-level runs pass 24 of 24); the assertions stay out of synthesis.
-- The top's reset and APB handshake crossings (563) had no `[[crossing]]`
-  entry (T6). The entries are now in its sign-off configuration, and the
-  status synchronizer, whose first stage took logic of several core
-  registers, now takes a core_clk register of its own (cab80ab, an RTL
-  change after freeze for that report); no sign-off run has judged them yet.
-- The top's other sign-off misses (T6) follow mostly from its routing over
-  the bank pairs: setup -553.4 ps, hold -385.4 ps, 1,924 slew pins, port
-  register skew 196 ps and clock slew 687 ps. Two are not routing, and both
-  are answered but not yet judged on a layout. In shift mode `core_rst_n`,
-  with a 4 ns port budget on core_clk, reached the APB side's reset pins
-  under the functional crossing bound of 943.3 ps and missed by 4.05 ns of
-  setup and 3.79 ns of recovery; the interface specification now states that
-  the tester holds both resets released during shift, and shift mode takes
-  them as constants (a bound of one shift period instead broke the limit on
-  the longest maximum delay). And `scan_in[9]` and `scan_in[14]` had no port
-  buffer; every chain now starts at one of its own (6fe0ed4).
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing reports that hop with 321.8 ps of hold at FF

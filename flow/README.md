@@ -120,10 +120,12 @@ passes LIMIT ps has its loads sorted along the longer side of its box, cut
 into groups of at most FANOUT and each group driven by a CELL at its centre
 (`lib/eco_split.tcl`) before the repair; on T24 that split 13 nets with 44
 buffers and left 81 slew pins of 577 on the estimate. `ECO_SETUP_ITERATIONS`
-bounds the setup repair, which with estimated nets went from -85.3 to
--30.9 ps in 154 iterations and 45 minutes on T24; that repair then stopped
-with GRT-0703 in the incremental global route after six buffer removals, so
-the top sets `SKIP_BUFFER_REMOVAL`. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN`
+is passed to the setup repair as `-max_iterations`. With estimated nets and
+no split, that repair went from -85.3 to -30.9 ps in 154 iterations and 45
+minutes on T24 and then stopped with GRT-0703 in the incremental global
+route after six buffer removals, so the top sets `SKIP_BUFFER_REMOVAL`;
+with the split (T25) its table ran to iteration 333 in 5 minutes despite a
+bound of 120. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN`
 set the repair's margins (0 ps unless set). The top's settings are in
 `zrop_top/eco.mk`; the slice sets none of them. After the fill cells are
 removed, repair fixes slew and capacitance, then setup, then hold. Every cell that kept its footprint is locked while
@@ -143,8 +145,12 @@ again, up to three attempts (logs `5_4_eco_route_N.log`). Run T22 routed
 again in the stopped session, and both its ECO routes then stayed near the
 count at which round 0 had stopped (3,012 to 3,091, and 6,181 to 6,181),
 which points to markers kept from the stopped round.
-The ECO's changes are dropped, and the routed database goes on, if its
-routing leaves more violations than the route itself did. Fill and the
+An attempt whose detailed route leaves more violations than the route
+itself did keeps its routed database (`5_4_eco_left.odb`), and the next
+attempt starts from it with the signal nets named in those violations
+unrouted. If the third attempt still leaves more, the ECO's changes are
+dropped and the routed database goes on; T25's ECO, written before attempts
+were kept, ended its only attempt with one M6 short and gave way. Fill and the
 supply connections follow, and `5_4_eco.odb` is written. Each level sets the global route's layer
 adjustments (`ECO_LAYER_ADJUSTMENTS`) and the bound on detailed rounds
 (`ECO_ROUTE_ITERATIONS`) in its `backend.mk`; the top's bound, 20 rounds
