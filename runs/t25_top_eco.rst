@@ -182,6 +182,12 @@ judged T24's ECO database with S14:
 - fail: clocks, clock slew 67.3 ps against 60 ps at TT in both modes, at 2
   of 13,329 clock pins (``gen_port[1].u_port/req_tp_addr[13]`` and one
   more); SS and FF pass. This is new in ``signoff/pending`` and not traced.
-- pass: lock, design, size, bench, coverage, structure, placement,
-  crossings, equiv, grid, parasitics, corners, gatesim (24 of 24), macros,
-  power, mutants, lvs, ir, rtl, constrained, exceptions, sdc and routing
+- pass (26 groups): lock, design, size, bench, coverage, structure,
+  placement, crossings, equiv, grid, parasitics, corners, gatesim (24 of
+  24), macros, power (270.7 mW), mutants, lvs, ir, rtl, constrained,
+  exceptions, sdc, routing, drc (its deck on 244 of the die's 1,216
+  windows), levels and goals
+
+Verdict: **SIGNOFF FAIL** (failed: clocks; open: slack, electrical), in 72
+minutes. Its 19 figures are now the top's rows of ``runs/signoff.csv``,
+which had held T6's (setup -4.05 ns and hold -385.4 ps as recorded then).

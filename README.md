@@ -25,8 +25,9 @@ ends without a violation (T20, T24), and on T24 the clock script passes at
 every corner (tap spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
 `runs/t24_top_htree.rst`). Its ECO stage routed a repair clean for the first
 time on T24, but the repair had judged every net it made without wire: its
-estimate read setup +0.17 ps, and sign-off on the routed result reads setup
--86.0 ps at SS, hold -0.9 ps at FF and 150 slew pins, behind one buffer that
+estimate read setup +0.17 ps, and sign-off on the routed result (SIGNOFF
+FAIL, 26 groups passed) reads setup -86.0 ps at SS, hold -0.9 ps at FF,
+150 slew pins and clock slew over its limit at two pins at TT, behind one buffer that
 the ECO put ahead of a 128-pin net in bank 2 (`runs/t25_top_eco.rst`). The
 ECO now estimates the nets it changes from placement and splits the loads
 of slow nets before repairing; on T25 that repair read +0.39 ps on its
@@ -48,8 +49,8 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed +42.9 ps; top routed -95.4 ps (417 endpoints; slice 0's port into bank 3 through the crossbar), without the ECO stage | S10 to S12 (00c1e3e, 4d51ebc, baa8923), T20 (baa8923), sign-off |
-| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -4.8 ps at SS, -27.4 ps at FF (94 endpoints), without the ECO stage | S10, S12, T20, sign-off |
+| clock at SS, setup | 943.3 ps | slice routed +42.8 ps; top routed -86.0 ps with its ECO stage (120 endpoints; the L2 arbiter into bank 2 behind an ECO buffer), -95.4 ps without it (T20) | S10 to S14 (S14 at d44af00), T24 with its ECO and S14, T20 (baa8923), sign-off |
+| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -0.9 ps at FF (3 endpoints, the L2 fill bus into port 1), meets at SS, with its ECO stage; T20 without it: -4.8 ps at SS, -27.4 ps at FF | S10, S14, T24 with its ECO, T20, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
@@ -63,8 +64,8 @@ at the commit given.
 | coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
 | four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
 | scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S12); top T20: no router violation after round 9 of its detailed route, sign-off's routing, DRC and LVS checks pass (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S12, T20 (baa8923), T6 (pending) |
-| gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on the T6 netlists with the slice RTL of 94fcbf3 (0 of 24 in the T6 run) | `signoff --only gatesim` |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S14); top T24 with its ECO stage: no router violation, sign-off's routing, DRC (on 244 of the die's 1,216 windows) and LVS pass, as on T20 (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S14, T24 with its ECO, T20 (baa8923), T6 |
+| gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on T24's ECO netlists (0 of 24 in the T6 run, before the tile store assertion waited for reset) | sign-off of S6 and of T24 with its ECO |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | S12 with T24 before its ECO (flow's SPEFs): 4 of 124 items fail, the top's own worst paths (setup -84.8 ps at SS, hold -19.5 ps at FF) and the top into slice 0's flush register (setup -52.3 ps at SS, T20 +10.3 ps); every other hop passes, all 211,775 loaded drivers annotated (`runs/t24_flat_timing.txt`). S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `scripts/flat_timing.sh` with `FLAT_SOURCE=flow` on S12 and T24 (4313c0b); `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T24 with S12, after its ECO: 12.3, 584.4 and 81.0 ps at SS, 10.9, 463.7 and 74.4 at TT, 10.0, 394.7 and 72.1 at FF, all pass (before it: 13.5, 585.6 and 82.2 at SS); T20: 20.1, 595.4 and 85.0 ps at SS (spread fails at every corner); T6: 50.1, 990.8 and 498.3 ps at SS | `make clock-targets` on T24's ECO database and `scripts/clock_targets.sh` on its routed database (681d56f, ECO stage of 115db1c); `make clock-targets` on T20 and T6 |
@@ -116,9 +117,10 @@ figure and run.
 - The top's slack and slew (`signoff/pending`). Sign-off of T24 with its
   ECO stage and S14 reads setup -86.0 ps at SS (120 endpoints), hold -0.9 ps
   at FF (3 endpoints, the L2 fill bus into port 1's fill data) and 150 slew
-  pins; 23 of its groups pass, among them routing, LVS,
-  IR, crossings (the reset and APB handshake entries) and gatesim (24 of 24)
-  (`runs/t25_top_eco.rst`). The ECO behind it had judged each net it made
+  pins, and clock slew misses at TT (below); 26 of its groups pass, among
+  them routing, DRC, LVS, IR, crossings (the reset and APB handshake
+  entries) and gatesim (24 of 24) (`runs/t25_top_eco.rst`; its figures are
+  the top's rows of `runs/signoff.csv`, which until then held T6's). The ECO behind it had judged each net it made
   without wire. The ECO stage now estimates changed nets from placement,
   splits the loads of nets over 32 loads that miss the slew limit on their
   extracted wire, and keeps an attempt whose route leaves violations so that
