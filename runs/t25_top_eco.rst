@@ -191,3 +191,11 @@ judged T24's ECO database with S14:
 Verdict: **SIGNOFF FAIL** (failed: clocks; open: slack, electrical), in 72
 minutes. Its 19 figures are now the top's rows of ``runs/signoff.csv``,
 which had held T6's (setup -4.05 ns and hold -385.4 ps as recorded then).
+
+Against T6, the last complete run before it: the shift mode's setup and
+recovery misses on ``core_rst_n`` (4.05 ns) are gone, since shift mode
+takes both resets as constants; the crossings group, now with the reset
+and APB handshake entries, and gatesim, with the tile store assertion
+waiting for reset, pass; routing and DRC pass where T6 had 43,441 router
+violations and 14 DRC rules over the bank pairs. Clock slew, 687 ps at T6,
+is down to two pins over 60 ps at TT.
