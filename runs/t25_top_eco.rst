@@ -21,7 +21,7 @@ Its worst routed path runs from the L2 arbiter into bank 2's
 ``wire42573`` is one of the ECO's 46 slew buffers. Before the ECO,
 ``place19778`` drove the 128 loads of ``net19777`` itself, over 178 um of
 wire (M2 59.6, M3 86.2, M4 20.6, M5 7.8, M6 3.5 um, read from the routed
-database); the ECO put the buffer beside the driver, ahead of 126 of them,
+database); the ECO put the buffer 7.6 um from the driver, ahead of 126 of them,
 and the routed net behind it kept 176 um of wire. Two probes on the routed
 databases show why the repair took that for a cure:
 
@@ -37,8 +37,8 @@ databases show why the repair took that for a cure:
 
 The ECO stage now gives a level three settings (``flow/zrop_top/eco.mk``):
 a placement estimate for changed nets, a split of the slow nets before the
-repair (``flow/lib/eco_split.tcl``), and a bound on the setup repair's
-iterations. A net with more than 32 loads whose extracted slew passes
+repair (``flow/lib/eco_split.tcl``), and ``-max_iterations`` for the setup
+repair. A net with more than 32 loads whose extracted slew passes
 320 ps has its loads sorted along the longer side of its box, cut into
 groups of at most 32, and each group driven by a ``BUFx12f_ASAP7_75t_R`` at
 its centre. On T24's database that split 13 nets with 44 buffers, and the
@@ -47,9 +47,10 @@ slew misses on the estimate fell from 577 pins to 81.
 A first ECO with the estimate and a 10 ps setup margin, but without the
 split, ran from -85.3 to -30.9 ps in 154 iterations and 45 minutes, and then
 stopped with GRT-0703 ("no segment was found in the routing that connects
-to the pin position") after its sixth buffer removal. The top now skips
-buffer removal (``SKIP_BUFFER_REMOVAL``) and repairs setup to 0 ps in at
-most 120 iterations.
+to the pin position") after six buffer removals. The top now skips buffer
+removal (``SKIP_BUFFER_REMOVAL``) and repairs setup to 0 ps with
+``-max_iterations 120``, which, as T25 showed, does not bound the count in
+the repair's table.
 
 T25: the ECO with estimated nets and split loads
 ------------------------------------------------
@@ -66,8 +67,8 @@ Vt swaps brought it to +0.39 ps on its estimate (442 resized cells in all,
 441 of them Vt swaps). So the setting does not bound the table's count. Hold
 repair found 92 endpoints and made 153 buffers, for +2.05 ps. From the
 extraction's SPEF to the unrouted database took 5 minutes (the first
-attempt's 154 iterations had taken 45), and 460 nets were left to route again around 83,314 locked
-cells.
+attempt's 154 iterations had taken 45), and 460 nets were left to route
+again around 83,314 locked cells.
 
 The route, in one session of 2 h 15 min on 8 threads (peak 30.0 GB) and
 20 rounds, came close to T24's ECO route and then stalled at one spot:
