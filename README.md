@@ -92,8 +92,8 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 (`make lanes`) with its self-test, and the self-test of the router marker
 summary `scripts/drc_markers.py`. The last line counts passed and failed
 steps. In a fresh clone with an empty HOME it passed all 12 of its steps at
-69fd9f0 (25 minutes on 7 cores at lower priority beside the top's ECO
-route; about 15 minutes alone at b8498e0).
+9673b2f (20 minutes on 7 cores at lower priority beside the top's ECO and
+flat timing; about 15 minutes alone at b8498e0).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
