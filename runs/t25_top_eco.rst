@@ -200,3 +200,16 @@ and APB handshake entries, and gatesim, with the tile store assertion
 waiting for reset, pass; routing and DRC pass where T6 had 43,441 router
 violations and 14 DRC rules over the bank pairs. Clock slew, 687 ps at T6,
 is down to two pins over 60 ps at TT.
+
+Flat timing of S14 with T24's ECO database
+------------------------------------------
+
+``make flat-timing`` on that run's exports and S14's
+(``runs/t24eco_flat_timing.txt``) annotated all 212,006 loaded drivers.
+Four of its 124 items fail: the top's own worst paths (setup -86.0 ps at SS
+in ``func``, as sign-off; hold -0.4 ps at FF in ``func``, where sign-off
+reads -0.9 ps) and the hop from the top into slice 0's flush register,
+setup -52.9 ps at SS in ``func`` (counted both as ``top>u_slice0`` and as
+its flush item; -52.3 ps before the ECO). T24's ECO ran against the tree's
+views of the slice, which ask 22 ps less setup of ``flush_in``. Every other
+hop passes.

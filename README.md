@@ -33,9 +33,9 @@ ECO now estimates the nets it changes from placement and splits the loads
 of slow nets before repairing; on T25 that repair read +0.39 ps on its
 estimate, but its route ended with one M6 short after 20 rounds and the
 stage gave way. The stage now keeps such an attempt and routes the nets
-named in its violations again. Flat timing of S12 with T24 before its ECO
-fails one hop, the top into slice 0's flush register
-(`runs/t24_flat_timing.txt`), and the hand-off views build and link
+named in its violations again. Flat timing of S14 with T24 after its ECO
+fails one hop, the top into slice 0's flush register, by 52.9 ps
+(`runs/t24eco_flat_timing.txt`), and the hand-off views build and link
 (`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
@@ -67,7 +67,7 @@ at the commit given.
 | routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S14); top T24 with its ECO stage: no router violation, sign-off's routing, DRC (on 244 of the die's 1,216 windows) and LVS pass, as on T20 (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S14, T24 with its ECO, T20 (baa8923), T6 |
 | gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on T24's ECO netlists (0 of 24 in the T6 run, before the tile store assertion waited for reset) | sign-off of S6 and of T24 with its ECO |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| flat timing across both levels | no violation | S12 with T24 before its ECO (flow's SPEFs): 4 of 124 items fail, the top's own worst paths (setup -84.8 ps at SS, hold -19.5 ps at FF) and the top into slice 0's flush register (setup -52.3 ps at SS, T20 +10.3 ps); every other hop passes, all 211,775 loaded drivers annotated (`runs/t24_flat_timing.txt`). S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `scripts/flat_timing.sh` with `FLAT_SOURCE=flow` on S12 and T24 (4313c0b); `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
+| flat timing across both levels | no violation | S14 with T24 after its ECO (sign-off exports): 4 of 124 items fail, the top's own worst paths (setup -86.0 ps at SS, hold -0.4 ps at FF) and the top into slice 0's flush register (setup -52.9 ps at SS, counted as two items); all 212,006 loaded drivers annotated (`runs/t24eco_flat_timing.txt`). S12 with T24 before its ECO (flow's SPEFs): 4 of 124 items fail, the top's own worst paths (setup -84.8 ps at SS, hold -19.5 ps at FF) and the top into slice 0's flush register (setup -52.3 ps at SS, T20 +10.3 ps); every other hop passes, all 211,775 loaded drivers annotated (`runs/t24_flat_timing.txt`). S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `make flat-timing` on the sign-off exports of S14 and T24 with its ECO (38574e6); `scripts/flat_timing.sh` with `FLAT_SOURCE=flow` on S12 and T24 (4313c0b); `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T24 with S12, after its ECO: 12.3, 584.4 and 81.0 ps at SS, 10.9, 463.7 and 74.4 at TT, 10.0, 394.7 and 72.1 at FF, all pass (before it: 13.5, 585.6 and 82.2 at SS); T20: 20.1, 595.4 and 85.0 ps at SS (spread fails at every corner); T6: 50.1, 990.8 and 498.3 ps at SS | `make clock-targets` on T24's ECO database and `scripts/clock_targets.sh` on its routed database (681d56f, ECO stage of 115db1c); `make clock-targets` on T20 and T6 |
 | static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.226%, top 2.474% (worst rail VSS, at slice 3's corner), both pass sign-off's ir check | S12, T20 sign-off |
 
@@ -149,8 +149,10 @@ figure and run.
   339.6 ps of hold margin at FF (`runs/t24_flat_timing.txt`). The clock
   balance pads the launching register's leaf with five delay buffers to
   557.7 ps, and the slice's capture register is one of its earliest
-  (495.7 ps). The fix belongs in the balance, which pads every top register
-  to the slices' mean; no flat timing has been run on an ECO'd top.
+  (495.7 ps). T24's ECO, against the tree's views, left it at -52.9 ps
+  (flat timing on the sign-off exports of S14 and T24 with its ECO,
+  `runs/t24eco_flat_timing.txt`). The fix belongs in the balance, which
+  pads every top register to the slices' mean.
 - The hold miss on the L2 fill bus into port 1 comes from the tree: its
   capture clock arrives 82.7 ps after the launch through the port's clock
   gate. The ECO's hold buffers bring it to -0.9 ps; the tree is unchanged.
