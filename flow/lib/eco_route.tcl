@@ -278,6 +278,10 @@ if { [info exists ::env(ECO_SETUP_MARGIN)] } {
 }
 utl::info FLW 507 "ECO: new nets estimated [expr { $eco_estimate ? "from placement" : "not at all" }], setup margin [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0 }] ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
 global_route -start_incremental
+if { [info exists ::env(ECO_CLOCK_SLEW)] } {
+  source [file join [file dirname $::eco_script] eco_clock.tcl]
+  eco_buffer_slow_clock_pins {*}$::env(ECO_CLOCK_SLEW)
+}
 if { [info exists ::env(ECO_SPLIT)] } {
   source [file join [file dirname $::eco_script] eco_split.tcl]
   eco_split_slow_nets {*}$::env(ECO_SPLIT)

@@ -20,6 +20,14 @@
 # hold -0.6 ps once routed and extracted. Buffer removal is left out: with
 # changed nets estimated, T24's repair stopped with GRT-0703 (no segment at a
 # pin, in the incremental global route) after removing six buffers.
+#
+# Clock pins
+# Register and clock gate pins over the specification's 60 ps of clock slew
+# on the extracted tree, grouped within 30 um, each group behind a
+# BUFx12 halfway from its net's driver (lib/eco_clock.tcl). T24's sign-off
+# read 67.3 ps at TT at two of port 1's registers, 83 um from the clock
+# balance's chain that drove them.
 eco_settings_zrop_top = ECO_ROUTE_ITERATIONS=20 ECO_NEW_NET_ESTIMATE=placement \
+	ECO_CLOCK_SLEW='60 30 BUFx12_ASAP7_75t_L' \
 	ECO_SPLIT='32 320 BUFx12f_ASAP7_75t_R' ECO_SETUP_ITERATIONS=120 ECO_HOLD_MARGIN=2 \
 	SKIP_BUFFER_REMOVAL=1

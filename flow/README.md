@@ -125,7 +125,13 @@ no split, that repair went from -85.3 to -30.9 ps in 154 iterations and 45
 minutes on T24 and then stopped with GRT-0703 in the incremental global
 route after six buffer removals, so the top sets `SKIP_BUFFER_REMOVAL`;
 with the split (T25) its table ran to iteration 333 in 5 minutes despite a
-bound of 120. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN`
+bound of 120. With `ECO_CLOCK_SLEW` (`LIMIT SPAN CELL`), the register and
+clock gate pins of each clock net whose extracted slew passes LIMIT ps are
+grouped within SPAN um along the longer side of their box, and each group
+gets a CELL halfway between the net's driver and the group's centre
+(`lib/eco_clock.tcl`), before the split: on T24 two of slice port 1's
+registers hung 83 um from the clock balance chain that drove them, at
+67.3 ps of clock slew at TT in sign-off. `ECO_SETUP_MARGIN` and `ECO_HOLD_MARGIN`
 set the repair's margins (0 ps unless set). The top's settings are in
 `zrop_top/eco.mk`; the slice sets none of them. After the fill cells are
 removed, repair fixes slew and capacitance, then setup, then hold. Every cell that kept its footprint is locked while
