@@ -420,3 +420,47 @@ detailed routing and sign-off.
      - 6,050, 598, 342, 75, 30, 30, 3 (rounds 6 to 16), 8, 7, 7, 1 after rounds 0 to 20
      - not written
      - `T25 <t25_top_eco.rst>`_
+   * - S15
+     - slice
+     - b8e9b0a
+     - sign-off (rebuilt from synthesis on a new machine; repeats S14)
+     - +42.8
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 142 after the ECO's round 0, 0 after round 1; sign-off's drc passes
+     - 4,407.4
+     - `S15 <t27_top_rebuild.rst>`_
+   * - T27
+     - top
+     - b8e9b0a
+     - global route (T24's inputs rebuilt, repeats T24 exactly); detailed route started
+     - -37.54 on the global route before repair; +0.07 after the tree's repair
+     - not read
+     - +3.75 on the global route
+     - 0 (1,540,945 um)
+     - routing
+     - as T24
+     - `T27 <t27_top_rebuild.rst>`_
+   * - T28
+     - top
+     - b8e9b0a with two placement changes
+     - clock tree (stopped in its setup repair): fanout bound of 32 at placement and the flush register in slice 0's fence; not kept
+     - -291.4 before the tree's repair (T27 -136.7); -37.7 when stopped
+     - -156,816 before the tree's repair (T27 -53,509)
+     - not read
+     - not routed
+     - not routed
+     - 1,518 placement buffers (T27 179)
+     - `T28 <t27_top_rebuild.rst>`_
+   * - T29
+     - top
+     - b8e9b0a with the clock balance split by 30 um
+     - global route (stopped); the split left two clock pins at 79.6 ps at TT (T27 58.6), not kept
+     - +0.07 after the tree's repair
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 2,230 balance cells (T27 2,140)
+     - `T29 <t27_top_rebuild.rst>`_

@@ -18,23 +18,22 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. The slice passes sign-off: S10, and S11, S12 and S14, the same
+scripted. The slice passes sign-off: S10, and S11, S12, S14 and S15, the same
 inputs rebuilt, give SIGNOFF PASS with setup +42.8 ps at SS and hold
-+1.4 ps at FF (S14 at d44af00). The top does not yet. Its detailed route
-ends without a violation (T20, T24), and on T24 the clock script passes at
-every corner (tap spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS;
-`runs/t24_top_htree.rst`). Its ECO stage routed a repair clean for the first
-time on T24, but the repair had judged every net it made without wire: its
-estimate read setup +0.17 ps, and sign-off on the routed result (SIGNOFF
-FAIL, 26 groups passed) reads setup -86.0 ps at SS, hold -0.9 ps at FF,
-150 slew pins and clock slew over its limit at two pins at TT, behind one buffer that
-the ECO put ahead of a 128-pin net in bank 2 (`runs/t25_top_eco.rst`). The
-ECO now estimates the nets it changes from placement and splits the loads
-of slow nets before repairing; on T25 that repair read +0.39 ps on its
-estimate, but its route ended with one M6 short after 20 rounds and the
-stage gave way. The stage now keeps such an attempt and routes the nets
-named in its violations again. Flat timing of S14 with T24 after its ECO
-fails one hop, the top into slice 0's flush register, by 52.9 ps
++1.4 ps at FF (S15 at b8e9b0a, rebuilt on a new machine). The top does not
+yet. Its detailed route ends without a violation (T20, T24), and on T24 the
+clock script passes at every corner (tap spread 13.5 ps, insertion 585.6 ps
+and skew 82.2 ps at SS; `runs/t24_top_htree.rst`). Sign-off of T24 after its
+ECO stage (SIGNOFF FAIL, 26 groups passed) reads setup -86.0 ps at SS, hold
+-0.9 ps at FF, 150 slew pins and clock slew over its limit at two pins at TT
+(`runs/t25_top_eco.rst`). The ECO stage has since learned to estimate the
+nets it changes, to split slow nets before its repair, to keep an attempt
+whose route leaves violations, and to buffer clock pins over the clock slew
+limit; it has not yet run with all of these on a routed top. T27, the top
+rebuilt from T24's inputs on the new machine, repeats T24 exactly up to its
+global route, and its detailed route was running when these records were
+written (`runs/t27_top_rebuild.rst`). Flat timing of S14 with T24 after its
+ECO fails one hop, the top into slice 0's flush register, by 52.9 ps
 (`runs/t24eco_flat_timing.txt`), and the hand-off views build and link
 (`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
@@ -49,8 +48,8 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed +42.8 ps; top routed -86.0 ps with its ECO stage (120 endpoints; the L2 arbiter into bank 2 behind an ECO buffer), -95.4 ps without it (T20) | S10 to S14 (S14 at d44af00), T24 with its ECO and S14, T20 (baa8923), sign-off |
-| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -0.9 ps at FF (3 endpoints, the L2 fill bus into port 1), meets at SS, with its ECO stage; T20 without it: -4.8 ps at SS, -27.4 ps at FF | S10, S14, T24 with its ECO, T20, sign-off |
+| clock at SS, setup | 943.3 ps | slice routed +42.8 ps; top routed -86.0 ps with its ECO stage (120 endpoints; the L2 arbiter into bank 2 behind an ECO buffer), -95.4 ps without it (T20) | S10 to S15 (S15 at b8e9b0a), T24 with its ECO and S14, T20 (baa8923), sign-off |
+| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -0.9 ps at FF (3 endpoints, the L2 fill bus into port 1), meets at SS, with its ECO stage; T20 without it: -4.8 ps at SS, -27.4 ps at FF | S10, S14, S15, T24 with its ECO, T20, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
@@ -131,11 +130,19 @@ figure and run.
   is clean in one attempt). T25, the first ECO with the estimate and the split,
   read +0.39 ps on its estimate and stalled at three M6 shorts beside bank 0
   and the crossbar, ending with one after 20 rounds, before attempts were
-  kept; it gave way, so none of its timing was read. `make top-final` now
-  runs the ECO again from T24's routed database.
+  kept; it gave way, so none of its timing was read. The build folder was
+  lost with a move to a new machine; T27 rebuilt the top from T24's inputs
+  and repeats it up to its global route, and `make top-final` on T27's
+  routed database runs the ECO with all of these steps
+  (`runs/t27_top_rebuild.rst`).
 - Clock slew at TT misses by 7.3 ps at two of the top's 13,329 clock pins
-  (`gen_port[1].u_port/req_tp_addr[13]` and one more), in the same run; SS
-  and FF pass. Not yet traced.
+  (`gen_port[1].u_port/req_tp_addr[13]` and `[7]`), in the same run; SS
+  and FF pass. Traced on T27's tree: the tree builder left both on a net
+  with six registers 108 um away, and the clock balance's chain at the
+  centre of all eight drove 83 um of wire to them (58.6 ps at TT on
+  placement parasitics). A split of the balance's nets (T29) made it worse
+  (79.6 ps); the ECO stage now buffers such pins halfway from their driver
+  (81.9 to 32.1 ps on T29's tree), which has not yet run on a routed top.
 - The top's clock passes the clock script at every corner on T24 (tap
   spread 13.5 ps, insertion 585.6 ps and skew 82.2 ps at SS before its ECO,
   12.3, 584.4 and 81.0 after), but the plan's tighter targets (5 ps spread,
@@ -151,8 +158,20 @@ figure and run.
   557.7 ps, and the slice's capture register is one of its earliest
   (495.7 ps). T24's ECO, against the tree's views, left it at -52.9 ps
   (flat timing on the sign-off exports of S14 and T24 with its ECO,
-  `runs/t24eco_flat_timing.txt`). The fix belongs in the balance, which
-  pads every top register to the slices' mean.
+  `runs/t24eco_flat_timing.txt`). The cause is the register's place, not
+  the balance: it stands by the cache's flush logic at x = 370 um, and slice
+  0's `flush_in` is at x = 5 um, so the top's side of the hop takes 524.2
+  ps on T27's placement against the 424.5 ps that the slice's budgets leave
+  it. Placed in slice 0's port fence (T28), it took 247.2 ps; that change
+  needs a rebuild of the top from its floorplan and is not in the flow. The
+  ECO stage now repairs against the routed slice's views, which ask this
+  hop's full setup (T24's ECO read the tree's views).
+- A fanout bound of 32 at placement (T28), aimed at nets like the 128-load
+  driver in bank 2 behind T24's -86.0 ps, made 1,518 buffers in 855 nets
+  and left setup at -291.4 ps before the tree's repair (T27: -136.7 ps);
+  the repair was stopped at -37.7 ps, where T27's ends at +0.07 ps. T27's
+  placement has 751 signal nets of more than 32 loads; the ECO's split
+  handles those that miss the slew limit once routed.
 - The hold miss on the L2 fill bus into port 1 comes from the tree: its
   capture clock arrives 82.7 ps after the launch through the port's clock
   gate. The ECO's hold buffers bring it to -0.9 ps; the tree is unchanged.
@@ -160,9 +179,6 @@ figure and run.
   timing with T20 passes every hop into and out of the four slices at SS
   and FF in both modes, the closest the top into slice 0 (setup +4.9 ps)
   and slice 3 into the top (hold +10.0 ps at FF).
-- S14's ECO stamp is that of commit d44af00. Later commits change the ECO
-  stage's files only in settings that the slice leaves unset, but a fresh
-  build runs the slice's ECO again.
 - The hand-off (`make handoff`, `make handoff-check`) was run on S12 and T20
   (`runs/t20_handoff.txt`): all 20 files written, 83,059 instances linked
   with no unconstrained endpoint, setup -95.4 ps and hold -4.8 ps at SS as
