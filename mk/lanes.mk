@@ -23,8 +23,11 @@ lanes: lanes-build
 # Verilator's -G sets only the bench's own parameters, it rejects a defparam
 # two levels down, and zrop_top places its slices without an override, so the
 # four-lane bench compiles a copy of the RTL whose only change is the default
-# of LANES in zrop_slice. A Yosys netlist of the slice read with -G LANES=4
-# gave wrong depths in Verilator where this copy does not, so it is not used.
+# of LANES in zrop_slice. Reading the RTL with -G LANES=4 gives the same
+# synthesized netlist as this copy. An unsynthesized Yosys netlist of the
+# four-lane slice cannot be simulated in Verilator, which reads the
+# partly out-of-range select that Yosys writes for zrop_plane_eval's
+# four-lane depth store as wholly out of range (SELRANGE).
 lanes-build:
 	@rm -rf $(LANES_OUT) && mkdir -p $(LANES_OUT)/lanes4
 	@cp -r rtl $(LANES_OUT)/lanes4/rtl

@@ -91,8 +91,8 @@ slice to its floorplan and scan targets and must fail on the broken copy that
 (`make lanes`) with its self-test, and the self-test of the router marker
 summary `scripts/drc_markers.py`. The last line counts passed and failed
 steps. In a fresh clone with an empty HOME it passed all 12 of its steps at
-9673b2f (20 minutes on 7 cores at lower priority beside the top's ECO and
-flat timing; about 15 minutes alone at b8498e0).
+1c2b672 (20 minutes on 7 cores at lower priority beside the top's detailed
+route; about 15 minutes alone at b8498e0).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -211,7 +211,17 @@ figure and run.
   wrote the next quad-pair's view 0 pass mask into the register that
   `res_data` showed. The depth test now holds its last result at four lanes
   (the eight-lane logic is unchanged), and all twelve pass, at 2,000
-  quad-pairs per 1,000 cycles (500 a lane) against 4,000 at eight lanes. A
-  Yosys netlist of the slice elaborated with `LANES = 4` gave wrong depths in
-  simulation where the RTL copy gives none; that was not traced further, so
-  a four-lane synthesis is not known to be correct.
+  quad-pairs per 1,000 cycles (500 a lane) against 4,000 at eight lanes. Synthesized
+  four-lane slices simulate correctly: a generic Yosys synthesis and the
+  flow's synthesis to ASAP7 cells (as gates from the cells' Liberty
+  functions) each passed all twelve cases at four lanes, and 48 of 48 runs
+  with all-ones and random start states, in Verilator with the other
+  modules as RTL (probe runs outside the repository, not in CI; no
+  place-and-route, timing or sign-off gatesim of a four-lane slice).
+  Reading with `-G LANES=4` gives the same netlists as the copy. The
+  wrong depths seen earlier came from an unsynthesized Yosys netlist: for
+  the variable part-select of `zrop_plane_eval`'s four-lane depth store
+  (`depth[24*(4*phase+i) +: 24]`) Yosys writes a select that starts out of
+  range, which Verilator reads as wholly out of range (warning SELRANGE)
+  where Icarus keeps the bits in range. The eight-lane branch has no such
+  select, and `make reset-sim` simulates its netlist in Icarus.
