@@ -434,12 +434,12 @@ detailed routing and sign-off.
    * - T27
      - top
      - b8e9b0a
-     - global route (T24's inputs rebuilt, repeats T24 exactly); detailed route started
+     - detailed route (T24's inputs rebuilt, repeats T24 exactly); ECO stage started
      - -37.54 on the global route before repair; +0.07 after the tree's repair
      - not read
      - +3.75 on the global route
      - 0 (1,540,945 um)
-     - routing
+     - 42,542, 6,265, 3,969, 499, 95, 20, 13, 13, 0 after rounds 0 to 8
      - as T24
      - `T27 <t27_top_rebuild.rst>`_
    * - T28

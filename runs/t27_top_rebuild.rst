@@ -38,8 +38,14 @@ threads: synthesis 179 s, floorplan 162 s, power grid 34 s, placement
 1,418 s, tree 995 s, global route 4,233 s (T24: about 40 minutes; this one
 ran beside T28's and T29's stages and the slice's route and ECO).
 
-Its detailed route started at 01:47 in a worktree at b8e9b0a, on a copy of
-the build folder, and the project's build folder now points at that copy.
+Its detailed route ran in a worktree at b8e9b0a, on a copy of the build
+folder, to which the project's build folder now points. It repeated T24's
+route round for round (42,542, 6,265, 3,969, 499, 95, 20, 13, 13, then 0
+after round 8) and ended without a violation in 3 h 23 min on 8 threads
+(1,018,389 vias), beside the slice's sign-off, a slice ECO trial and CI.
+The ECO stage of commit 5bba8cf, with the clock step, then started on it in
+the build folder at 05:09; it had not finished when this record was
+written.
 
 The flush hop into slice 0
 --------------------------

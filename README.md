@@ -31,8 +31,9 @@ nets it changes, to split slow nets before its repair, to keep an attempt
 whose route leaves violations, and to buffer clock pins over the clock slew
 limit; it has not yet run with all of these on a routed top. T27, the top
 rebuilt from T24's inputs on the new machine, repeats T24 exactly up to its
-global route, and its detailed route was running when these records were
-written (`runs/t27_top_rebuild.rst`). Flat timing of S14 with T24 after its
+detailed route, which ends without a violation after round 8; its ECO
+stage had not finished when these records were written
+(`runs/t27_top_rebuild.rst`). Flat timing of S14 with T24 after its
 ECO fails one hop, the top into slice 0's flush register, by 52.9 ps
 (`runs/t24eco_flat_timing.txt`), and the hand-off views build and link
 (`runs/t20_handoff.txt`).
