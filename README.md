@@ -30,7 +30,7 @@ ECO stage (SIGNOFF FAIL, 26 groups passed) reads setup -86.0 ps at SS, hold
 nets it changes, to split slow nets before its repair, to keep an attempt
 whose route leaves violations, and to buffer clock pins over the clock slew
 limit; it has not yet run with all of these on a routed top. T27, the top
-rebuilt from T24's inputs on the new machine, repeats T24 exactly up to its
+rebuilt from T24's inputs on the new machine, repeats T24 exactly through its
 detailed route, which ends without a violation after round 8; its ECO
 stage had not finished when these records were written
 (`runs/t27_top_rebuild.rst`). Flat timing of S14 with T24 after its
