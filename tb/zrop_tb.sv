@@ -47,9 +47,11 @@ module zrop_tb;
   end
 
   // apb_pclk starts off phase so that its edges drift against core_clk
+  localparam real APB_PERIOD_NS = 10.0;
+
   initial begin
     #3.7;
-    forever #5.0 apb_pclk = ~apb_pclk;
+    forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
   end
 
   // Design
@@ -310,6 +312,8 @@ module zrop_tb;
   int max_outstanding = 0;
   logic [3:0] raw_progress [TILE_PAIRS];
   logic [31:0] l2_random = 32'h0BAD_5EED;
+  int watched_tile = -1;
+  longint tile_write_cycle = -1;
   int wr_left = 0;
   bit wr_low = 1'b0;
   longint raw_reads = 0;
@@ -369,6 +373,11 @@ module zrop_tb;
     // write channel
     if (l2_wr_valid && l2_wr_ready) begin
       writes_taken <= writes_taken + 1;
+      if (watched_tile >= 0 && tile_write_cycle < 0
+          && (l2_wr_addr == md_base + watched_tile
+              || (l2_wr_addr >= raw_base + RAW_WORDS * watched_tile
+                  && l2_wr_addr < raw_base + RAW_WORDS * (watched_tile + 1))))
+        tile_write_cycle <= cycle;
       if (l2_wr_addr >= L2_WORDS) begin
         fail($sformatf("l2_wr_addr 0x%0h is beyond the L2 model", l2_wr_addr));
       end else begin
@@ -515,7 +524,9 @@ module zrop_tb;
                          res_data[s]));
         end else begin
           expect_entry = stream[s * STREAM_SLOTS + result_index[s]];
-          if (res_data[s] !== expect_entry[177:160])
+          // Bit 190 of an entry allows a second outcome, its pass bits in [189:182].
+          if (res_data[s] !== expect_entry[177:160]
+              && !(expect_entry[190] && res_data[s] === {expect_entry[177:168], expect_entry[189:182]}))
             fail($sformatf("north%0d_res_data for %s: expected pass0 %b pass1 %b tag 0x%0h, seen pass0 %b pass1 %b tag 0x%0h",
                            s, describe_qp(s, result_index[s]), expect_entry[163:160], expect_entry[167:164],
                            expect_entry[177:168], res_data[s][3:0], res_data[s][7:4], res_data[s][17:8]));
@@ -1078,6 +1089,439 @@ module zrop_tb;
       run_phase(phase);
   endtask
 
+  // Single quad-pairs
+  //
+  // The flush window and clear-depth checks place their own quad-pairs in
+  // the stream after the case's last phase and offer them one at a time.
+
+  realtime core_rise = 0.0;
+  real core_period = 0.9433;
+  bit stop_watch = 1'b0;
+  longint stop_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (core_rise > 0.0)
+      core_period = $realtime - core_rise;
+    core_rise = $realtime;
+    if (stop_watch && stop_cycle < 0 && !qp_ready[0])
+      stop_cycle = cycle;
+  end
+
+  function automatic int spare_index(input int s);
+    return phase_end(int'(head[0]) - 1, s);
+  endfunction
+
+  function automatic bit case_uses(input int tp_addr);
+    for (int s = 0; s < SLICES; s++)
+      for (int index = 0; index < spare_index(s); index++)
+        if (int'(stream[s * STREAM_SLOTS + index][31:10]) == tp_addr)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [159:0] make_qp(input logic [9:0] tag, input int tp_addr, input int quad,
+                                           input logic [3:0] cover0, input logic [3:0] cover1,
+                                           input logic [23:0] base0, input int gx0, input int gy0,
+                                           input logic [23:0] base1, input int gx1, input int gy1);
+    return {17'(gy1), 17'(gx1), base1, 17'(gy0), 17'(gx0), base0, cover1, cover0, 4'(quad), 22'(tp_addr), tag};
+  endfunction
+
+  // the row a quad-pair writes when all its samples pass
+  function automatic logic [191:0] plane_row(input logic [159:0] qp);
+    logic [191:0] row;
+    logic [23:0] base;
+    int gx;
+    int gy;
+    int x;
+    int y;
+    for (int v = 0; v < 2; v++) begin
+      base = v == 0 ? qp[67:44] : qp[125:102];
+      gx = v == 0 ? int'(signed'(qp[84:68])) : int'(signed'(qp[142:126]));
+      gy = v == 0 ? int'(signed'(qp[101:85])) : int'(signed'(qp[159:143]));
+      for (int i = 0; i < 4; i++) begin
+        x = 2 * int'(qp[33:32]) + i % 2;
+        y = 2 * int'(qp[35:34]) + i / 2;
+        row[24 * (4 * v + i) +: 24] = 24'(int'(base) + x * gx + y * gy);
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic logic [3071:0] read_record(input int tp_addr);
+    logic [3071:0] record;
+    for (int j = 0; j < RAW_WORDS; j++)
+      record[256 * j +: 256] = l2_mem[16'(raw_base + RAW_WORDS * tp_addr + j)];
+    return record;
+  endfunction
+
+  // one stream entry offered on its own
+  task automatic offer_single(input int s, input int index);
+    @(negedge core_clk);
+    send_index[s] = index;
+    result_index[s] = index;
+    send_end[s] = index + 1;
+    longest_stall[s] = 0;
+    offer_on[s] = 1'b1;
+  endtask
+
+  task automatic await_result(input int s, input int index, input string what);
+    longint start = cycle;
+    while (result_index[s] <= index && cycle - start < 20000)
+      @(posedge core_clk);
+    if (result_index[s] <= index)
+      fail($sformatf("%s: no result for its quad-pair after %0d cycles", what, cycle - start));
+    @(negedge core_clk);
+    offer_on[s] = 1'b0;
+  endtask
+
+  // A register write that starts at an apb_pclk edge in the widest phase
+  // interval of core_clk in which none of the next 40 apb_pclk edges meets a
+  // core_clk edge reaches the core in the same number of core cycles every
+  // time. The interval is found once from the measured core_clk period.
+  real align_low = -1.0;
+  real align_high = -1.0;
+
+  task automatic align_to_core();
+    real fraction;
+    real edges [$];
+    if (align_low < 0.0) begin
+      edges.push_back(0.0);
+      edges.push_back(1.0);
+      for (int n = 1; n <= 40; n++) begin
+        fraction = APB_PERIOD_NS * n / core_period;
+        edges.push_back(1.0 - (fraction - $floor(fraction)));
+      end
+      edges.sort();
+      for (int i = 1; i < edges.size(); i++)
+        if (edges[i] - edges[i - 1] > align_high - align_low) begin
+          align_low = edges[i - 1];
+          align_high = edges[i];
+        end
+      align_low += 0.002;
+      align_high -= 0.002;
+    end
+    repeat (6) @(posedge apb_pclk);
+    forever begin
+      @(posedge apb_pclk);
+      fraction = ($realtime - core_rise) / core_period;
+      if (fraction > align_low && fraction < align_high)
+        break;
+    end
+  endtask
+
+  // Flush window
+  //
+  // Slice 0 may take a quad-pair in either of the two cycles after its
+  // flush_in rises, and that quad-pair must act before the slice writes its
+  // slots back. The first trial offers a hit as the CTRL write starts and
+  // finds the cycle in which north0 stops taking. The later trials offer one
+  // quad-pair so that it is taken one to three cycles before that, first as
+  // a hit and then as a miss. Each trial flushes with ENABLE kept and
+  // compares the tile pair's metadata and raw record with the rows that its
+  // quad-pairs wrote.
+
+  localparam int WINDOW_TILE_PAIR = 'hB3E;
+
+  logic [3071:0] window_record;
+  int window_stop = 0;
+  int window_trials = 0;
+
+  task automatic window_trial(input bit hit, input int offset, input int target);
+    int index = spare_index(0) + 2 * window_trials;
+    int quad = (5 * window_trials + 3) % 16;
+    logic [9:0] tag = 10'(16'h200 + 2 * window_trials);
+    logic [159:0] qp;
+    logic [191:0] row;
+    logic [255:0] meta_expect;
+    logic [3071:0] seen;
+    logic [31:0] ctrl;
+    longint anchor;
+    longint write_cycle = -1;
+    longint take;
+    int position;
+    int shown = 0;
+    bit waited;
+    string kind = "miss";
+    string what;
+
+    // a full write to another quad installs the tile pair before a hit
+    if (hit) begin
+      kind = "hit";
+      qp = make_qp(tag, WINDOW_TILE_PAIR, (quad + 8) % 16, 4'hF, 4'hF, 24'(32'h31_0000 + 32'h1_0203 * window_trials), 5,
+                   -3, 24'(32'hC2_0000 - 32'h2_0401 * window_trials), -9, 14);
+      stream[index] = {14'd0, tag, 8'hFF, qp};
+      offer_single(0, index);
+      await_result(0, index, "flush window warm-up");
+      window_record[192 * ((quad + 8) % 16) +: 192] = plane_row(qp);
+    end
+
+    qp = make_qp(tag + 10'd1, WINDOW_TILE_PAIR, quad, 4'hF, 4'hF, 24'(32'h48_0000 + 32'h1_1111 * window_trials), -7,
+                 11, 24'(32'h9A_0000 - 32'h1_0101 * window_trials), 13, 6);
+    stream[index + 1] = {14'd0, tag + 10'd1, 8'hFF, qp};
+    row = plane_row(qp);
+
+    // FLUSH with ENABLE kept, and the offer a set number of cycles later
+    align_to_core();
+    anchor = cycle;
+    stop_cycle = -1;
+    stop_watch = 1'b1;
+    tile_write_cycle = -1;
+    watched_tile = WINDOW_TILE_PAIR;
+    fork
+      reg_write(REG_CTRL, 32'h101);
+      begin
+        @(posedge apb_psel);
+        write_cycle = cycle;
+      end
+      begin
+        repeat (offset) @(posedge core_clk);
+        offer_single(0, index + 1);
+      end
+    join
+    for (int polls = 0; polls < 300; polls++) begin
+      reg_read(REG_CTRL, ctrl);
+      if (ctrl[8] == 1'b0)
+        break;
+    end
+    stop_watch = 1'b0;
+    if (ctrl !== 32'h1)
+      fail($sformatf("flush window: CTRL reads 0x%0h long after the flush write, expected 0x1", ctrl));
+    if (result_index[0] <= index + 1 && longest_stall[0] == 0)
+      fail($sformatf("flush window, %s taken %0d cycles after the CTRL write started: no result when CTRL.FLUSH read 0",
+                     kind, last_take_cycle[0] - write_cycle));
+    await_result(0, index + 1, "flush window");
+    watched_tile = -1;
+
+    take = last_take_cycle[0];
+    waited = longest_stall[0] > 0;
+    if (hit && window_trials == 0)
+      window_stop = int'(stop_cycle - anchor);
+    if (hit && stop_cycle - anchor != longint'(window_stop))
+      fail($sformatf("flush window: north0 stopped taking %0d cycles after the CTRL write, %0d in the first trial",
+                     stop_cycle - write_cycle, anchor + window_stop - write_cycle));
+    position = int'(take - anchor) - window_stop;
+    what = $sformatf("flush window, %s taken %0d cycles after the CTRL write started (%s)", kind, take - write_cycle,
+                     position == -1 ? "the last cycle before north0 stopped taking"
+                                    : $sformatf("%0d cycles before north0 stopped taking", -position));
+    $display("flush window: %s taken %0d cycles after the CTRL write started, north0 stopped at %0d, write-back at %0d, result at %0d",
+             kind, take - write_cycle, anchor + window_stop - write_cycle,
+             tile_write_cycle < 0 ? -1 : tile_write_cycle - write_cycle, last_result_cycle[0] - write_cycle);
+    if (window_trials > 0 && position != target)
+      fail($sformatf("%s: expected to be taken %0d cycles before, so the crossing did not repeat", what, -target));
+    if (waited)
+      fail($sformatf("%s: north0 held it back", what));
+
+    // the quad-pair finishes before its tile pair is written back
+    if (!waited && tile_write_cycle < 0)
+      fail($sformatf("%s: the flush wrote nothing of tile pair 0x%0h back, and the result came %0d cycles after the CTRL write",
+                     what, WINDOW_TILE_PAIR, last_result_cycle[0] - write_cycle));
+    if (!waited && tile_write_cycle >= 0 && last_result_cycle[0] >= tile_write_cycle)
+      fail($sformatf("%s: result %0d cycles after L2 took the first write-back of tile pair 0x%0h", what,
+                     last_result_cycle[0] - tile_write_cycle, WINDOW_TILE_PAIR));
+
+    // metadata and rows in L2
+    if (!waited)
+      window_record[192 * quad +: 192] = row;
+    meta_expect = '0;
+    meta_expect[127:116] = 12'(WINDOW_TILE_PAIR >> 10);
+    meta_expect[3:0] = 4'b1010;
+    if (l2_mem[16'(md_base + WINDOW_TILE_PAIR)] !== meta_expect)
+      fail($sformatf("%s: metadata of tile pair 0x%0h after the flush: expected %h, seen %h", what, WINDOW_TILE_PAIR,
+                     meta_expect[127:0], l2_mem[16'(md_base + WINDOW_TILE_PAIR)][127:0]));
+    seen = read_record(WINDOW_TILE_PAIR);
+    for (int r = 0; r < 16; r++) begin
+      if (seen[192 * r +: 192] !== window_record[192 * r +: 192] && shown < 2) begin
+        shown++;
+        fail($sformatf("%s: row %0d of tile pair 0x%0h after the flush%s: expected %h, seen %h", what, r,
+                       WINDOW_TILE_PAIR, r == quad ? " (this quad-pair's quad)" : "", window_record[192 * r +: 192],
+                       seen[192 * r +: 192]));
+      end
+    end
+
+    // Later trials start from what L2 holds, so that each reports only its own loss.
+    window_record = seen;
+    if (waited)
+      window_record[192 * quad +: 192] = row;
+    window_trials++;
+  endtask
+
+  task automatic flush_window();
+    logic [255:0] meta;
+
+    // ZFUNC always with ZWRITE, fixed L2 latency, and the tile pair raw in L2
+    if (case_uses(WINDOW_TILE_PAIR))
+      fail($sformatf("flush window: case %s uses tile pair 0x%0h", case_name, WINDOW_TILE_PAIR));
+    disable_intake();
+    zcfg_value = 32'h17;
+    reg_write(REG_ZCFG, zcfg_value);
+    enable();
+    l2_normal();
+    latency_min = 8;
+    latency_max = 8;
+    meta = '0;
+    meta[127:116] = 12'(WINDOW_TILE_PAIR >> 10);
+    meta[3:0] = 4'b1010;
+    l2_mem[16'(md_base + WINDOW_TILE_PAIR)] = meta;
+    l2_expect[16'(md_base + WINDOW_TILE_PAIR)] = meta;
+    window_record = read_record(WINDOW_TILE_PAIR);
+    window_trials = 0;
+
+    window_trial(1'b1, 0, 0);
+    for (int target = -3; target < 0; target++)
+      window_trial(1'b1, window_stop + target - 1, target);
+    for (int target = -3; target < 0; target++)
+      window_trial(1'b0, window_stop + target - 1, target);
+    l2_normal();
+  endtask
+
+  // CLEAR_DEPTH against an install
+  //
+  // A tile pair in clear form takes the clear depth as it is installed, so a
+  // CLEAR_DEPTH write that lands during the install must leave either the old
+  // or the new depth in all its samples. Each trial offers one quad-pair to a
+  // tile pair in clear form and starts the write a given number of cycles
+  // after slice 0 takes it. The quad-pair compares sample 0 of view 0 with the
+  // old depth and of view 1 with the new one for equality, so one of them
+  // passes and the tile pair turns dirty without a change. The flush after
+  // every sixteen trials must write each tile pair back in plane form at the
+  // depth its quad-pair found.
+
+  localparam int RACE_TILE_PAIR = 'h420;
+  localparam int RACE_SPAN = 31;
+
+  logic [23:0] race_depth [2] = '{24'h2468AC, 24'hD97531};
+  int race_lead = 0;
+  int race_delay [16];
+  logic [7:0] race_pass [16];
+  int race_found [2] = '{0, 0};
+
+  function automatic logic [255:0] race_entry(input int slot, input int mode, input logic [23:0] depth);
+    logic [255:0] meta = '0;
+    meta[127:116] = 12'((RACE_TILE_PAIR + slot) >> 10);
+    meta[27:4] = depth;
+    meta[3:0] = 4'(mode);
+    return meta;
+  endfunction
+
+  task automatic race_trial(input int number, input int lead);
+    int slot = number % 16;
+    int index = spare_index(0) + number;
+    logic [9:0] tag = 10'(16'h300 + number);
+    logic [23:0] old_depth = race_depth[number % 2];
+    logic [23:0] new_depth = race_depth[(number + 1) % 2];
+    logic [159:0] qp;
+    longint write_cycle = -1;
+
+    qp = make_qp(tag, RACE_TILE_PAIR + slot, number % 16, 4'h1, 4'h1, old_depth, 0, 0, new_depth, 0, 0);
+    stream[index] = {2'b01, 8'h10, 4'd0, tag, 8'h01, qp};
+
+    // the write's setup phase starts at the fifth apb_pclk edge
+    align_to_core();
+    fork
+      begin
+        repeat (4) @(posedge apb_pclk);
+        reg_write(REG_CLEAR_DEPTH, 32'(new_depth));
+      end
+      begin
+        @(posedge apb_psel);
+        write_cycle = cycle;
+      end
+      begin
+        repeat (lead) @(posedge core_clk);
+        offer_single(0, index);
+      end
+    join
+    await_result(0, index, "clear depth race");
+    clear_value = 32'(new_depth);
+
+    race_delay[slot] = int'(write_cycle - last_take_cycle[0]);
+    race_pass[slot] = held_result[0][7:0];
+  endtask
+
+  task automatic race_verify(input int number, input int count);
+    logic [255:0] meta;
+    logic [255:0] expect_meta;
+    logic [3071:0] record;
+    logic [23:0] old_depth;
+    logic [23:0] new_depth;
+    logic [23:0] sample;
+    int view;
+    string rows;
+    string found;
+
+    for (int n = number; n < number + count; n++) begin
+      automatic int slot = n % 16;
+      automatic int tp = RACE_TILE_PAIR + slot;
+      old_depth = race_depth[n % 2];
+      new_depth = race_depth[(n + 1) % 2];
+      found = race_pass[slot] == 8'h01 ? "old" : "new";
+      race_found[race_pass[slot] == 8'h01 ? 0 : 1]++;
+      meta = l2_mem[16'(md_base + tp)];
+      expect_meta = race_entry(slot, 4, race_pass[slot] == 8'h01 ? old_depth : new_depth);
+      if (meta !== expect_meta) begin
+        rows = "";
+        if (meta[1:0] == 2'd2 || meta[3:2] == 2'd2) begin
+          record = read_record(tp);
+          view = meta[1:0] == 2'd2 ? 0 : 1;
+          for (int r = 0; r < 16; r++) begin
+            sample = record[192 * r + 96 * view +: 24];
+            rows = {rows, sample == old_depth ? "O" : sample == new_depth ? "N" : "?"};
+          end
+          rows = $sformatf(", rows 0 to 15 of view %0d hold %s (O old, N new)", view, rows);
+        end
+        fail($sformatf("CLEAR_DEPTH 0x%06h to 0x%06h written %0d cycles after slice 0 took tile pair 0x%0h in clear form: metadata after the flush %h, expected %h (plane form at the %s depth that its quad-pair found)%s",
+                       old_depth, new_depth, race_delay[slot], tp, meta[127:0], expect_meta[127:0], found, rows));
+      end
+      l2_mem[16'(md_base + tp)] = race_entry(slot, 15, 24'd0);
+    end
+  endtask
+
+  task automatic clear_depth_race();
+    // ZFUNC equal with ZWRITE, the bases of the case, and a fixed L2 latency
+    for (int slot = 0; slot < 16; slot++)
+      if (case_uses(RACE_TILE_PAIR + slot))
+        fail($sformatf("clear depth race: case %s uses tile pair 0x%0h", case_name, RACE_TILE_PAIR + slot));
+    disable_intake();
+    zcfg_value = 32'h12;
+    clear_value = 32'(race_depth[0]);
+    reg_write(REG_ZCFG, zcfg_value);
+    reg_write(REG_MD_BASE, md_base);
+    reg_write(REG_RAW_BASE, raw_base);
+    reg_write(REG_CLEAR_DEPTH, clear_value);
+    enable();
+    l2_normal();
+    latency_min = 8;
+    latency_max = 8;
+    for (int slot = 0; slot < 16; slot++)
+      l2_mem[16'(md_base + RACE_TILE_PAIR + slot)] = race_entry(slot, 15, 24'd0);
+
+    // the first trial, offered at the start, sets the lead for each delay
+    for (int number = 0; number <= RACE_SPAN; number++) begin
+      automatic int target = RACE_SPAN - number;
+      race_trial(number, number == 0 ? 0 : race_lead - target);
+      if (number == 0)
+        race_lead = race_delay[0];
+      else if (race_delay[number % 16] != target)
+        fail($sformatf("clear depth race: CLEAR_DEPTH write started %0d cycles after the take, expected %0d, so the crossing did not repeat",
+                       race_delay[number % 16], target));
+      if (number % 16 == 15 || number == RACE_SPAN) begin
+        flush_unit();
+        race_verify(number - number % 16, number % 16 + 1);
+      end
+    end
+    $display("clear depth race: CLEAR_DEPTH written 0 to %0d and %0d cycles after the take, %0d tile pairs at the old depth, %0d at the new",
+             RACE_SPAN - 1, race_lead, race_found[0], race_found[1]);
+
+    // L2 keeps the tile pairs in clear form for the case's own image
+    for (int slot = 0; slot < 16; slot++) begin
+      l2_expect[16'(md_base + RACE_TILE_PAIR + slot)] = l2_mem[16'(md_base + RACE_TILE_PAIR + slot)];
+      for (int j = 0; j < RAW_WORDS; j++)
+        l2_expect[16'(raw_base + RAW_WORDS * (RACE_TILE_PAIR + slot) + j)]
+            = l2_mem[16'(raw_base + RAW_WORDS * (RACE_TILE_PAIR + slot) + j)];
+    end
+    l2_normal();
+  endtask
+
   // Tests
 
   task automatic test_workload();
@@ -1304,6 +1748,7 @@ module zrop_tb;
     phase_finish(0);
 
     test_registers();
+    clear_depth_race();
     run_phase(1);
   endtask
 
@@ -1536,6 +1981,8 @@ module zrop_tb;
     // flush with ENABLE clear, and a second FLUSH write while it runs
     flush_and_compare(1, 1'b0, 1'b1);
     run_phase(2);
+
+    flush_window();
   endtask
 
   task automatic test_random();
