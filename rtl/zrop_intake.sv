@@ -261,7 +261,9 @@ module zrop_intake (
         S_RUN: begin
           if (miss) begin
             state <= S_DRAIN;
-          end else if (flush_request && !i1_valid && (skid_count == 2'd0) && !pipe_busy) begin
+          // Ready is registered, so a quad-pair can still be taken on the
+          // edge that would start the sweep. The sweep waits for it.
+          end else if (flush_request && !push && !i1_valid && (skid_count == 2'd0) && !pipe_busy) begin
             state        <= S_VICTIM;
             sweeping     <= 1'b1;
             service_slot <= 4'd0;
