@@ -112,6 +112,7 @@ module zrop_tile_decomp (
   logic [23:0] diagonal_0;
   logic [23:0] diagonal_1;
   logic [23:0] offset_base;
+  logic [23:0] clear_value;
 
   assign offset_base = entry[27:4] + {{10{entry[73]}}, entry[73:60]};
   assign diagonal_0  = {{8{entry[43]}}, entry[43:28]} + {{8{entry[59]}}, entry[59:44]};
@@ -122,6 +123,7 @@ module zrop_tile_decomp (
   always_ff @(posedge datapath_clk) begin
     if (state == S_IDLE) begin
       target_slot <= slot;
+      clear_value <= clear_depth;
       fill_mode   <= (entry[1:0] == MODE_RAW) || (entry[3:2] == MODE_RAW);
       mode[0]     <= entry[1:0];
       mode[1]     <= entry[3:2];
@@ -162,7 +164,7 @@ module zrop_tile_decomp (
       for (int v = 0; v < 2; v++) begin
         case (mode[v])
           MODE_RAW:   write_data[96*v +: 96] <= fill_row[96*v +: 96];
-          MODE_CLEAR: write_data[96*v +: 96] <= {4{clear_depth}};
+          MODE_CLEAR: write_data[96*v +: 96] <= {4{clear_value}};
           default:    write_data[96*v +: 96] <= plane_row[v];
         endcase
       end
