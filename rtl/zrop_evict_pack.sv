@@ -51,6 +51,7 @@ module zrop_evict_pack (
   logic        give_credit;
   logic        word_ready;
   logic        word_taken;
+  logic [1:0]  queued;
 
   // Slice selection
   zrop_rr_arb #(
@@ -139,12 +140,22 @@ module zrop_evict_pack (
           end
         end
         default: begin
-          if (wr_taken) begin
+          if (wr_taken && queued == 2'd1) begin
             done  <= owner;
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Words of this packer in the arbiter's write queue. Word 11 can wait
+  // there behind word 10, so done waits for the last one to leave.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else begin
+      queued <= queued + 2'(word_taken) - 2'(wr_taken);
     end
   end
 
