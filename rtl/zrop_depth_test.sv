@@ -75,8 +75,10 @@ module zrop_depth_test #(
 
     always_ff @(posedge clk) begin
       if (t_valid) begin
-        w_pass     <= pass;
         write_data <= merged_row;
+      end
+      if (t_valid && rst_n) begin
+        w_pass <= pass;
       end
     end
 
@@ -173,9 +175,13 @@ module zrop_depth_test #(
     end
   end
 
+  // With eight lanes res_data shows w_tag and w_pass directly. The first
+  // edge of a reset still sees T valid, so neither loads while rst_n is low.
   always_ff @(posedge clk) begin
     if (advance && t_valid) begin
       w_row <= t_row;
+    end
+    if (advance && t_valid && rst_n) begin
       w_tag <= t_tag;
     end
   end
