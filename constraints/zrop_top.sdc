@@ -118,7 +118,7 @@ set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Asynchronous resets
-# During scan shift the tester holds both resets released (interface
+# During scan shift the tester holds every reset released (interface
 # specification, "Scan and test"), so shift mode takes them as constants; a
 # reset pulse between shifts is the capture of a test, not a shift. With a 4 ns
 # port budget on their own clock instead, test mode took core_rst_n straight
@@ -132,6 +132,8 @@ if { $mode == "shift" } {
   set_case_analysis 1 [get_ports core_rst_n]
   # Shift holds apb_presetn released.
   set_case_analysis 1 [get_ports apb_presetn]
+  # Shift holds por_n released.
+  set_case_analysis 1 [get_ports por_n]
 } else {
   set async_pins [all_registers -async_pins]
   # core_rst_n reaches its synchronizer within one core period.
@@ -142,6 +144,10 @@ if { $mode == "shift" } {
   set_max_delay -ignore_clock_latency 943.3 -from [get_ports apb_presetn] -to $async_pins
   # apb_presetn has no hold relation to either clock.
   set_false_path -hold -from [get_ports apb_presetn] -to $async_pins
+  # por_n is bounded like core_rst_n.
+  set_max_delay -ignore_clock_latency 943.3 -from [get_ports por_n] -to $async_pins
+  # por_n has no hold relation to either clock.
+  set_false_path -hold -from [get_ports por_n] -to $async_pins
 }
 
 source constraints/zrop_top_scan.sdc

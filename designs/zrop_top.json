@@ -51,6 +51,11 @@
       "port": "apb_presetn",
       "active": "low",
       "sync": false
+    },
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": false
     }
   ],
   "bench": {

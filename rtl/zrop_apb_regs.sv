@@ -60,6 +60,7 @@ module zrop_apb_regs (
   logic        crossing;
   logic [2:0]  select;
   logic [31:0] status;
+  logic        core_running;
 
   logic        request_core;
   logic        acknowledge;
@@ -84,12 +85,25 @@ module zrop_apb_regs (
   end
 
   assign crossing = listed && (select != 3'd5);
-  assign status   = {29'd0, status_sync[1], status_sync[0], !core_reset_seen_n};
+  assign status   = {29'd0, status_sync[1], status_sync[0], !core_running};
+
+  // core_reset_seen_n is cleared asynchronously by the core reset, so it
+  // passes a synchronizer before any other flop reads it. The synchronizer
+  // has no reset, so that it shows the core's state in the first cycle
+  // after an APB reset.
+  zrop_sync #(
+    .WIDTH (1)
+  ) u_core_running_sync (
+    .clk   (apb_pclk),
+    .rst_n (1'b1),
+    .d     (core_reset_seen_n),
+    .q     (core_running)
+  );
 
   // The status bits leave core_clk from a register of their own, so that each
   // synchronizer stage sees one flop and no logic of several core registers.
-  // It has no reset: reads-due outlasts a core reset (only a cold reset clears
-  // it), and STATUS shows it during the reset.
+  // It has no reset: reads-due outlasts the core and APB resets (only the
+  // power-on reset clears it), and STATUS shows it during a reset.
   always_ff @(posedge core_clk) begin
     status_core <= {reads_due, flush_busy};
   end
@@ -125,7 +139,7 @@ module zrop_apb_regs (
       case (apb_state)
         APB_IDLE: begin
           if (access) begin
-            if (crossing && core_reset_seen_n) begin
+            if (crossing && core_running) begin
               request   <= 1'b1;
               apb_state <= APB_WAIT;
             end else begin
@@ -136,7 +150,7 @@ module zrop_apb_regs (
           end
         end
         APB_WAIT: begin
-          if (!core_reset_seen_n) begin
+          if (!core_running) begin
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;

@@ -8,7 +8,7 @@
 module zrop_l2_arb (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 cold_reset,
+  input  logic                 power_on_reset,
   input  logic                 test_enable,
   input  logic [31:0]          raw_base,
 
@@ -328,14 +328,14 @@ module zrop_l2_arb (
     end
   end
 
-  // Due and live counts. Only a cold reset clears the due count, and a beat is
-  // stale while more beats are due than requests are live.
+  // Due and live counts. Only the power-on reset clears the due count, and a
+  // beat is stale while more beats are due than requests are live.
   assign request_taken = l2_rd_req_valid && l2_rd_req_ready;
   assign beat_taken    = l2_rd_rsp_valid && l2_rd_rsp_ready;
   assign stale         = (due > live);
 
   always_ff @(posedge clk) begin
-    if (cold_reset) begin
+    if (power_on_reset) begin
       due <= '0;
     end else begin
       due <= due + {4'd0, request_taken} - {4'd0, beat_taken};

@@ -7,6 +7,7 @@ module zrop_top (
   input  logic         core_rst_n,
   input  logic         apb_pclk,
   input  logic         apb_presetn,
+  input  logic         por_n,
 
   input  logic         north0_qp_valid,
   output logic         north0_qp_ready,
@@ -67,9 +68,9 @@ module zrop_top (
   logic core_reset_sync_n;
   logic apb_rst_n;
   logic core_reset_seen_n;
-  logic apb_reset_core_n;
+  logic por_sync_n;
   logic center_rst_n;
-  logic cold_reset;
+  logic power_on_reset;
   logic [3:0] slice_rst_n;
 
   zrop_reset_sync u_core_reset_sync (
@@ -94,12 +95,13 @@ module zrop_top (
     .rst_n_out (core_reset_seen_n)
   );
 
-  // Both resets together clear the count of due L2 read beats
-  zrop_reset_sync u_apb_reset_core_sync (
+  // Only the power-on reset clears the count of due L2 read beats, since L2's
+  // read channel is reset with it and owes nothing afterwards
+  zrop_reset_sync u_por_sync (
     .clk       (core_clk),
-    .rst_n_in  (apb_presetn),
+    .rst_n_in  (por_n),
     .test_mode (test_mode),
-    .rst_n_out (apb_reset_core_n)
+    .rst_n_out (por_sync_n)
   );
 
   // Distribution flops, kept apart so that synthesis does not merge the copies
@@ -109,7 +111,7 @@ module zrop_top (
   end
 
   always_ff @(posedge core_clk) begin
-    cold_reset <= !core_reset_sync_n && !apb_reset_core_n;
+    power_on_reset <= !por_sync_n;
   end
 
   // Configuration
@@ -436,7 +438,7 @@ module zrop_top (
   zrop_l2_arb u_l2_arb (
     .clk              (core_clk),
     .rst_n            (center_rst_n),
-    .cold_reset       (cold_reset),
+    .power_on_reset   (power_on_reset),
     .test_enable      (scan_en),
     .raw_base         (raw_base),
     .l2_rd_req_valid  (l2_rd_req_valid),

@@ -335,7 +335,7 @@ def write_testbench(path, top, ports, cycles, stimulus_file, response_file):
     ]
 
     # Both clocks on the shift clock, resets inactive
-    held = {"scan_en": "1'b1", "test_mode": "1'b1", "core_rst_n": "1'b1", "apb_presetn": "1'b1"}
+    held = {"scan_en": "1'b1", "test_mode": "1'b1", "core_rst_n": "1'b1", "apb_presetn": "1'b1", "por_n": "1'b1"}
     connections = []
     for name, direction, width in ports:
         vector = "" if width == 1 else "[%d:0] " % (width - 1)

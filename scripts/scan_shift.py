@@ -438,7 +438,7 @@ def main():
         widths = {name: width for name, direction, width in modules[top].ports}
         required = {"scan_in": CHAINS[top], "scan_out": CHAINS[top], "scan_en": 1, "test_mode": 1, "core_clk": 1}
         if top != SLICE:
-            required.update(apb_pclk=1, apb_presetn=1)
+            required.update(apb_pclk=1, apb_presetn=1, por_n=1)
         for name, width in required.items():
             if widths.get(name) != width:
                 raise CheckError("%s has no %d-bit port %s" % (top, width, name))

@@ -67,9 +67,17 @@ reason = "read data held in core_clk until the access ends, taken into apb_prdat
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_presetn"]
+from = ["core_rst_n", "apb_presetn", "por_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_core_reset_apb_sync.stage1", "u_core_reset_apb_sync.stage2", "u_por_sync.stage1", "u_por_sync.stage2"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and releases through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_apb_regs.u_core_running_sync.meta"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously at the APB side's reset synchronizer, reaches the APB registers only through the two-flop synchronizer u_core_running_sync"
 
 [[crossing]]
 scheme = "static"

@@ -19,6 +19,7 @@ module zrop_lookup_tb;
   logic apb_pclk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_presetn = 1'b0;
+  logic por_n = 1'b0;
 
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
@@ -61,6 +62,7 @@ module zrop_lookup_tb;
     .core_rst_n       (core_rst_n),
     .apb_pclk         (apb_pclk),
     .apb_presetn      (apb_presetn),
+    .por_n            (por_n),
     .north0_qp_valid  (qp_valid),
     .north0_qp_ready  (qp_ready[0]),
     .north0_qp_data   (qp_data),
@@ -264,6 +266,7 @@ module zrop_lookup_tb;
     repeat (CORE_RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
+    por_n = 1'b1;
     write_register(REG_MD_BASE, md_base);
     write_register(REG_RAW_BASE, raw_base);
     write_register(REG_ZCFG, 32'h17);

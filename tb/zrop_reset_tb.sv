@@ -562,6 +562,7 @@ module zrop_reset_top_tb;
   logic apb_pclk = 1'b0;
   logic core_rst_n;
   logic apb_presetn;
+  logic por_n;
 
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
@@ -608,6 +609,7 @@ module zrop_reset_top_tb;
     .core_rst_n       (core_rst_n),
     .apb_pclk         (apb_pclk),
     .apb_presetn      (apb_presetn),
+    .por_n            (por_n),
     .north0_qp_valid  (qp_valid[0]),
     .north0_qp_ready  (qp_ready[0]),
     .north0_qp_data   (qp_data[0]),
@@ -689,7 +691,7 @@ module zrop_reset_top_tb;
   bit judging_apb = 1'b0;
   int core_checked = 0;
   int apb_checked = 0;
-  string phase = "cold reset";
+  string phase = "power-on reset";
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
@@ -878,10 +880,11 @@ module zrop_reset_top_tb;
   endtask
 
   initial begin
-    // Cold reset from power-on
+    // Power-on reset
     #0.1;
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
+    por_n = 1'b0;
     fork
       begin
         repeat (CORE_GRACE) @(negedge core_clk);
@@ -897,9 +900,10 @@ module zrop_reset_top_tb;
     apb_checked = 0;
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
+    por_n = 1'b1;
     first_access();
     configure();
-    run_checked("cold reset");
+    run_checked("power-on reset");
 
     // Core reset alone, with a CLEAR_DEPTH write waiting on the APB side
     phase = "core reset";

@@ -36,6 +36,7 @@ module zrop_tb;
   logic apb_pclk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_presetn = 1'b0;
+  logic por_n = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -88,6 +89,7 @@ module zrop_tb;
     .core_rst_n(core_rst_n),
     .apb_pclk(apb_pclk),
     .apb_presetn(apb_presetn),
+    .por_n(por_n),
     .north0_qp_valid(qp_valid[0]),
     .north0_qp_ready(qp_ready[0]),
     .north0_qp_data(qp_data[0]),
@@ -759,6 +761,7 @@ module zrop_tb;
         raw_progress[t] = '0;
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
+    por_n = 1'b1;
   endtask
 
   task automatic pulse_reset(input bit core, input bit apb, input real length_ns);
@@ -769,6 +772,7 @@ module zrop_tb;
 
   task automatic power_on();
     l2_normal();
+    por_n = 1'b0;
     assert_reset(1'b1, 1'b1);
     #100.0;
     release_reset();
@@ -1387,14 +1391,14 @@ module zrop_tb;
     check_config();
 
     // core reset with L2 reads owed, then L2's read channel is reset, which
-    // drops them, and a cold reset must clear the unit's count of them
+    // drops them, and the power-on reset must clear the unit's count of them
     phase_begin(2);
     repeat (pick(200, 900)) @(posedge core_clk);
     rsp_hold = 1'b1;
     repeat (100) @(posedge core_clk);
     if (beat_data.size() == 0)
       fail("no L2 read outstanding when the core reset starts");
-    $display("core reset with %0d L2 reads owed, then a cold reset", beat_data.size());
+    $display("core reset with %0d L2 reads owed, then a power-on reset", beat_data.size());
     #(real'(pick(1, 900)) / 1000.0);
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
     repeat (4) @(posedge apb_pclk);
@@ -1405,11 +1409,12 @@ module zrop_tb;
     beat_due.delete();
     repeat (pick(1, 20)) @(posedge core_clk);
     #(real'(pick(1, 900)) / 1000.0);
+    por_n = 1'b0;
     pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
     l2_normal();
     repeat (4) @(posedge apb_pclk);
     wait_core_running();
-    check_status(32'h0, "after the cold reset");
+    check_status(32'h0, "after the power-on reset");
 
     // an access whose setup and access phases both fall inside a core reset
     reg_write(REG_ZCFG, zcfg_value);

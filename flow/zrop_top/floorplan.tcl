@@ -184,7 +184,7 @@ place_pin -pin_name core_clk -layer M5 -location [list $middle 0.0] \
   -pin_size {0.024 0.144} -force_to_die_boundary
 place_ports_along [ports_matching {l2_rd_*}] south \
   [expr { $middle - 170 }] [expr { $middle - 45 }]
-place_ports_along [ports_matching {apb_* core_rst_n test_mode scan_en scan_in*}] south \
+place_ports_along [ports_matching {apb_* core_rst_n por_n test_mode scan_en scan_in*}] south \
   [expr { $middle - 45 }] [expr { $middle - 1 }]
 place_ports_along [ports_matching {scan_out*}] south \
   [expr { $middle + 1 }] [expr { $middle + 12 }]
