@@ -44,7 +44,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/zrop_top/resize_pre.tcl
 # latch wherever a chain changes branch, and one apb_pclk chain. The bank
 # pairs at W/4 and 3W/4 have branches of their own (see htree.tcl).
 export SCAN_CHAINS        = {core_clk 8 7 branches} {apb_pclk 15 1 branches}
-export CLOCK_BRANCHES     = gen_port[0]. leaf0 gen_port[1]. leaf1 u_evict_merge_west. leaf1 \
+export CLOCK_BRANCHES     = u_md_cache.flush_request leaf0 gen_port[0]. leaf0 gen_port[1]. leaf1 u_evict_merge_west. leaf1 \
                             gen_port[2]. leaf2 u_evict_merge_east. leaf2 gen_port[3]. leaf3 \
                             u_md_cache.gen_bank[0]. bankw u_md_cache.gen_bank[1]. bankw \
                             u_md_cache.gen_bank[2]. banke u_md_cache.gen_bank[3]. banke

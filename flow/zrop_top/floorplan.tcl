@@ -134,11 +134,28 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set members [dict create]
+
+# Slice 0's flush_in is at the slice's west edge, 365 um from the cache's
+# flush logic. The register that drives it joins slice 0's port fence, so the
+# long wire lies before it inside the top's own cycle, and the hop into the
+# slice keeps the budget that the slice's views ask.
+set fence_joins [dict create u_md_cache.flush_request {gen_port[0].}]
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     continue
   }
   set name [string map {\\ "" / .} [$inst getName]]
+  set joined 0
+  dict for {prefix fence} $fence_joins {
+    if { [string equal -length [string length $prefix] $prefix $name] } {
+      dict lappend members $fence $inst
+      set joined 1
+    }
+  }
+  if { $joined } {
+    continue
+  }
   foreach prefix [dict keys $fences] {
     if { [string equal -length [string length $prefix] $prefix $name] } {
       dict lappend members $prefix $inst
