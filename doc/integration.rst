@@ -57,7 +57,7 @@ span. W is the die width, so W/2 = 376.11 um.
      - south, W/2
    * - ``l2_rd_*``
      - south, W/2 - 170 to W/2 - 45
-   * - ``apb_*``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+   * - ``apb_*``, ``core_rst_n``, ``por_n``, ``test_mode``, ``scan_en``, ``scan_in``
      - south, W/2 - 45 to W/2 - 1
    * - ``scan_out``
      - south, W/2 + 1 to W/2 + 12
@@ -239,8 +239,8 @@ setup and 8 ps for hold on both clocks.
 
 Outside shift, ``scan_in[0:7]`` and ``scan_out[0:7]`` carry no functional
 path, because those chains only reach the slices' scan inputs, which
-``scan_en`` = 0 deselects. They are false paths in ``func``. ``core_rst_n``
-and ``apb_presetn`` carry no input delay in ``func``. Instead the way from
+``scan_en`` = 0 deselects. They are false paths in ``func``. ``core_rst_n``,
+``apb_presetn`` and ``por_n`` carry no input delay in ``func``. Instead the way from
 each port to the asynchronous pins of the reset synchronizers is bounded to
 943.3 ps, including the delay outside, and has no hold check. The crossings
 between ``core_clk`` and ``apb_pclk`` are bounded the same way.
@@ -312,9 +312,9 @@ has only abstract, typical-only views of these macros.
 Resets
 ------
 
-Both resets are active low and asserted asynchronously. Each is synchronized
-in its own clock and then drives synchronous resets only. Both clocks must run
-while either reset is asserted.
+The three resets are active low and asserted asynchronously. Each is
+synchronized in its own clock and then drives synchronous resets only. Both
+clocks must run while any reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -330,26 +330,19 @@ while either reset is asserted.
    * - ``apb_presetn`` alone
      - 50 ns (5 ``apb_pclk`` periods)
      - clears the APB side of the register crossing, and traffic goes on
-   * - both (cold reset)
-     - 50 ns, overlapping for the whole time
+   * - ``por_n``, with both others
+     - 50 ns, overlapping both for the whole time
      - both of the above, and the count of due L2 read beats
 
-A cold reset is the power-on reset of the unit. The two resets count as a cold
-reset when both are asserted at the same time for at least 50 ns. When they
-do not overlap and lie at least 4 ``core_clk`` cycles apart, they act as two
-single resets. Any other overlap can have either outcome, so the chip must not
-use one. No port accepts a transfer while the logic behind it is in reset.
-The full effects are given in the Interface document, section "Clocks and
-resets".
+The core and APB resets can be asserted in mid-traffic, alone or together in
+any overlap: the unit counts the L2 read beats that are due and drops them
+when they come. Only ``por_n`` clears that count. The chip asserts it at
+power-on alone, together with the other two resets and while L2's read
+channel is in reset too, so that L2 owes the unit nothing afterwards. No port
+accepts a transfer while the logic behind it is in reset. The full effects
+are given in the Interface document, section "Clocks and resets".
 
-L2's read channel must owe the unit nothing when a cold reset starts. Beats
-that are due then would be taken as answers to new requests. A core reset or
-an APB reset alone is safe in mid-traffic, since the unit counts the due
-beats and drops them. This is a listed limitation (Design review, entry S2).
-A fix that needs no such rule would need a power-on reset that also resets
-L2's read channel, which is a new port.
-
-After the cold reset, software writes ``ZCFG``, ``CLEAR_DEPTH``, ``MD_BASE``
+After power-on, software writes ``ZCFG``, ``CLEAR_DEPTH``, ``MD_BASE``
 and ``RAW_BASE``, which no reset sets, makes sure that the metadata store in
 L2 holds a valid entry for every tile pair that will be used (normally in
 clear form, ``mode0 = mode1 = 3``, since the unit sets ``mtag`` itself), and
@@ -374,10 +367,10 @@ L2 must follow these rules on its two channels:
   ``l2_rd_rsp_ready`` high whenever its core logic is out of reset.
 
 The metadata store and the raw tile store are in L2 at word addresses that
-software writes to ``MD_BASE`` and ``RAW_BASE``. A raw eviction is written in
-full (words 0 to 11) before its tile pair's metadata. The layout of both
-stores is given in the Interface document, section "Tile pairs and their
-storage".
+software writes to ``MD_BASE`` and ``RAW_BASE``. The layout of both stores is
+given in the Interface document, section "Tile pairs and their storage", and
+the order of a raw eviction's words and its metadata in section "L2 write
+channel".
 
 Frame clear
 -----------

@@ -3,7 +3,7 @@ Interface
 
 Mollendo-ZROP is seen from outside through four north ports (one per depth
 slice), the L2 read and write channels, an APB4 register port, two clocks with
-their resets, and the scan ports. This document gives every port, every
+their resets, a power-on reset, and the scan ports. This document gives every port, every
 register and every rule that a testbench needs, including the outcome wherever
 two requests can meet on one address or resource. The inner ports of
 ``zrop_slice`` are given at the end because the slice is also a hardened
@@ -30,10 +30,14 @@ Clocks and resets
    * - ``apb_presetn``
      - in
      - APB reset, active low, asynchronous assertion
+   * - ``por_n``
+     - in
+     - power-on reset, active low, asynchronous assertion
 
 Each reset is synchronized in its own clock (asynchronous assertion,
 deassertion after two flops) and then drives synchronous resets only. The
 slices take a registered copy of the core reset, one flop under each slice.
+``por_n`` is synchronized in ``core_clk``.
 
 Minimum lengths. Both clocks must run while a reset is asserted.
 
@@ -46,16 +50,19 @@ Minimum lengths. Both clocks must run while a reset is asserted.
    * - ``core_rst_n`` alone
      - 50 ns (5 ``apb_pclk`` periods, 54 ``core_clk`` periods)
      - two-flop synchronizer and one distribution flop in ``core_clk``,
-       one cycle of synchronous reset in every slice, and the APB side seeing
-       the core in reset through its own two-flop synchronizer, so that a
-       pending register access ends with an error before the core leaves reset
+       one cycle of synchronous reset in every slice, and the APB side
+       seeing the core in reset through its reset synchronizer and a
+       two-flop synchronizer and dropping the request of a pending access,
+       which takes at most four ``apb_pclk`` edges (40 ns), so that the core
+       finds the request low when it leaves reset
    * - ``apb_presetn`` alone
      - 50 ns (5 ``apb_pclk`` periods)
      - two-flop synchronizer in ``apb_pclk``, and the core side seeing the
        request line low through its synchronizer
-   * - both together (cold reset)
-     - 50 ns, overlapping for the whole time
-     - as both of the above
+   * - ``por_n``, with both others
+     - 50 ns, overlapping both for the whole time
+     - two-flop synchronizer and one flop in ``core_clk``, and both of the
+       above
 
 What each reset does:
 
@@ -78,16 +85,15 @@ What each reset does:
      - Clears the APB side of the register crossing. Traffic goes on with the
        core copies as they were. A write that was in flight either reaches its
        core copy whole or not at all.
-   * - cold (both asserted together)
-     - Both of the above, and also clears the counter of due L2 read beats.
-       A cold reset is the power-on reset of the unit. L2's read channel must
-       owe the unit nothing when a cold reset starts. After it, software
-       writes every configuration register before it sets ``CTRL.ENABLE``.
-
-The two resets count as a cold reset when both are asserted at the same time
-for at least 50 ns. When they do not overlap and lie at least 4 ``core_clk``
-cycles apart, they act as two single resets. Any other overlap can have either
-outcome, so the chip must not use one.
+   * - both, in any overlap
+     - Both of the above. The count of due L2 read beats is kept, as after
+       either reset alone.
+   * - power-on (``por_n``)
+     - Clears the counter of due L2 read beats. The chip asserts ``por_n``
+       only at power-on, together with ``core_rst_n`` and ``apb_presetn`` and
+       while L2's read channel is in reset too, so that L2 owes the unit
+       nothing afterwards. After it, software writes every configuration
+       register before it sets ``CTRL.ENABLE``.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``north<s>_qp_ready``, ``l2_rd_rsp_ready`` and ``apb_pready`` are low, and no
@@ -110,7 +116,8 @@ block), and the unit relies on that.
    * - ``north<s>_qp_valid``
      - in
      - 1
-     - quad-pair offered
+     - quad-pair offered; it may fall, and ``qp_data`` may change, before the
+       quad-pair is taken
    * - ``north<s>_qp_ready``
      - out
      - 1
@@ -355,8 +362,9 @@ L2 read channel
 
 Every request is for one word, and L2 returns the words in request order, each
 request's word exactly once, after any delay. L2 may hold ``l2_rd_req_ready`` or
-``l2_rd_rsp_valid`` low for any time. The unit holds ``l2_rd_rsp_ready`` high
-whenever its core logic is out of reset, and takes at most 16 reads
+``l2_rd_rsp_valid`` low for any time. The unit holds ``l2_rd_req_valid`` and
+``l2_rd_req_addr`` until L2 takes the request. It holds ``l2_rd_rsp_ready``
+high whenever its core logic is out of reset, and takes at most 16 reads
 outstanding.
 
 Read after write. A read that L2 takes after it has taken a write to the same
@@ -368,8 +376,8 @@ always ordered after the writes that came before it.
 Reads due at a core reset. The unit counts the reads that L2 owes it. A core
 reset alone, or an APB reset alone, leaves the count as it is. After the reset
 ends, the unit takes and drops that many beats before it treats a beat as the
-answer to a new request. It may send new requests meanwhile. Only a cold reset
-clears the count.
+answer to a new request. It may send new requests meanwhile. Only the power-on
+reset (``por_n``) clears the count.
 
 L2 write channel
 ----------------
@@ -398,9 +406,17 @@ L2 write channel
      - 256
      - one word
 
-L2 may hold ``l2_wr_ready`` low for any time. Writes to the same address reach L2
-in the order the unit made them. A raw eviction is written in full, word 0 to 11,
-before its tile pair's metadata is written.
+L2 may hold ``l2_wr_ready`` low for any time. The unit holds ``l2_wr_valid``,
+``l2_wr_addr`` and ``l2_wr_data`` until L2 takes the write. Writes to the same
+address reach L2 in the order the unit made them.
+
+A raw eviction is written in full, word 0 to 11, before the metadata entry
+that the same eviction produces. The order holds for that entry only. An older
+entry of the same tile pair that the cache displaces (for example when another
+slice's ``WRITE`` needs the same index) can reach L2 before, among or after
+the words of the newer record, and the newest entry can stay in the cache
+while L2 already holds the newer record. L2 therefore holds a consistent copy
+of a tile pair only after a flush.
 
 APB registers
 -------------
@@ -455,23 +471,24 @@ APB4 slave in ``apb_pclk``, 32-bit data, byte strobes honored, with wait states.
      - ``CLEAR_DEPTH``
      - RW
      - kept
-     - [23:0]
+     - [23:0], can be written at any time (see below)
    * - 0x00C
      - ``MD_BASE``
      - RW
      - kept
-     - [31:0] word address of the metadata store
+     - [31:0] word address of the metadata store, changed only while
+       ``ENABLE`` is clear and after a flush has completed
    * - 0x010
      - ``RAW_BASE``
      - RW
      - kept
-     - [31:0] word address of the raw tile store
+     - [31:0] word address of the raw tile store, changed as ``MD_BASE``
    * - 0x014
      - ``STATUS``
      - RO
      - n/a
      - [0] core in reset; [1] flush in progress; [2] due L2 read beats not
-       zero
+       zero. Writes are ignored and end without an error.
 
 "Kept" means that no reset changes the value; it is unknown after power-on
 until software writes it. Unused bits read as zero and ignore writes. An access to
@@ -481,10 +498,38 @@ The registers live in the core clock domain. Each APB access to ``CTRL`` to
 ``RAW_BASE`` is passed to the core by a request and acknowledge handshake and
 completes (``apb_pready`` high) once the core has done it, so a read always
 returns the core's value and a completed write is in force. ``STATUS`` is read
-from synchronized copies without a handshake. An access to ``CTRL`` to
-``RAW_BASE`` ends with ``apb_pslverr`` high and changes nothing if the core is in
-reset when it starts. If the core enters reset while the access waits, the access
-ends with ``apb_pslverr`` high, and a write may or may not have taken effect.
+from synchronized copies without a handshake.
+
+The APB side sees the core reset through a reset synchronizer and a two-flop
+synchronizer in ``apb_pclk``, so it learns of each edge of ``core_rst_n`` some
+cycles late. An access starts at the first ``apb_pclk`` edge at which
+``apb_psel`` and ``apb_penable`` are both high. For an access to ``CTRL`` to
+``RAW_BASE``, counting the ``apb_pclk`` edges after an edge of
+``core_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access starts
+     - outcome
+   * - two or more cycles before ``core_rst_n`` falls
+     - completes normally
+   * - in the last two cycles before ``core_rst_n`` falls
+     - either outcome: OKAY with the access done, or ``apb_pslverr`` high,
+       and a write may or may not have taken effect
+   * - at the first edge after ``core_rst_n`` falls, and later while the core
+       is in reset
+     - ``apb_pslverr`` high, nothing changes
+   * - at edges 1 to 4 after ``core_rst_n`` rises
+     - ``apb_pslverr`` high, nothing changes
+   * - at edge 5 after ``core_rst_n`` rises
+     - either outcome
+   * - at edge 6 or later
+     - completes normally
+
+``STATUS[0]`` follows the same synchronized view of the core reset. After an
+APB reset alone, the APB side shows the core's state from the first cycle,
+since its synchronizer has no reset and the clocks run during the reset.
 
 Setting ``CTRL.ENABLE`` lets the north ports take quad-pairs. Clearing it stops
 them from taking new ones; work already taken finishes, including its L2 traffic.
@@ -533,9 +578,9 @@ Scan and test
      - tied low in the RTL, stitched in the layout
 
 During scan shift (``test_mode`` and ``scan_en`` at 1) the tester holds
-``core_rst_n`` and ``apb_presetn`` released; a reset between shifts belongs to
-a test's capture, not to the shift. Shift-mode timing takes both resets as
-constants.
+``core_rst_n``, ``apb_presetn`` and ``por_n`` released; a reset between shifts
+belongs to a test's capture, not to the shift. Shift-mode timing takes the
+resets as constants.
 
 Slice ports
 -----------
@@ -571,7 +616,8 @@ hop to the top is one cycle.
      - out
      - 1, 152
      - south
-     - metadata, fill and evict-address requests
+     - metadata, fill and evict-address requests, ``md_req_valid`` high for
+       one cycle per request
    * - ``md_rsp_valid``, ``md_rsp_data``
      - in
      - 1, 128
@@ -634,12 +680,18 @@ address, [127:0] metadata entry (zero unless the operation writes one).
 A slice has at most one request outstanding: it sends the next only after the
 answer to the last one has arrived. A slice sends ``FILL`` only when it is ready to
 write every fill row in the cycle it arrives, so ``fill`` has no back-pressure.
+The slice takes an ``md_rsp`` in any cycle after the one in which
+``md_req_valid`` is high, the rows of a ``FILL`` in any cycle after the one in
+which it is sent, and ``evict_done`` in any cycle after the one in which its
+last evict beat is on ``evict_valid``. The top answers a ``LOOKUP`` that hits 6
+cycles after ``md_req_valid`` at the earliest (see the lookup latency below),
+and the others later.
 
 An evict packet is 17 beats on ``evict``: a header with the tile-pair address in
-[21:0] and zeros above, then rows 0 to 15. A beat is taken on a rising edge with
-``evict_valid`` high if the slice saw ``evict_ready`` high in the cycle before it
-was put into the slice's output register; the top keeps room for every beat
-launched that way. The top packs the rows into the twelve L2 words and pulses
+[21:0] and zeros above, then rows 0 to 15. A beat on ``evict_valid`` is taken
+if ``evict_ready`` was high two cycles before the beat appears there, since the
+slice launches a beat only while its input register shows ``evict_ready``
+high. The top keeps room for every beat launched that way. The top packs the rows into the twelve L2 words and pulses
 ``evict_done`` once L2 has taken the last one.
 
 Order of a miss. A slice that must drop tile pair ``V`` to make room for tile
@@ -656,8 +708,11 @@ pointer, and a core reset sets it to slot 0.
 
 Configuration. ``cfg_zfunc`` and ``cfg_zwrite`` must stay the same while
 quad-pairs are in flight; software changes ``ZCFG`` only while ``ENABLE`` is
-clear and the slices are idle. ``cfg_clear_depth`` is taken when a tile pair is
-installed. A slice writes a row back, and marks its tile pair dirty, only when
+clear and the slices are idle. ``CLEAR_DEPTH`` can be written at any time. A
+slice takes ``cfg_clear_depth`` once when an install starts and uses that value
+for the whole tile pair, so a write in flight gives either the old or the new
+value, never a mix. A change also reaches every tile pair in clear form that
+the unit does not hold at the time. A slice writes a row back, and marks its tile pair dirty, only when
 ``ZWRITE`` is set and some sample passed. Bits [127:116] of ``md_rsp_data`` are
 not read by the slice, and answers that arrive while a slice waits for none are
 ignored.
@@ -666,7 +721,9 @@ Flush-status chain. ``flush_out`` of slice ``s`` is ``flush_in`` of slice
 ``s+1``; slice 0's ``flush_in`` comes from the top and slice 3's ``flush_out``
 goes back to it. A slice that sees ``flush_in`` high stops taking quad-pairs,
 finishes those it holds, writes back and drops every tile pair as in a miss, and
-then sets ``flush_out``. It holds ``flush_out`` while ``flush_in`` stays high.
+then sets ``flush_out``. Once raised, ``flush_in`` stays high until
+``flush_out`` rises; the top holds slice 0's ``flush_in`` until its flush is
+done. The slice holds ``flush_out`` while ``flush_in`` stays high.
 If ``flush_in`` falls in cycle c, ``flush_out`` is low from cycle c+2 and the
 slice takes quad-pairs again from cycle c+3. Up to two quad-pairs can still be
 taken in the two cycles after ``flush_in`` rises; they finish before the flush
