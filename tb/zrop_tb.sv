@@ -1352,9 +1352,10 @@ module zrop_tb;
   task automatic flush_window();
     logic [255:0] meta;
 
-    // ZFUNC always with ZWRITE, fixed L2 latency, and the tile pair raw in L2
     if (case_uses(WINDOW_TILE_PAIR))
       fail($sformatf("flush window: case %s uses tile pair 0x%0h", case_name, WINDOW_TILE_PAIR));
+
+    // ZFUNC always with ZWRITE, fixed L2 latency, and the tile pair raw in L2
     disable_intake();
     zcfg_value = 32'h17;
     reg_write(REG_ZCFG, zcfg_value);
@@ -1481,10 +1482,11 @@ module zrop_tb;
   endtask
 
   task automatic clear_depth_race();
-    // ZFUNC equal with ZWRITE, the bases of the case, and a fixed L2 latency
     for (int slot = 0; slot < 16; slot++)
       if (case_uses(RACE_TILE_PAIR + slot))
         fail($sformatf("clear depth race: case %s uses tile pair 0x%0h", case_name, RACE_TILE_PAIR + slot));
+
+    // ZFUNC equal with ZWRITE, the bases of the case, and a fixed L2 latency
     disable_intake();
     zcfg_value = 32'h12;
     clear_value = 32'(race_depth[0]);
