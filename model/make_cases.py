@@ -458,6 +458,17 @@ def core_reset():
         for slice_index, addrs in enumerate(after):
             case.send_near(slice_index, case.rng.choice(addrs))
     case.end()
+
+    # Steady hits on twelve tile pairs a slice, cut by a core reset at a point
+    # the bench picks, so only the results before it are checked.
+    case.begin()
+    resident = [addrs[:12] for addrs in after]
+    warm_up(case, resident)
+    for _ in range(1000):
+        for slice_index, addrs in enumerate(resident):
+            case.send_near(slice_index, case.rng.choice(addrs))
+    case.end()
+    case.core_reset()
     return case
 
 

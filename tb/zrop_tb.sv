@@ -183,6 +183,7 @@ module zrop_tb;
   int apb_low_cycles = 0;
   int apb_high_cycles = 0;
   bit judged = 1'b0;
+  longint core_fall_cycle = -1;
   bit await_enable = 1'b1;
   bit ready_forbidden = 1'b0;
 
@@ -194,6 +195,8 @@ module zrop_tb;
     end
 
     core_low_cycles <= core_rst_n ? 0 : core_low_cycles + 1;
+    if (!core_rst_n && core_low_cycles == 0)
+      core_fall_cycle <= cycle;
     core_high_cycles <= core_rst_n ? core_high_cycles + 1 : 0;
     if (!core_rst_n && core_low_cycles >= CORE_GRACE)
       judged <= 1'b1;
@@ -524,14 +527,17 @@ module zrop_tb;
         end
       end
 
-      // res_data holds between results, also through a reset, but the
-      // outputs mean nothing before the first reset has acted
-      if (judged && res_valid[s]) begin
+      // res_data holds between results, also through every reset, but the
+      // outputs mean nothing before the first reset has acted. A res_valid
+      // deep in a core reset is an error of its own and sets no new result.
+      if (judged && res_valid[s] && !(core_rst_n == 1'b0 && core_low_cycles >= CORE_GRACE)) begin
         held_result[s] <= res_data[s];
         result_seen[s] <= 1'b1;
       end else if (judged && result_seen[s] && res_data[s] !== held_result[s]) begin
-        fail($sformatf("north%0d_res_data changed from 0x%05h to 0x%05h while north%0d_res_valid is low", s,
-                       held_result[s], res_data[s], s));
+        fail($sformatf("north%0d_res_data changed from 0x%05h to 0x%05h while north%0d_res_valid is low%s", s,
+                       held_result[s], res_data[s], s,
+                       core_fall_cycle >= 0 ? $sformatf(", %0d cycles after core_rst_n last fell",
+                                                        cycle - core_fall_cycle) : ""));
         held_result[s] <= res_data[s];
       end
 
@@ -1148,6 +1154,7 @@ module zrop_tb;
     logic error;
     logic completed;
     longint reads_before;
+    longint steady [SLICES];
     int owed;
     realtime reset_start;
 
@@ -1223,6 +1230,33 @@ module zrop_tb;
     phase_wait(1);
     check_status(32'h0, "after the owed beats were taken");
     phase_finish(1);
+
+    // A second core reset at a random point in steady hits on all four
+    // ports, so that every depth pipeline is full when it comes. The last
+    // result before it must stay on res_data.
+    phase_begin(2);
+    for (int s = 0; s < SLICES; s++)
+      while (send_index[s] < phase_start(2, s) + 64)
+        @(posedge core_clk);
+    repeat (pick(0, 300)) @(posedge core_clk);
+    for (int s = 0; s < SLICES; s++)
+      steady[s] = takes[s];
+    repeat (32) @(posedge core_clk);
+    #(real'(pick(1, 900)) / 1000.0);
+    for (int s = 0; s < SLICES; s++) begin
+      steady[s] = takes[s] - steady[s];
+      if (steady[s] < 32 * lanes / 8 - 1 || send_index[s] >= send_end[s])
+        fail($sformatf("slice %0d took %0d quad-pairs in the 32 cycles before the second core reset, so the reset does not meet steady hits",
+                       s, steady[s]));
+    end
+    $display("second core reset at cycle %0d with %0d/%0d/%0d/%0d quad-pairs taken", cycle,
+             send_index[0] - phase_start(2, 0), send_index[1] - phase_start(2, 1),
+             send_index[2] - phase_start(2, 2), send_index[3] - phase_start(2, 3));
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    repeat (4) @(posedge apb_pclk);
+    wait_core_running();
+    reg_check(REG_CTRL, 32'h0);
+    repeat (100) @(posedge core_clk);
   endtask
 
   logic [11:0] copy_reg [4] = '{REG_ZCFG, REG_CLEAR_DEPTH, REG_MD_BASE, REG_RAW_BASE};
