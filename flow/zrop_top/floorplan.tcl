@@ -134,11 +134,28 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set members [dict create]
+
+# Slice 0's flush_in is at the slice's west edge, 365 um from the cache's
+# flush logic. The register that drives it joins slice 0's port fence, so the
+# long wire lies before it inside the top's own cycle, and the hop into the
+# slice keeps the budget that the slice's views ask.
+set fence_joins [dict create u_md_cache.flush_request {gen_port[0].}]
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     continue
   }
   set name [string map {\\ "" / .} [$inst getName]]
+  set joined 0
+  dict for {prefix fence} $fence_joins {
+    if { [string equal -length [string length $prefix] $prefix $name] } {
+      dict lappend members $fence $inst
+      set joined 1
+    }
+  }
+  if { $joined } {
+    continue
+  }
   foreach prefix [dict keys $fences] {
     if { [string equal -length [string length $prefix] $prefix $name] } {
       dict lappend members $prefix $inst
@@ -184,7 +201,7 @@ place_pin -pin_name core_clk -layer M5 -location [list $middle 0.0] \
   -pin_size {0.024 0.144} -force_to_die_boundary
 place_ports_along [ports_matching {l2_rd_*}] south \
   [expr { $middle - 170 }] [expr { $middle - 45 }]
-place_ports_along [ports_matching {apb_* core_rst_n test_mode scan_en scan_in*}] south \
+place_ports_along [ports_matching {apb_* core_rst_n por_n test_mode scan_en scan_in*}] south \
   [expr { $middle - 45 }] [expr { $middle - 1 }]
 place_ports_along [ports_matching {scan_out*}] south \
   [expr { $middle + 1 }] [expr { $middle + 12 }]
