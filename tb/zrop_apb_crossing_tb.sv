@@ -12,10 +12,7 @@ module zrop_apb_crossing_tb;
   localparam int CORE_GRACE = 6;
   localparam int APB_TIMEOUT = 40;
   localparam real RESET_MIN_NS = 50.0;
-
-  // An answer already crossing when the reset falls may still end the
-  // write with OKAY, as in the top bench's reset sweep.
-  localparam real ANSWER_NS = 45.0;
+  localparam real APB_PERIOD_NS = 10.0;
 
   // Clocks
 
@@ -62,6 +59,7 @@ module zrop_apb_crossing_tb;
   int errors = 0;
   int point = 0;
   int failed_points = 0;
+  int failed_splits = 0;
   int split_points = 0;
   real point_delay = 0.0;
   real point_length = 0.0;
@@ -119,6 +117,7 @@ module zrop_apb_crossing_tb;
 
   // APB master
 
+  realtime started_at;
   realtime done_at;
 
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -138,6 +137,8 @@ module zrop_apb_crossing_tb;
     apb_penable <= 1'b1;
     while (!completed && waited < APB_TIMEOUT) begin
       @(posedge apb_pclk);
+      if (waited == 0)
+        started_at = $realtime;
       if (apb_pready) begin
         rdata = apb_prdata;
         error = apb_pslverr;
@@ -202,16 +203,17 @@ module zrop_apb_crossing_tb;
 
   // One point: CTRL.ENABLE is written while the core is running, and the core
   // reset falls delay_ns after the apb_pclk edge that starts the setup phase.
-  // Afterwards ENABLE stays low until software sets it, and every write that
-  // completes without an error is read back.
+  // The write's outcome follows from the edge at which its access starts (the
+  // first with apb_psel and apb_penable high): OKAY two or more cycles before
+  // the fall, either outcome in the last two, apb_pslverr from the first edge
+  // after it. Afterwards ENABLE stays low until software sets it, and every
+  // write that completes without an error is read back.
   task automatic sweep_point(input real delay_ns, input real length_ns);
     logic [31:0] rdata;
     logic [31:0] zcfg;
     logic error;
     logic completed;
-    bit pending;
     realtime fall_at;
-    realtime rise_at;
     cold_reset(RESET_MIN_NS);
     point_errors = 0;
     point_delay = delay_ns;
@@ -228,27 +230,28 @@ module zrop_apb_crossing_tb;
       apb_access(1'b1, REG_CTRL, 32'h1, rdata, error, completed);
       begin
         #(10.0 + delay_ns);
-        pending = apb_psel && apb_penable && !apb_pready;
         split_armed = 1'b1;
         fall_at = $realtime;
         await_enable = 1'b1;
         core_rst_n = 1'b0;
         #(length_ns);
         core_rst_n = 1'b1;
-        rise_at = $realtime;
         split_armed = 1'b0;
       end
     join
 
-    // the write that waited
+    // the write at the reset
     if (!completed)
       fail("the CTRL write got no apb_pready");
-    else if (pending && !error && done_at > fall_at + ANSWER_NS)
-      fail($sformatf("the CTRL write pending at the core reset ended without apb_pslverr %0.1f ns after core_rst_n fell",
+    else if (started_at > fall_at && !error)
+      fail($sformatf("the CTRL write that started %0.1f ns after core_rst_n fell ended without apb_pslverr",
+                     started_at - fall_at));
+    else if (error && done_at - fall_at > 5 * APB_PERIOD_NS)
+      fail($sformatf("the CTRL write ended with apb_pslverr %0.1f ns after core_rst_n fell, so its request stood past the fourth apb_pclk edge",
                      done_at - fall_at));
-    else if (pending && done_at > rise_at)
-      fail($sformatf("the CTRL write pending at the core reset ended %0.1f ns after the core left reset",
-                     done_at - rise_at));
+    else if (fall_at - started_at > 2 * APB_PERIOD_NS && error)
+      fail($sformatf("the CTRL write that started %0.1f ns before core_rst_n fell ended with apb_pslverr",
+                     fall_at - started_at));
 
     // ENABLE stays low, and software's writes are in force
     wait_core_running();
@@ -268,8 +271,10 @@ module zrop_apb_crossing_tb;
     if (enable !== 1'b0)
       fail("enable is high after CTRL.ENABLE was written 0");
 
-    if (point_errors != 0)
+    if (point_errors != 0) begin
       failed_points++;
+      failed_splits += int'(point_split);
+    end
     point++;
   endtask
 
@@ -290,7 +295,8 @@ module zrop_apb_crossing_tb;
       for (real delay = -10.0; delay < 50.0; delay += 0.61)
         sweep_point(delay, lengths[l]);
 
-    $display("CROSSING %0d points, %0d with a split capture, %0d failed", point, split_points, failed_points);
+    $display("CROSSING %0d points, %0d with a split capture, %0d failed (%0d with a split capture)", point,
+             split_points, failed_points, failed_splits);
     if (split_points == 0)
       fail("no core reset fell while a write waited, so no split capture was made");
     if (errors == 0)
