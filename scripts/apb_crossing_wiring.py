@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the register crossing of zrop_top as a bench include: its reset
-synchronizers, synchronizers and register block, the top-level flops that
-feed them, and the declarations of the nets between them."""
+"""Writes the register crossing of zrop_top as a bench include. It holds the
+register block, the synchronizers and top-level flops that drive its inputs,
+back to the ports, and the declarations of their nets."""
 
 import os
 import re

@@ -190,7 +190,7 @@ module zrop_apb_crossing_tb;
 
   // Resets
 
-  task automatic cold_reset(input real length_ns);
+  task automatic reset_both(input real length_ns);
     await_enable = 1'b1;
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
@@ -201,20 +201,22 @@ module zrop_apb_crossing_tb;
     wait_core_running();
   endtask
 
-  // One point: CTRL.ENABLE is written while the core is running, and the core
+  // One point. Software writes CTRL.ENABLE while the core runs, and the core
   // reset falls delay_ns after the apb_pclk edge that starts the setup phase.
-  // The write's outcome follows from the edge at which its access starts (the
-  // first with apb_psel and apb_penable high): OKAY two or more cycles before
-  // the fall, either outcome in the last two, apb_pslverr from the first edge
-  // after it. Afterwards ENABLE stays low until software sets it, and every
-  // write that completes without an error is read back.
+  // The write's outcome follows from the edge at which its access starts, the
+  // first with apb_psel and apb_penable high. It completes with OKAY when that
+  // edge lies two or more cycles before the fall, may end either way in the
+  // last two, and ends with apb_pslverr from the first edge after the fall.
+  // Afterwards ENABLE stays low until software sets it, and every write that
+  // completes without an error reads back.
   task automatic sweep_point(input real delay_ns, input real length_ns);
     logic [31:0] rdata;
     logic [31:0] zcfg;
     logic error;
     logic completed;
     realtime fall_at;
-    cold_reset(RESET_MIN_NS);
+
+    reset_both(RESET_MIN_NS);
     point_errors = 0;
     point_delay = delay_ns;
     point_length = length_ns;
@@ -290,7 +292,7 @@ module zrop_apb_crossing_tb;
   end
 
   initial begin
-    cold_reset(100.0);
+    reset_both(100.0);
     foreach (lengths[l])
       for (real delay = -10.0; delay < 50.0; delay += 0.61)
         sweep_point(delay, lengths[l]);
