@@ -21,7 +21,7 @@ ci_step = if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo "pass $(1)" >> $(CI_O
 
 # The function checks run beside the flow, two signoff runs of CI_JOBS
 # threads next to one flow run of NUM_CORES threads.
-ci-steps: ci-lock ci-markers ci-top-function ci-slice-function ci-flow ci-lanes
+ci-steps: ci-lock ci-markers ci-top-function ci-slice-function ci-flow ci-lanes ci-apb-crossing
 
 .PHONY: ci-lock ci-markers ci-top-function ci-slice-function ci-flow
 ci-lock:
@@ -59,3 +59,9 @@ ci-flow:
 ci-lanes:
 	@$(call ci_step,lanes4,$(MAKE) --no-print-directory lanes LANES_OUT=$(CI_OUT)/lanes LANES_JOBS=2)
 	@$(call ci_step,lanes4_check_catches_faults,$(MAKE) --no-print-directory lanes-selftest LANES_OUT=$(CI_OUT)/lanes LANES_JOBS=2)
+
+# Register crossing at a core reset (mk/apb_crossing.mk), and its self-test
+.PHONY: ci-apb-crossing
+ci-apb-crossing:
+	@$(call ci_step,apb_crossing,CROSSING_JOBS=2 $(MAKE) --no-print-directory apb-crossing APB_CROSSING_OUT=$(CI_OUT)/apb_crossing)
+	@$(call ci_step,apb_crossing_check_catches_faults,CROSSING_JOBS=2 $(MAKE) --no-print-directory apb-crossing-selftest APB_CROSSING_OUT=$(CI_OUT)/apb_crossing)
