@@ -19,3 +19,13 @@ signoff:
 	  grep -h '^SIGNOFF' $(BUILD)/signoff_slice_signoff.log $(BUILD)/signoff_top_signoff.log; \
 	  failed=$$(grep -c '^FAIL ' $(SIGNOFF_LOG)); \
 	  echo "$$failed failed"; test $$failed -eq 0
+
+# Feed points of the top's grid under its bumps (plan, "Power"), written from
+# the top's floorplan into the sign-off configuration
+TOP_PDN_DB = $(BUILD)/zrop_top/results/asap7/zrop_top/base/2_4_floorplan_pdn.odb
+
+.PHONY: bump-sources
+bump-sources:
+	@test -f $(TOP_PDN_DB) || { echo "bump-sources: FAIL, $(TOP_PDN_DB) not built (make top-pdn)"; exit 1; }
+	BUMP_DB=$(TOP_PDN_DB) BUMP_OUT=signoff/zrop_top_bumps.toml BUMP_PITCH=50 BUMP_WIDTH=16 BUMP_STEP=2 \
+	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl

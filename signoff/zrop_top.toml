@@ -1,4 +1,4 @@
-include = "signoff/zrop_top.limits.toml"
+include = ["signoff/zrop_top.limits.toml", "signoff/zrop_top_bumps.toml"]
 design = "designs/zrop_top.json"
 
 [files]
