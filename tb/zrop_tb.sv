@@ -316,6 +316,24 @@ module zrop_tb;
   bit watch_bank = 1'b0;
   int bank_reads [$];
 
+  // Raw eviction hold
+  localparam int HOLD_IDLE = 0;
+  localparam int HOLD_PRIME = 1;
+  localparam int HOLD_TAKE = 2;
+  localparam int HOLD_WAIT = 3;
+  localparam int HOLD_RELEASE = 4;
+  localparam int HOLD_PRIME_CYCLES = 12;
+
+  int hold_budget [2] = '{0, 0};
+  int hold_cycles = 300;
+  int hold_stage = HOLD_IDLE;
+  int hold_left = 0;
+  int hold_round = 0;
+  int hold_victim = 0;
+  int hold_slice = 0;
+  bit hold_word_seen = 1'b0;
+  int hold_rounds [2] = '{0, 0};
+
   function automatic bit l2_chance(input int percent);
     l2_random = xorshift(l2_random);
     return (l2_random % 100) < percent;
@@ -324,6 +342,21 @@ module zrop_tb;
   function automatic int l2_range(input int low, input int high);
     l2_random = xorshift(l2_random);
     return low + int'(l2_random % (high - low + 1));
+  endfunction
+
+  // tile pair whose raw word j lies at addr, or -1
+  function automatic int raw_record(input logic [31:0] addr, input int j);
+    if (addr < raw_base || addr >= raw_base + RAW_WORDS * TILE_PAIRS || (addr - raw_base) % RAW_WORDS != j)
+      return -1;
+    return int'((addr - raw_base) / RAW_WORDS);
+  endfunction
+
+  function automatic int owner_slice(input int tp_addr);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < STREAM_SLOTS; i++)
+        if (int'(stream[s * STREAM_SLOTS + i][31:10]) == tp_addr)
+          return s;
+    return -1;
   endfunction
 
   function automatic string l2_place(input logic [31:0] addr);
@@ -432,6 +465,68 @@ module zrop_tb;
       l2_wr_ready <= core_rst_n && !wr_hold && !wr_low;
     end else begin
       l2_wr_ready <= core_rst_n && !wr_hold && l2_chance(wr_ready_percent);
+    end
+
+    // Raw eviction hold. After word 9 of a record, L2 pauses long enough for
+    // the packer to queue word 11 behind word 10, takes word 10 alone and then
+    // holds word 11, so that an early evict_done lets the miss run on.
+    begin
+      automatic int stage = hold_stage;
+      automatic bit wr_take = l2_wr_valid && l2_wr_ready;
+      if (!core_rst_n) begin
+        stage = HOLD_IDLE;
+      end else begin
+        case (hold_stage)
+          HOLD_IDLE:
+            if (wr_take && raw_record(l2_wr_addr, 9) >= 0) begin
+              automatic int victim = raw_record(l2_wr_addr, 9);
+              automatic int owner = owner_slice(victim);
+              if (owner >= 0 && hold_budget[owner / 2] > 0) begin
+                hold_victim <= victim;
+                hold_slice <= owner;
+                hold_left <= HOLD_PRIME_CYCLES;
+                hold_word_seen <= 1'b0;
+                stage = HOLD_PRIME;
+              end
+            end
+          HOLD_PRIME:
+            if (hold_left == 0)
+              stage = HOLD_TAKE;
+            else
+              hold_left <= hold_left - 1;
+          HOLD_TAKE:
+            if (wr_take && raw_record(l2_wr_addr, 10) == hold_victim) begin
+              hold_left <= hold_cycles;
+              hold_round <= hold_round + 1;
+              stage = HOLD_WAIT;
+            end
+          HOLD_WAIT: begin
+            // Word 11 missed the queue behind word 10 when another write
+            // took the place, so there is nothing to hold.
+            if (l2_wr_valid && raw_record(l2_wr_addr, 11) == hold_victim)
+              hold_word_seen <= 1'b1;
+            else if (!hold_word_seen)
+              stage = HOLD_RELEASE;
+            if (hold_left == 0)
+              stage = HOLD_RELEASE;
+            else
+              hold_left <= hold_left - 1;
+          end
+          default:
+            if (wr_take && raw_record(l2_wr_addr, 11) == hold_victim) begin
+              if (hold_word_seen) begin
+                hold_rounds[hold_slice / 2] <= hold_rounds[hold_slice / 2] + 1;
+                hold_budget[hold_slice / 2] <= hold_budget[hold_slice / 2] - 1;
+              end
+              stage = HOLD_IDLE;
+            end
+        endcase
+      end
+      hold_stage <= stage;
+      if (stage == HOLD_PRIME || stage == HOLD_WAIT)
+        l2_wr_ready <= 1'b0;
+      else if (stage == HOLD_TAKE)
+        l2_wr_ready <= 1'b1;
     end
   end
 
@@ -573,6 +668,44 @@ module zrop_tb;
         qp_data[s] <= {5{north_random}};
       end
       send_index[s] <= next;
+    end
+  end
+
+  // Miss order behind a raw eviction. While L2 holds the last word of a
+  // slice's victim, the slice has drained its pipeline and waits for
+  // evict_done, so its next result and the reads of the missing tile pair
+  // must wait too.
+  int judged_round = 0;
+  int missing_tile_pair = -1;
+  bit result_reported = 1'b0;
+  bit read_reported = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (hold_stage == HOLD_WAIT || hold_stage == HOLD_RELEASE) begin
+      automatic int s = hold_slice;
+      if (judged_round != hold_round) begin
+        judged_round = hold_round;
+        result_reported = 1'b0;
+        read_reported = 1'b0;
+        missing_tile_pair = -1;
+        if (result_index[s] < send_index[s])
+          missing_tile_pair = int'(stream[s * STREAM_SLOTS + result_index[s]][31:10]);
+      end
+
+      if (res_valid[s] && !result_reported) begin
+        result_reported = 1'b1;
+        fail($sformatf("north%0d_res_valid for %s while L2 still holds %s", s, describe_qp(s, result_index[s]),
+                       l2_place(raw_base + RAW_WORDS * hold_victim + 11)));
+      end
+
+      if (l2_rd_req_valid && missing_tile_pair >= 0 && !read_reported
+          && (l2_rd_req_addr == md_base + missing_tile_pair
+              || (l2_rd_req_addr >= raw_base + RAW_WORDS * missing_tile_pair
+                  && l2_rd_req_addr < raw_base + RAW_WORDS * (missing_tile_pair + 1)))) begin
+        read_reported = 1'b1;
+        fail($sformatf("l2_rd_req_addr %s for slice %0d's missing tile pair while L2 still holds %s",
+                       l2_place(l2_rd_req_addr), s, l2_place(raw_base + RAW_WORDS * hold_victim + 11)));
+      end
     end
   end
 
@@ -1474,8 +1607,16 @@ module zrop_tb;
   task automatic test_backpressure();
     l2_congested();
     bubble_percent = 20;
+    hold_budget = '{12, 12};
     phase_begin(0);
     phase_wait(0, 250000);
+    hold_budget = '{0, 0};
+    $display("word 11 of a raw victim held for %0d cycles: %0d rounds in the west half, %0d in the east",
+             hold_cycles, hold_rounds[0], hold_rounds[1]);
+    for (int half = 0; half < 2; half++)
+      if (hold_rounds[half] < 8)
+        fail($sformatf("only %0d raw evictions of slices %0d and %0d had word 11 held, expected at least 8",
+                       hold_rounds[half], 2 * half, 2 * half + 1));
     wr_stretch = 1'b0;
     wr_ready_percent = 50;
     phase_finish(0);
