@@ -511,7 +511,17 @@ def reset_sweep():
     case.end()
     case.core_reset()
 
-    case.begin(flush=True, force_config=True)
+    # A cold reset cuts this phase while L2 owes reads. The next phase goes
+    # back to the first compare function and clear depth, so a core copy that
+    # keeps this phase's value shows in its results.
+    case.begin(zfunc=1, clear_depth=0x654321)
+    for addrs in owned:
+        case.place_mix(addrs)
+    traffic(500)
+    case.end()
+    case.core_reset()
+
+    case.begin(flush=True, force_config=True, zfunc=3, clear_depth=0x123456)
     for addrs in owned:
         case.place_mix(addrs)
     traffic(150)

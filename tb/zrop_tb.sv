@@ -290,6 +290,7 @@ module zrop_tb;
   int latency_min = 6;
   int latency_max = 16;
   bit rsp_hold = 1'b0;
+  int rsp_allowed = 0;
   bit rd_hold = 1'b0;
   int wr_ready_percent = 100;
   bit wr_stretch = 1'b0;
@@ -437,6 +438,8 @@ module zrop_tb;
     if (l2_rd_rsp_valid && l2_rd_rsp_ready) begin
       void'(beat_data.pop_front());
       void'(beat_due.pop_front());
+      if (rsp_hold && rsp_allowed > 0)
+        rsp_allowed--;
     end
     if (beat_data.size() > MAX_OUTSTANDING)
       fail($sformatf("%0d L2 reads outstanding, at most %0d allowed", beat_data.size(), MAX_OUTSTANDING));
@@ -445,7 +448,8 @@ module zrop_tb;
 
     if (l2_rd_rsp_valid && !l2_rd_rsp_ready) begin
       l2_rd_rsp_valid <= 1'b1;
-    end else if (beat_data.size() != 0 && beat_due[0] <= cycle && !rsp_hold && !l2_chance(rsp_gap_percent)) begin
+    end else if (beat_data.size() != 0 && beat_due[0] <= cycle && (!rsp_hold || rsp_allowed > 0)
+                 && !l2_chance(rsp_gap_percent)) begin
       l2_rd_rsp_valid <= 1'b1;
       l2_rd_rsp_data <= beat_data[0];
     end else begin
@@ -1493,6 +1497,8 @@ module zrop_tb;
     realtime started;
     real duration;
     int points = 0;
+    int owed;
+    longint reads_before;
     logic [11:0] swept [3] = '{REG_MD_BASE, REG_RAW_BASE, REG_CLEAR_DEPTH};
 
     // APB reset alone in traffic
@@ -1578,8 +1584,37 @@ module zrop_tb;
     end
     $display("reset sweep: %0d points", points);
 
-    // the unit works afterwards
-    run_phase(3);
+    // Cold reset in traffic while L2 owes reads. L2 answers them all after
+    // the reset, some before software sets the unit up again and the rest
+    // after its first new request, and the unit must drop every one.
+    phase_begin(3);
+    repeat (pick(200, 900)) @(posedge core_clk);
+    rsp_hold = 1'b1;
+    repeat (100) @(posedge core_clk);
+    owed = beat_data.size();
+    if (owed == 0)
+      fail("no L2 read outstanding when the cold reset starts");
+    $display("cold reset with %0d L2 reads owed, which L2 answers after it", owed);
+    #(real'(pick(1, 900)) / 1000.0);
+    pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+    repeat (4) @(posedge apb_pclk);
+    wait_core_running();
+    check_status(32'h4, "after the cold reset with L2 reads owed");
+    repeat (pick(1, 60)) @(posedge core_clk);
+
+    rsp_allowed = owed / 2;
+    while (beat_data.size() > owed - owed / 2)
+      @(posedge core_clk);
+    reads_before = reads_taken;
+    phase_begin(4);
+    while (reads_taken == reads_before)
+      @(posedge core_clk);
+    repeat (pick(1, 40)) @(posedge core_clk);
+    rsp_hold = 1'b0;
+    rsp_allowed = 0;
+    phase_wait(4);
+    check_status(32'h0, "after L2 answered the reads owed at the cold reset");
+    phase_finish(4);
   endtask
 
   task automatic test_raw_miss();
