@@ -494,7 +494,7 @@ def reset_sweep():
             for slice_index, addrs in enumerate(owned):
                 case.send_near(slice_index, case.rng.choice(addrs))
 
-    # APB reset alone, then core reset alone, then cold reset
+    # APB reset alone, then core reset alone, then the power-on reset
     case.begin(flush=True)
     traffic(500)
     case.end()
@@ -511,9 +511,9 @@ def reset_sweep():
     case.end()
     case.core_reset()
 
-    # A cold reset cuts this phase while L2 owes reads. The next phase goes
-    # back to the first compare function and clear depth, so a core copy that
-    # keeps this phase's value shows in its results.
+    # Both resets together cut this phase while L2 owes reads. The next
+    # phase goes back to the first compare function and clear depth, so a
+    # core copy that keeps this phase's value shows in its results.
     case.begin(zfunc=1, clear_depth=0x654321)
     for addrs in owned:
         case.place_mix(addrs)

@@ -1503,6 +1503,7 @@ module zrop_tb;
     int points = 0;
     int owed;
     longint reads_before;
+    longint started_cycle;
     logic [11:0] swept [3] = '{REG_MD_BASE, REG_RAW_BASE, REG_CLEAR_DEPTH};
 
     // APB reset alone in traffic
@@ -1589,22 +1590,23 @@ module zrop_tb;
     end
     $display("reset sweep: %0d points", points);
 
-    // Cold reset in traffic while L2 owes reads. L2 answers them all after
-    // the reset, some before software sets the unit up again and the rest
-    // after its first new request, and the unit must drop every one.
+    // Both resets together in traffic while L2 owes reads, with por_n high.
+    // L2 answers them all afterwards, some before software sets the unit up
+    // again and the rest after its first new request, and the unit must drop
+    // every one.
     phase_begin(3);
     repeat (pick(200, 900)) @(posedge core_clk);
     rsp_hold = 1'b1;
     repeat (100) @(posedge core_clk);
     owed = beat_data.size();
     if (owed == 0)
-      fail("no L2 read outstanding when the cold reset starts");
-    $display("cold reset with %0d L2 reads owed, which L2 answers after it", owed);
+      fail("no L2 read outstanding when both resets start");
+    $display("core and APB resets together with %0d L2 reads owed, which L2 answers after them", owed);
     #(real'(pick(1, 900)) / 1000.0);
     pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
     repeat (4) @(posedge apb_pclk);
     wait_core_running();
-    check_status(32'h4, "after the cold reset with L2 reads owed");
+    check_status(32'h4, "after both resets with L2 reads owed");
     repeat (pick(1, 60)) @(posedge core_clk);
 
     rsp_allowed = owed / 2;
@@ -1612,13 +1614,16 @@ module zrop_tb;
       @(posedge core_clk);
     reads_before = reads_taken;
     phase_begin(4);
-    while (reads_taken == reads_before)
+    started_cycle = cycle;
+    while (reads_taken == reads_before && cycle - started_cycle < 2000)
       @(posedge core_clk);
+    if (reads_taken == reads_before)
+      fail("no L2 read request in 2000 cycles of traffic after both resets");
     repeat (pick(1, 40)) @(posedge core_clk);
     rsp_hold = 1'b0;
     rsp_allowed = 0;
     phase_wait(4);
-    check_status(32'h0, "after L2 answered the reads owed at the cold reset");
+    check_status(32'h0, "after L2 answered the reads owed at both resets");
     phase_finish(4);
   endtask
 
