@@ -484,7 +484,7 @@ module zrop_tb;
       end else begin
         case (hold_stage)
           HOLD_IDLE:
-            if (wr_take && raw_record(l2_wr_addr, 9) >= 0) begin
+            if (wr_take && hold_budget[0] + hold_budget[1] > 0 && raw_record(l2_wr_addr, 9) >= 0) begin
               automatic int victim = raw_record(l2_wr_addr, 9);
               automatic int owner = owner_slice(victim);
               if (owner >= 0 && hold_budget[owner / 2] > 0) begin
