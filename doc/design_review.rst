@@ -58,8 +58,8 @@ Findings on the plan
        cleared by the same reset reads zero afterwards, and the first old beat
        is installed as new metadata.
      - high
-     - The due beats are counted by a counter that only a cold reset clears,
-       and they are dropped after the reset.
+     - The due beats are counted by a counter that only the power-on reset
+       clears, and they are dropped after the reset.
      - ``test=core_reset`` with fills outstanding (passes at fd0a567)
    * - R5
      - A core reset alone clears the core copies of the L2 bases, software
@@ -202,11 +202,10 @@ design was reviewed again. The change is listed as C1.
        count of due beats, so beats that L2 still owes look like answers to
        new requests.
      - high
-     - Open. The Integration notes require that L2's read channel owes
-       nothing at a cold reset. A proper fix needs a power-on reset that also
-       resets L2's read channel, which is a new port.
-     - none while open; ``test=reset_sweep`` applies a cold reset only with
-       nothing owed (passes at fd0a567)
+     - A power-on reset input (``por_n``), which the chip asserts only while
+       L2's read channel is reset too, alone clears the count. The core and
+       APB resets, alone or together, leave it counting.
+     - as P6
    * - S3
      - Flush and frame clear are undefined for the metadata cache, so dirty
        entries can stay in the top after a flush and a clear in L2 is then
@@ -367,6 +366,72 @@ check that settles it.
      - low
      - none
      - the SDC derates the SRAM instances by 10%
+
+Repairs after the first layouts
+-------------------------------
+
+These faults were found in the RTL after both levels had been laid out, by
+working cases through the specification. Each was mended at its cause, and
+each has a bench check that fails on the RTL before the mend and passes after
+it. The port ``por_n`` (P6) changed the architecture and was reviewed as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A quad-pair is taken in the cycle after a slice's ``flush_in`` rises,
+       while the registered ``qp_ready`` is still high. The write-back starts
+       on the same edge, so the quad-pair's depth goes into a slot that the
+       flush has already dropped, and a miss taken there is served after the
+       flush.
+     - high
+     - the write-back waits for no quad-pair to be taken on its start edge
+     - ``test=frame``, a quad-pair (hit, then miss) taken in each of the last three cycles before north0 stops for a flush (fails at 4eab1d1 at four and eight lanes, passes at 1df7659)
+   * - P2
+     - ``CLEAR_DEPTH`` is written while a tile pair in clear form is being
+       installed. Its rows get the old or the new depth by row, and the next
+       flush writes it back raw.
+     - medium
+     - the decompressor takes the clear depth once when the install starts
+     - ``test=apb_reset``, ``CLEAR_DEPTH`` written 0 to 30 cycles after a clear tile pair is taken (fails at 4eab1d1, passes at 1df7659)
+   * - P3
+     - L2 holds ``l2_wr_ready`` low with word 11 of a raw eviction queued
+       behind word 10. The packer pulses ``evict_done`` when word 10 leaves,
+       and the slice's miss goes on before L2 has the whole record.
+     - medium
+     - each packer counts its words in the write queue and pulses
+       ``evict_done`` when the last one leaves
+     - ``test=backpressure``, word 11 of a raw eviction held 300 cycles in each packer half (fails at 4eab1d1, passes at 1df7659)
+   * - P4
+     - A core reset at eight lanes loads the depth test's result registers
+       from the T stage on its first edge, so ``res_data`` changes without
+       ``res_valid``.
+     - low
+     - the result registers do not load while the slice's reset is low
+     - ``test=core_reset``, a core reset during steady hits (fails at 4eab1d1 at eight lanes, passes at 1df7659)
+   * - P5
+     - ``core_rst_n`` falls near an ``apb_pclk`` edge. The APB side's flops
+       read the asynchronously cleared output of its reset synchronizer
+       directly, so the request flop can stay high while the state ends the
+       access with an error. The core then takes the stale write after its
+       reset and the next write completes without being taken.
+     - high
+     - the APB side reads the core's reset state through a two-flop
+       synchronizer, and the reset crossing is narrowed to the reset
+       synchronizers
+     - ``make apb-crossing``, the register crossing bench with the request flop missing the first edge, 396 reset points (fails at 4eab1d1, passes at 1df7659); sign-off's crossings on the new layout not yet run
+   * - P6
+     - Both resets are asserted while L2 owes read beats (S2). The count of
+       due beats is cleared, and the first owed beat answers a new request.
+     - high
+     - a power-on reset input ``por_n`` alone clears the count
+     - ``test=reset_sweep``, both resets with L2 reads owed (fails at 4eab1d1, passes at 1df7659)
 
 Equivalent mutants
 ------------------
