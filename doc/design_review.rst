@@ -437,10 +437,12 @@ Equivalent mutants
 ------------------
 
 Sign-off's mutant check runs the bench against single-bit mutants of the RTL.
-Three of the mutants it draws can survive the bench, and none of them can be
-killed by a test, because no input sequence at the slice's ports tells them
-from the design. We prove each one equivalent with SymbiYosys (k-induction,
-``smtbmc yices``), run by ``tests/cases/mutant_equiv.sh OUT_DIR``. A proof
+Five of the mutants it draws can survive the bench, and none of them can be
+killed by a test, because no input sequence at the ports tells them from the
+design. For the mutant of the power-on reset's synchronizer this holds for
+the inputs that the Interface allows. We prove each one equivalent with
+SymbiYosys (k-induction, ``smtbmc yices``), run by
+``tests/cases/mutant_equiv.sh OUT_DIR``. A proof
 needs invariants to be inductive, and each proof states them as assertions of
 its own, so they are proved along with it and never assumed. Each proof also
 has a self-test: a mutant of the same logic that does change an output, which
@@ -472,6 +474,16 @@ bounded model checking from reset must catch.
      - the top's draw (mutant 109 of "control", in ``u_slice3``)
      - passes in 8 s
      - counterexample at step 47
+   * - ``zrop_depth_test.sv:161``
+     - ``p2_valid`` stuck at 1 in the pipeline's load of ``stored_row``
+     - the slice's draw (mutant 8 of "all")
+     - passes in 59 s at eight lanes, 91 s at four
+     - counterexample at step 9 at eight lanes, 17 at four
+   * - ``zrop_reset_sync.sv:12``
+     - ``stage1`` never reset in ``u_por_sync``, the synchronizer of ``por_n``
+     - the top's draw (mutant 22 of "all")
+     - passes in 2 s
+     - counterexample at step 5
 
 The survivors are those of ``signoff run signoff/zrop_slice.toml --only
 lock,design,bench,coverage,mutants -j 2`` and the same for the top, on the
@@ -480,9 +492,20 @@ working tree of 4aacc04 with this bench: the slice caught 29 of 30 and 20 of
 19 of 20. The proofs and self-tests are from one run of the script, which
 took 11 minutes, most of it in the self-tests.
 
-The proofs of 264 and 245 set the design against the mutant from a start of
-zeros, as sign-off's own proofs do. The proof of 195 checks a property of the
-design alone, from any start with the reset asserted in the first cycle.
+The last two survive ``signoff run signoff/zrop_slice.toml --only mutants``
+and the same for the top, on the RTL and bench of the six repairs above, which
+added the power-on reset input. There the slice caught 28 of 30 (the other
+survivor is 195) and 20 of 20 (two others proved equivalent by sign-off), and
+the top 29 of 30 (one other proved equivalent by sign-off) and 20 of 20. The
+proofs and self-tests of these two come from a later run of the script with
+all five, which took 27 minutes beside those checks, most of it in the
+self-tests of 264 and 245.
+
+The proofs of 264, 245 and 161 set the design against the mutant from a start
+of zeros, as sign-off's own proofs do. The proof of 195 checks a property of
+the design alone, from any start with the reset asserted in the first cycle.
+The proof of ``zrop_reset_sync.sv:12`` checks a property of the top with the
+mutant's synchronizer beside it, from any start state.
 
 ``zrop_intake.sv:195``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -587,3 +610,96 @@ The invariants are that every other register is equal in both, that
 ``same_gradients`` equals the compare of the current gradients from step 4
 in the design and from step 5 in the mutant. The self-test never loads
 ``same_gradients``, so an offset-form entry comes out as two planes.
+
+``zrop_depth_test.sv:161``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line is the pipeline's load of the stored row, behind the compressor's
+capture::
+
+    if (capture) begin
+      stored_row <= read_data;
+    end else if (advance && p2_valid) begin
+      stored_row <= forward_row;
+
+The mutant also loads the row on every advance with P2 empty, which at eight
+lanes is every cycle without a capture. No output can see that row. The
+depth lanes read the stored row only through ``write_data`` and ``w_pass``,
+which load only while T is valid, and through ``forward_row``. T is valid
+only after an advance with P2 valid, and that advance loads the same row into
+both, or the capture loads ``read_data`` into both. At four lanes ``advance``
+is the phase, and no advance falls between T's two cycles. ``forward_row``
+takes the stored row only with ``match_leaving``, and a valid P2 had a valid
+P1 at the advance before, which loaded ``match_leaving`` together with T's
+valid bit. So a row that the mutant loads from an empty P2 is replaced before
+a T stage or another load can use it.
+
+The compressor reads the stored row only in its analysis, at step 2 for the
+candidates and at steps 5 to 20 for the row checks. The slice drives the
+capture from the compressor's ``busy`` (``zrop_slice.sv`` line 296), so from
+the first edge of an analysis on both registers take ``read_data``. Only the
+start edge, while ``busy`` is still low, lets the mutant load a pipeline row,
+and steps 0 and 1 overwrite it. While ``evict_ready`` holds a write-back,
+the compressor stays busy and sends ``read_data`` itself, not the stored row.
+
+The proof sets a depth test and a compressor of the design against those of
+the mutant, each compressor reading its own stored row and driving its own
+capture, as in the slice. The valid bits of P1, P2 and T and the pipeline
+step are made from a free issue as ``zrop_slice.sv`` makes them, and every
+other input is free. It compares every output of both depth tests and both
+compressors in every cycle, at eight lanes and at four. The clock gate is
+simulated with its latch, so the proof runs with ``multiclock on``. The
+invariants are that every other register is equal in both, that the stored
+rows are equal while T is valid and while the compressor is busy after step 0
+of an analysis, that a valid P2 with ``match_leaving`` set has T valid, and
+the compressor's step invariants of the proof of 245. The self-test puts the
+pipeline's load ahead of the capture, so at eight lanes the capture never
+takes ``read_data``.
+
+``zrop_reset_sync.sv:12``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line is the synchronizer's asynchronous clear::
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage1 <= 1'b0;
+        stage2 <= 1'b0;
+
+In ``u_por_sync``, the instance that synchronizes ``por_n``, the mutant leaves
+``stage1`` out of the clear, so ``stage1`` reads 1 from the first edge of
+``core_clk`` on. The synchronizer's output then rises one edge after
+``por_n`` does instead of two, and ``power_on_reset`` falls one cycle before
+the design's. It rises with the design's, since ``stage2`` is still cleared.
+``power_on_reset`` only clears the L2 arbiter's count of due read beats
+(``due`` in ``zrop_l2_arb.sv``), so the mutant can differ only if, in that
+one cycle, the count is not 0 or a read request or beat is taken.
+
+Neither can happen with the inputs the Interface allows. The chip asserts
+``por_n`` only at power-on, with ``core_rst_n`` and ``apb_presetn`` low for
+the whole time (section "Clocks and resets"), and ``test_mode`` is 0 in
+functional use (section "Scan and test"). The core reset goes through a
+synchronizer of the same length and then the distribution flop
+``center_rst_n``, so the arbiter leaves reset no earlier than the design's
+``power_on_reset`` falls. In the cycle in question ``l2_rd_req_valid`` and
+``l2_rd_rsp_ready`` are still low from the reset, and the count was cleared
+on the edge before, in both.
+
+The proof runs on the top with the mutant's synchronizer and a copy of the
+``power_on_reset`` flop beside it. The slices, the metadata cache, the
+crossbar, the APB registers, the fill engine, the evict packers and the clock
+gates are cut, so their outputs are free, and the top's lookup latency check
+is left out. It starts from any state, the same in both synchronizers and both
+``power_on_reset`` flops. It assumes the Interface's rules as SVA assumptions:
+``por_n`` low in the first cycle and high for good once it rises,
+``core_rst_n`` and ``apb_presetn`` low whenever ``por_n`` is, and
+``test_mode`` and ``scan_en`` at 0. It asserts that while the two
+``power_on_reset`` flops differ, the count is 0 and no read request or beat
+is taken. The invariants are that each stage of the core reset's synchronizer
+is set only if the same stage of the power-on reset's is, that
+``center_rst_n`` is set only with the second stage of the power-on
+synchronizer, that ``power_on_reset`` is set while that stage is clear, that
+the mutant's stages are set wherever the design's are, and that the mutant's
+``power_on_reset`` is set only with the design's. The self-test never sets
+``stage1``, so the power-on reset never ends and holds the count at 0 while
+the arbiter takes reads.

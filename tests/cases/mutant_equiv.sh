@@ -22,14 +22,15 @@ mutated() {
   cp "$project/rtl/$file" "$out/$name/tree/rtl/$file"
   patch -s -p1 -d "$out/$name/tree" < "$cases/$patch" || { echo "mutant-equiv: $patch does not apply" >&2; return 1; }
   if [ -n "$rename" ]; then
-    sed -i "s/^module $module (/module $rename (/" "$out/$name/tree/rtl/$file"
-    grep -q "^module $rename (" "$out/$name/tree/rtl/$file" || { echo "mutant-equiv: $module not renamed" >&2; return 1; }
+    sed -i -E "s/^module $module( [(#])/module $rename\1/" "$out/$name/tree/rtl/$file"
+    grep -Eq "^module $rename [(#]" "$out/$name/tree/rtl/$file" || { echo "mutant-equiv: $module not renamed" >&2; return 1; }
   fi
   echo "$out/$name/tree/rtl/$file"
 }
 
 # One sby run: NAME MODE DEPTH MULTICLOCK DEFINES TOP SOURCES...
 # The answer is the verdict, the seconds and the first failed assertion, split by |.
+# Registers start at zeros unless any_start is set, which leaves them free.
 run_sby() {
   local name=$1 mode=$2 depth=$3 multiclock=$4 defines=$5 top=$6
   shift 6
@@ -40,7 +41,12 @@ run_sby() {
     printf '[engines]\nsmtbmc yices\n\n'
     printf '[script]\nread_slang %s --top %s %s %s\nprep -top %s\n' "$defines" "$top" "${read_options:-}" "$*" "$top"
     [ -n "${cuts:-}" ] && printf '%s\n' "$cuts"
-    printf 'memory_map\nopt_clean\nsetundef -zero -init\n'
+    printf 'memory_map\nopt_clean\n'
+    if [ -n "${any_start:-}" ]; then
+      printf 'setundef -zero\n'
+    else
+      printf 'setundef -zero -init\n'
+    fi
   } > "$out/$name/$name.sby"
   local start=$SECONDS status=0
   (cd "$out/$name" && timeout "$limit" sby -f "$name.sby" > sby.log 2>&1) || status=$?
@@ -66,6 +72,13 @@ models="$project/tb/zrop_cell_models.sv"
 intake=$project/rtl/zrop_intake.sv
 decomp="$project/rtl/zrop_clock_gate.sv $project/rtl/zrop_row_plane.sv $project/rtl/zrop_tile_decomp.sv"
 comp="$project/rtl/zrop_clock_gate.sv $project/rtl/zrop_row_plane.sv $project/rtl/zrop_tile_comp.sv"
+depth_test="$project/rtl/zrop_depth_lane.sv $project/rtl/zrop_depth_test.sv"
+top_files=$(PROJECT_ROOT=$project "$project/flow/lib/filelist.sh" "$project/rtl/slice.f" "$project/rtl/top.f" | tr '\n' ' ')
+top_cuts=""
+for module in zrop_slice zrop_slice_port zrop_evict_merge zrop_xbar zrop_md_cache zrop_apb_regs \
+              zrop_fill_unpack zrop_evict_pack zrop_clock_gate; do
+  top_cuts="$top_cuts --blackboxed-module $module"
+done
 
 # zrop_intake.sv:195, a property of the design alone. The decompressor's
 # clock gate and fill_mode are cut, so done may come at any time after its rows start.
@@ -98,6 +111,34 @@ case "$result" in
   *) report "FAIL, zrop_tile_comp.sv:245 not proved: $result"; failed=1 ;;
 esac
 
+# zrop_depth_test.sv:161, design against mutant, each with its compressor, at both lane counts
+gate=$(mutated depth_test_161 mutant_depth_test_161.patch zrop_depth_test.sv zrop_depth_test zrop_depth_test_mutant) || failed=1
+for lanes in 8 4; do
+  result=$(run_sby depth_test_161_lanes$lanes prove 4 on "-DINDUCTION_INVARIANTS -G LANES=$lanes" depth_row_check \
+    $models $comp $depth_test "$gate" "$cases/mutant_depth_test_161_check.sv")
+  case "$result" in
+    "DONE (PASS, rc=0)"*) report "zrop_depth_test.sv:161 proved equivalent by k-induction at $lanes lanes ($(detail "$result"))" ;;
+    *) report "FAIL, zrop_depth_test.sv:161 not proved at $lanes lanes: $result"; failed=1 ;;
+  esac
+done
+
+# zrop_reset_sync.sv:12 in u_por_sync, a property of the top beside the mutant's
+# synchronizer, from any start under the Interface's resets. SYNTHESIS leaves
+# out the top's lookup latency check, which would watch the cut modules.
+gate=$(mutated reset_sync_12 mutant_reset_sync_12.patch zrop_reset_sync.sv zrop_reset_sync zrop_reset_sync_mutant) || failed=1
+read_options=$top_cuts
+cuts="cutpoint -blackbox"
+any_start=1
+result=$(run_sby reset_sync_12 prove 2 off "-DINDUCTION_INVARIANTS -DSYNTHESIS" por_reset_check \
+  $project/rtl/models/*.sv $models $top_files "$gate" "$cases/mutant_reset_sync_12_check.sv")
+case "$result" in
+  "DONE (PASS, rc=0)"*) report "zrop_reset_sync.sv:12 (u_por_sync) proved equivalent by k-induction ($(detail "$result"))" ;;
+  *) report "FAIL, zrop_reset_sync.sv:12 (u_por_sync) not proved: $result"; failed=1 ;;
+esac
+read_options=""
+cuts=""
+any_start=""
+
 # Self-tests: a mutant that is not equivalent, on the same logic, must give a
 # counterexample from reset in bounded model checking, with the output checks alone.
 selftest() {
@@ -124,8 +165,24 @@ gate=$(mutated tile_comp_245_bad mutant_tile_comp_245_bad.patch zrop_tile_comp.s
 selftest zrop_tile_comp.sv:245 "$(run_sby tile_comp_245_bad bmc 50 on "" tile_comp_check \
   $models $comp "$gate" "$cases/mutant_tile_comp_245_check.sv")"
 
+gate=$(mutated depth_test_161_bad mutant_depth_test_161_bad.patch zrop_depth_test.sv zrop_depth_test zrop_depth_test_mutant) || failed=1
+for lanes in 8 4; do
+  selftest "zrop_depth_test.sv:161 at $lanes lanes" "$(run_sby depth_test_161_lanes${lanes}_bad bmc 40 on "-G LANES=$lanes" depth_row_check \
+    $models $comp $depth_test "$gate" "$cases/mutant_depth_test_161_check.sv")"
+done
+
+gate=$(mutated reset_sync_12_bad mutant_reset_sync_12_bad.patch zrop_reset_sync.sv zrop_reset_sync zrop_reset_sync_mutant) || failed=1
+read_options=$top_cuts
+cuts="cutpoint -blackbox"
+any_start=1
+selftest "zrop_reset_sync.sv:12 (u_por_sync)" "$(run_sby reset_sync_12_bad bmc 20 off "-DSYNTHESIS" por_reset_check \
+  $project/rtl/models/*.sv $models $top_files "$gate" "$cases/mutant_reset_sync_12_check.sv")"
+read_options=""
+cuts=""
+any_start=""
+
 if [ $failed -ne 0 ]; then
   echo "mutant-equiv: FAIL (logs in $out)"
   exit 1
 fi
-echo "mutant-equiv: PASS, three mutants proved equivalent and three self-tests caught"
+echo "mutant-equiv: PASS, five mutants proved equivalent in six proofs and six self-tests caught"
