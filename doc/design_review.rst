@@ -476,7 +476,8 @@ bounded model checking from reset must catch.
      - counterexample at step 47
    * - ``zrop_depth_test.sv:161``
      - ``p2_valid`` stuck at 1 in the pipeline's load of ``stored_row``
-     - the slice's draw (mutant 8 of "all")
+     - the slice's draw (mutant 8 of "all"); proved by sign-off itself
+       in some runs
      - passes in 59 s at eight lanes, 91 s at four
      - counterexample at step 9 at eight lanes, 17 at four
    * - ``zrop_reset_sync.sv:12``
@@ -496,10 +497,12 @@ The last two survive ``signoff run signoff/zrop_slice.toml --only mutants``
 and the same for the top, on the RTL and bench of the six repairs above, which
 added the power-on reset input. There the slice caught 28 of 30 (the other
 survivor is 195) and 20 of 20 (two others proved equivalent by sign-off), and
-the top 29 of 30 (one other proved equivalent by sign-off) and 20 of 20. The
-proofs and self-tests of these two come from a later run of the script with
-all five, which took 27 minutes beside those checks, most of it in the
-self-tests of 264 and 245.
+the top 29 of 30 (one other proved equivalent by sign-off) and 20 of 20. A
+second run of the slice's check, with ``-j 4`` and nothing beside it, caught
+29 of 30 because sign-off's own proof decided 161, whose time limit it had
+missed in the first. The proofs and self-tests of these two come from a later
+run of the script with all five, which took 27 minutes beside those checks,
+most of it in the self-tests of 264 and 245.
 
 The proofs of 264, 245 and 161 set the design against the mutant from a start
 of zeros, as sign-off's own proofs do. The proof of 195 checks a property of
