@@ -506,7 +506,7 @@ most of it in the self-tests of 264 and 245.
 
 The proofs of 264, 245 and 161 set the design against the mutant from a start
 of zeros, as sign-off's own proofs do. The proof of 195 checks a property of
-the design alone, from any start with the reset asserted in the first cycle.
+the design alone, from a start of zeros with the reset asserted in the first cycle.
 The proof of ``zrop_reset_sync.sv:12`` checks a property of the top with the
 mutant's synchronizer beside it, from any start state.
 
