@@ -464,3 +464,25 @@ detailed routing and sign-off.
      - not routed
      - 2,230 balance cells (T27 2,140)
      - `T29 <t27_top_rebuild.rst>`_
+   * - S16
+     - slice
+     - 05dc262
+     - sign-off (the RTL repairs P1 to P6, rebuilt from synthesis)
+     - +24.4
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 after the ECO's third attempt; sign-off's drc passes
+     - 4,431.0
+     - `S16 <s16_t30_repairs.rst>`_
+   * - T30
+     - top
+     - 05dc262 (the RTL repairs, ``por_n``, the flush register in slice 0's port fence)
+     - detailed route started; global route read -57.72 before repair
+     - -57.72 at global route (+0.04 after the tree's repair)
+     - not read
+     - -2.67 at global route (-4.8 after the tree's repair)
+     - 0
+     - not routed yet
+     - not read
+     - `T30 <s16_t30_repairs.rst>`_

@@ -3,18 +3,18 @@ zrop_slice,bench_lanes,8
 zrop_slice,bench_qp_per_kcycle,4000
 zrop_slice,bench_window_end_ns,4118
 zrop_slice,bench_window_start_ns,2231
-zrop_slice,cell_area_um2,4407.36
+zrop_slice,cell_area_um2,4430.98
 zrop_slice,core_area_um2,11372.1
 zrop_slice,die_area_um2,11634.8
 zrop_slice,excepted_endpoints,8
 zrop_slice,exceptions,5
-zrop_slice,hold_slack_ns,0.001418
+zrop_slice,hold_slack_ns,0.002084
 zrop_slice,period_ns,0.9433
-zrop_slice,power_mw,56.5601
-zrop_slice,setup_slack_ns,0.042829
-zrop_slice,synth_cells,28520
-zrop_slice,timed_endpoints,18708
-zrop_slice,wire_length_um,248235
+zrop_slice,power_mw,56.6802
+zrop_slice,setup_slack_ns,0.024424
+zrop_slice,synth_cells,28473
+zrop_slice,timed_endpoints,18804
+zrop_slice,wire_length_um,249403
 zrop_top,bench_lanes,8
 zrop_top,bench_qp_per_kcycle,4000
 zrop_top,bench_window_end_ns,4118

@@ -1,0 +1,100 @@
+S16 and T30: both levels rebuilt with the RTL repairs
+=====================================================
+
+Six faults of the RTL were mended after T27 (Design review, section "Repairs
+after the first layouts", P1 to P6), and the power-on reset input ``por_n``
+was added to the top. We laid both levels out again from the floorplan, at
+05dc262 (RTL, constraints and flow) on a fresh build folder. The top's
+floorplan also puts the flush register that drives slice 0's ``flush_in``
+into slice 0's port fence and on leaf 0 (T28's fence, without its fanout
+bound). The sign-off configuration of the top now feeds its grid under the
+bumps (plan, "Power"), from 8bc2ed5.
+
+S16, the slice
+--------------
+
+The slice went through the flow in 96 minutes. The ECO stage changed 12 nets,
+and its route hit DRT-1231 twice (a pin without access, on nets it had not
+touched) and ended without a violation on the third attempt. Sign-off at
+43de9e7, with the repairs' bench checks::
+
+    SIGNOFF PASS zrop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_func_SS_ns=0.024424 hold_slack_func_SS_ns=0.011597 hold_slack_func_FF_ns=0.002084
+    ir_drop_pct=0.234 power_mw=56.68 synth_cells=28473 placed_cells=31722 utilisation_pct=54.07
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S15 (b8e9b0a)
+     - S16 (05dc262)
+   * - setup at SS
+     - +42.8 ps
+     - +24.4 ps
+   * - hold at SS, FF
+     - +13.0 ps, +1.4 ps
+     - +11.6 ps, +2.1 ps
+   * - cells at synthesis, placed
+     - 28,520, 31,492
+     - 28,473, 31,722
+   * - wire
+     - 248,235 um
+     - 249,403 um
+   * - IR drop, power
+     - 0.226%, 56.56 mW
+     - 0.234%, 56.68 mW
+   * - hold buffers, SLVT share
+     - 4.53%, 9.77% (S12)
+     - 4.85%, 15.03%
+
+The setup margin fell by 18.4 ps for a slice whose RTL changed little (a
+24-bit register for the install's clear depth and a few gates, 47 fewer cells
+at synthesis). The SLVT share rose from 9.77% to 15.03% in the same flow, so
+the repair worked harder on this placement. Both stay inside their targets (``make targets``
+on S16: hold buffers 4.85%, SLVT 15.03%, utilization 54.07%).
+
+``make scan-slice-shift`` on S16's routed netlist passes every chain, and
+the self-test catches the broken chain 3::
+
+    SCAN SHIFT PASS zrop_slice: 8 chains, 4271 flops, 598 cycles
+    scan selftest: pass, the shift caught the break in chain 3
+
+T30, the top
+------------
+
+Synthesis read the new port, and the floorplan put one more instance in
+slice 0's port fence (3,303 against 3,302 in the other three). After
+placement the flush register stands at x = 162.6 um, at the east end of the
+fence, so the wire to slice 0's ``flush_in`` (x = 5 um) now lies after the
+register as in T28. The tree and its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - T27
+     - T30
+   * - setup before the tree's repair
+     - -136.7 ps
+     - -122.7 ps (985 endpoints)
+   * - setup after it
+     - +0.07 ps
+     - +0.04 ps
+   * - hold after it
+     - met
+     - -4.8 ps at ``u_l2_arb/due[0]`` (RSZ-0064, 5 hold buffers)
+   * - global route
+     - 1,540,945 um, no overflow, -37.54 ps, +3.75 ps
+     - 1,534,514 um, no overflow, -57.72 ps, -2.67 ps
+
+Global routing needed 22 of its 30 extra rounds to clear overflow and took
+41 minutes. Its worst setup path runs from ``phase[0]`` of the west evict
+packer through four buffers to 160 loads of the packer's word select and on
+into the L2 arbiter's write queue, -57.7 ps at SS. The hold miss is the due
+count's clear from the new ``power_on_reset`` flop. Both are left to the ECO
+stage, which splits slow nets and repairs hold on the routed database.
+
+Detailed routing started at 13:26 and had not ended when this record was
+written. Nothing of T30 after its global route has been read, and the top
+has no sign-off, flat timing, clock script or scan shift run on this layout
+yet.

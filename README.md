@@ -18,25 +18,30 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. The slice passes sign-off: S10, and S11, S12, S14 and S15, the same
-inputs rebuilt, give SIGNOFF PASS with setup +42.8 ps at SS and hold
-+1.4 ps at FF (S15 at b8e9b0a, rebuilt on a new machine). The top does not
-yet. Its detailed route ends without a violation (T20, T24), and on T24 the
-clock script passes at every corner (tap spread 13.5 ps, insertion 585.6 ps
-and skew 82.2 ps at SS; `runs/t24_top_htree.rst`). Sign-off of T24 after its
-ECO stage (SIGNOFF FAIL, 26 groups passed) reads setup -86.0 ps at SS, hold
+scripted. Six faults of the RTL were mended after the last layouts, and the
+top gained a power-on reset input, `por_n` (Design review, section "Repairs
+after the first layouts"); each has a bench check that fails on the RTL
+before the mend. Both levels were then laid out again (`runs/s16_t30_repairs.rst`).
+The slice passes sign-off on that RTL: S16 at 05dc262 gives SIGNOFF PASS
+with setup +24.4 ps at SS and hold +2.1 ps at FF (S10 to S15, on the RTL
+before the repairs, passed with +42.8 ps and +1.4 ps). The top does not yet.
+T30, the top on the repaired RTL, routes globally without overflow (setup
+-57.7 ps before repair), and its detailed route had not ended when these
+records were written; nothing after it has run. Every top figure below that
+names T20, T24 or T27 is of the RTL before the repairs. There, the detailed
+route ended without a violation (T20, T24, T27), the clock script passed at
+every corner on T24 (tap spread 13.5 ps, insertion 585.6 ps and skew
+82.2 ps at SS; `runs/t24_top_htree.rst`), and sign-off of T24 after its ECO
+stage (SIGNOFF FAIL, 26 groups passed) read setup -86.0 ps at SS, hold
 -0.9 ps at FF, 150 slew pins and clock slew over its limit at two pins at TT
 (`runs/t25_top_eco.rst`). The ECO stage has since learned to estimate the
 nets it changes, to split slow nets before its repair, to keep an attempt
 whose route leaves violations, and to buffer clock pins over the clock slew
-limit; it has not yet run with all of these on a routed top. T27, the top
-rebuilt from T24's inputs on the new machine, repeats T24 exactly through its
-detailed route, which ends without a violation after round 8; its ECO
-stage had not finished when these records were written
-(`runs/t27_top_rebuild.rst`). Flat timing of S14 with T24 after its
-ECO fails one hop, the top into slice 0's flush register, by 52.9 ps
-(`runs/t24eco_flat_timing.txt`), and the hand-off views build and link
-(`runs/t20_handoff.txt`).
+limit; it has not yet run with all of these on a routed top. Flat timing of
+S14 with T24 after its ECO failed one hop, the top into slice 0's flush
+register, by 52.9 ps (`runs/t24eco_flat_timing.txt`); T30 places that
+register in slice 0's port fence to mend it. The hand-off views built and
+linked on S12 and T20 (`runs/t20_handoff.txt`).
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -49,27 +54,27 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice routed +42.8 ps; top routed -86.0 ps with its ECO stage (120 endpoints; the L2 arbiter into bank 2 behind an ECO buffer), -95.4 ps without it (T20) | S10 to S15 (S15 at b8e9b0a), T24 with its ECO and S14, T20 (baa8923), sign-off |
-| hold at SS and FF | no violation | slice +13.0 ps at SS, +1.4 ps at FF; top -0.9 ps at FF (3 endpoints, the L2 fill bus into port 1), meets at SS, with its ECO stage; T20 without it: -4.8 ps at SS, -27.4 ps at FF | S10, S14, S15, T24 with its ECO, T20, sign-off |
+| clock at SS, setup | 943.3 ps | slice routed +24.4 ps on the repaired RTL (S16), +42.8 ps before it (S10 to S15); top on the repaired RTL not yet routed (T30: -57.7 ps at global route, before repair); top before the repairs: routed -86.0 ps with its ECO stage (120 endpoints; the L2 arbiter into bank 2 behind an ECO buffer), -95.4 ps without it (T20) | S16 (05dc262), S15 (b8e9b0a), T30, T24 with its ECO and S14, T20 (baa8923), sign-off |
+| hold at SS and FF | no violation | slice +11.6 ps at SS, +2.1 ps at FF (S16; S15: +13.0 and +1.4 ps); top before the repairs: -0.9 ps at FF (3 endpoints, the L2 fill bus into port 1), meets at SS, with its ECO stage; T20 without it: -4.8 ps at SS, -27.4 ps at FF | S16, S15, T24 with its ECO, T20, sign-off |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
-| slice cells | about 22,000 | 28,520 at synthesis (sign-off's count; clock gates from the RTL only), 31,492 placed and routed | S10 |
+| slice cells | about 22,000 | 28,473 at synthesis (sign-off's count; clock gates from the RTL only), 31,722 placed and routed | S16 |
 | top cells | about 53,000 (plan, corrected at first synthesis) | 57,878 at synthesis (T6), 58,260 (T7), 62,460 with the units kept as modules (T8); sign-off's size check passes against the locked bar of 106,000 (T20) | T6, T7, T8, T20 sign-off |
-| slice utilization | 54% | 53.86% routed on the 179.55 x 64.80 um outline | S10, `check_layout_targets.tcl` |
+| slice utilization | 54% | 54.07% routed on the 179.55 x 64.80 um outline | S16, `check_layout_targets.tcl` |
 | strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
-| SLVT share | at most 25% of cells | slice 9.77%, top 9.11% (7,563 of 83,051 cells), routed | `make targets` on S12 and T20 (706ce23) |
-| hold-buffer area | under 10% of cell area | slice 4.53% (2,739 buffers), top 5.95% (7,312), routed (T6: 8.63%) | `make targets` on S12 and T20 (706ce23) |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30 (2 more proved equivalent) and 20 of 20; top 30 of 30 and 19 of 20 (the survivor is `zrop_tile_comp.sv:245`, equivalent, see below) | CI's `signoff --only ...,mutants` at 21aed12 |
-| coverage | 90% lines and branches | slice 99.58% / 99.55%, top 99.65% / 99.28% | S6 sign-off; `signoff --only coverage` at 755f70d |
-| four-state reset | no control output unknown after reset | passes at both levels (on a Yosys netlist of the RTL) | `make reset-sim` at b3b183c |
-| scan shift | every chain shifts | slice 8 chains (4,247 flops) and top 16 chains (30,076 flops) on the routed netlists, all pass | `make scan-shift` on S6 and T6 |
-| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S14); top T24 with its ECO stage: no router violation, sign-off's routing, DRC (on 244 of the die's 1,216 windows) and LVS pass, as on T20 (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S14, T24 with its ECO, T20 (baa8923), T6 |
-| gate-level simulation | passes | slice 24 of 24 (S6); top 24 of 24 on T24's ECO netlists (0 of 24 in the T6 run, before the tile store assertion waited for reset) | sign-off of S6 and of T24 with its ECO |
+| SLVT share | at most 25% of cells | slice 15.03% (S16; 9.77% on S12), top 9.11% (7,563 of 83,051 cells) on T20 before the repairs, routed | `make targets` on S16; on S12 and T20 (706ce23) |
+| hold-buffer area | under 10% of cell area | slice 4.85% (2,944 buffers, S16), top 5.95% (7,312) on T20 before the repairs, routed (T6: 8.63%) | `make targets` on S16; on T20 (706ce23) |
+| mutants | 26 of 30, 14 of 20 | on the repaired RTL and bench: slice 29 of 30 (1 more proved equivalent by sign-off) and 20 of 20 (2 more), top 29 of 30 (1 more) and 20 of 20; the survivors `zrop_intake.sv:195` and `zrop_reset_sync.sv:12` are proved equivalent by `tests/cases/mutant_equiv.sh` (see below). CI's run at 43de9e7 left `zrop_depth_test.sv:161` as a third survivor, also proved | `signoff --only mutants` at 05ab0c1; CI at 43de9e7 |
+| coverage | 90% lines and branches | slice 99.60% / 99.57%, top 99.66% / 99.13% | CI's `signoff --only ...,coverage` at 43de9e7 |
+| four-state reset | no control output unknown after reset | passes at both levels on the repaired RTL, with `por_n` (on a Yosys netlist of the RTL) | `make reset-sim` at e45b87a |
+| scan shift | every chain shifts | slice 8 chains (4,271 flops) on S16's routed netlist, all pass; top 16 chains (30,076 flops) passed on T6 only, and the stitch has changed since (a port buffer on every chain input, bank branches and with them the lockup latches, units kept as modules), so the top has no scan shift run of its present stitch | `make scan-slice-shift` on S16; `make scan-shift` on T6 |
+| routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S16); top before the repairs, T24 with its ECO stage: no router violation, sign-off's routing, DRC (on 244 of the die's 1,216 windows) and LVS pass, as on T20 (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S16, T24 with its ECO, T20 (baa8923), T6 |
+| gate-level simulation | passes | slice 24 of 24 on S16; top 24 of 24 on T24's ECO netlists, before the repairs (0 of 24 in the T6 run, before the tile store assertion waited for reset) | sign-off of S16 and of T24 with its ECO |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | S14 with T24 after its ECO (sign-off exports): 4 of 124 items fail, the top's own worst paths (setup -86.0 ps at SS, hold -0.4 ps at FF) and the top into slice 0's flush register (setup -52.9 ps at SS, counted as two items); all 212,006 loaded drivers annotated (`runs/t24eco_flat_timing.txt`). S12 with T24 before its ECO (flow's SPEFs): 4 of 124 items fail, the top's own worst paths (setup -84.8 ps at SS, hold -19.5 ps at FF) and the top into slice 0's flush register (setup -52.3 ps at SS, T20 +10.3 ps); every other hop passes, all 211,775 loaded drivers annotated (`runs/t24_flat_timing.txt`). S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `make flat-timing` on the sign-off exports of S14 and T24 with its ECO (38574e6); `scripts/flat_timing.sh` with `FLAT_SOURCE=flow` on S12 and T24 (4313c0b); `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T24 with S12, after its ECO: 12.3, 584.4 and 81.0 ps at SS, 10.9, 463.7 and 74.4 at TT, 10.0, 394.7 and 72.1 at FF, all pass (before it: 13.5, 585.6 and 82.2 at SS); T20: 20.1, 595.4 and 85.0 ps at SS (spread fails at every corner); T6: 50.1, 990.8 and 498.3 ps at SS | `make clock-targets` on T24's ECO database and `scripts/clock_targets.sh` on its routed database (681d56f, ECO stage of 115db1c); `make clock-targets` on T20 and T6 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.226%, top 2.474% (worst rail VSS, at slice 3's corner), both pass sign-off's ir check | S12, T20 sign-off |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.234% (S16); top 2.474% on T20 (worst rail VSS, at slice 3's corner), but that check fed each rail over all 30 of its M9 straps as ideal supplies, a weaker check than the integration notes ask. The top's check now feeds its grid under the bumps (45 a rail, plan section "Power") and has not yet run | S16 sign-off; T20 sign-off |
 
 ## Building and testing
 
@@ -88,12 +93,15 @@ flow's own gate (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies); `signoff --early` on the placed slice and on the
 synthesized top; and `scripts/check_floorplan.tcl`, which holds the placed
 slice to its floorplan and scan targets and must fail on the broken copy that
-`tests/cases/floorplan_bad.tcl` makes; and the bench's cases at four lanes
-(`make lanes`) with its self-test, and the self-test of the router marker
-summary `scripts/drc_markers.py`. The last line counts passed and failed
-steps. In a fresh clone with an empty HOME it passed all 12 of its steps at
-1c2b672 (20 minutes on 7 cores at lower priority beside the top's detailed
-route; about 15 minutes alone at b8498e0).
+`tests/cases/floorplan_bad.tcl` makes; the bench's cases at four lanes
+(`make lanes`) with its self-test; the register crossing bench (`make
+apb-crossing`), which drives the APB registers through a core reset near an
+`apb_pclk` edge with the request flop missing that edge, and its self-test on
+a copy of the RTL with the mend reverted; and the self-test of the router
+marker summary `scripts/drc_markers.py`. The last line counts passed and
+failed steps. In a fresh clone with an empty HOME it passed all 14 of its
+steps at 43de9e7 (1,216 s on 7 cores at lower priority beside the layout
+runs; about 15 minutes alone at b8498e0).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -101,7 +109,8 @@ self-test on a broken input in `tests/cases/`: `make targets` (hold-buffer
 area, SLVT share, utilization, slice row and strip), `make clock-targets`
 (slice tap spread, insertion, skew at every corner), `make flat-timing` (both
 levels flat in sta), `make scan-shift`, `make reset-sim` (four-state, Icarus)
-`make lookup-count`, `make unit-positions` (every fenced unit's registers in
+`make lookup-count`, `make bump-sources` (the top's ir feed points under
+its bumps, written into `signoff/zrop_top_bumps.toml`), `make unit-positions` (every fenced unit's registers in
 its fence after global placement) and `make handoff` with `make handoff-check`
 (the hand-off views, see the integration notes); `make targets-selftest` and the like run the
 self-tests. `make signoff` builds both levels to GDS from the checkout, runs
@@ -114,6 +123,17 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
+- The top on the repaired RTL. T30 routes globally without overflow at
+  1,534,514 um, with setup -57.7 ps and hold -2.7 ps before repair (T27 on
+  the RTL before the repairs: -37.5 ps and +3.8 ps). Its worst path runs
+  from the west evict packer's `phase[0]` through four buffers to 160 loads
+  of the word select, and its tree left a hold miss of 4.8 ps on the due
+  count's clear from the new `power_on_reset` flop; both are left to the
+  ECO stage. Its detailed route, the ECO stage, sign-off (with the ir check
+  fed under the bumps and the crossing entries of the new synchronizer),
+  flat timing, the clock script, the scan shift simulation and the hand-off
+  have not run on it. The slack, slew and clock rows of `signoff/pending`
+  still give T24's figures (`runs/s16_t30_repairs.rst`).
 - The top's slack and slew (`signoff/pending`). Sign-off of T24 with its
   ECO stage and S14 reads setup -86.0 ps at SS (120 endpoints), hold -0.9 ps
   at FF (3 endpoints, the L2 fill bus into port 1's fill data) and 150 slew
@@ -133,9 +153,10 @@ figure and run.
   and the crossbar, ending with one after 20 rounds, before attempts were
   kept; it gave way, so none of its timing was read. The build folder was
   lost with a move to a new machine; T27 rebuilt the top from T24's inputs
-  and repeats it up to its global route, and `make top-final` on T27's
-  routed database runs the ECO with all of these steps
-  (`runs/t27_top_rebuild.rst`).
+  and repeats it up to its detailed route (`runs/t27_top_rebuild.rst`). Its
+  ECO was not finished, and the RTL it was built from has since been
+  repaired, so `make top-final` on T30 is the next run of the ECO stage
+  with all of these steps.
 - Clock slew at TT misses by 7.3 ps at two of the top's 13,329 clock pins
   (`gen_port[1].u_port/req_tp_addr[13]` and `[7]`), in the same run; SS
   and FF pass. Traced on T27's tree: the tree builder left both on a net
@@ -163,10 +184,11 @@ figure and run.
   the balance: it stands by the cache's flush logic at x = 370 um, and slice
   0's `flush_in` is at x = 5 um, so the top's side of the hop takes 524.2
   ps on T27's placement against the 424.5 ps that the slice's budgets leave
-  it. Placed in slice 0's port fence (T28), it took 247.2 ps; that change
-  needs a rebuild of the top from its floorplan and is not in the flow. The
-  ECO stage now repairs against the routed slice's views, which ask this
-  hop's full setup (T24's ECO read the tree's views).
+  it. Placed in slice 0's port fence (T28), it took 247.2 ps. The floorplan
+  now does this (05dc262), and T30 placed the register at x = 162.6 um, at
+  the fence's east end; no flat timing has run on T30 yet. The ECO stage
+  repairs against the routed slice's views, which ask this hop's full setup
+  (T24's ECO read the tree's views).
 - A fanout bound of 32 at placement (T28), aimed at nets like the 128-load
   driver in bank 2 behind T24's -86.0 ps, made 1,518 buffers in 855 nets
   and left setup at -291.4 ps before the tree's repair (T27: -136.7 ps);
@@ -176,8 +198,8 @@ figure and run.
 - The hold miss on the L2 fill bus into port 1 comes from the tree: its
   capture clock arrives 82.7 ps after the launch through the port's clock
   gate. The ECO's hold buffers bring it to -0.9 ps; the tree is unchanged.
-- The slice passes sign-off with hold +1.4 ps at FF inside it (S14). Flat
-  timing with T20 passes every hop into and out of the four slices at SS
+- The slice passes sign-off with hold +2.1 ps at FF inside it (S16). Flat
+  timing of S12 with T20 passes every hop into and out of the four slices at SS
   and FF in both modes, the closest the top into slice 0 (setup +4.9 ps)
   and slice 3 into the top (hold +10.0 ps at FF).
 - The hand-off (`make handoff`, `make handoff-check`) was run on S12 and T20
@@ -186,26 +208,36 @@ figure and run.
   sign-off read on T20. It has not been run on a top with the ECO stage.
 - The scan hops between slices are cut outside shift (ee901b6), with the
   scan shift simulation's chain trace as the proof that each reaches only a
-  scan input. Flat timing makes the same cut through the slices' scan pins,
+  scan input. That trace is T6's: the top's stitch has changed since, and
+  no top scan shift simulation of the present stitch has run yet (the
+  slice's chains pass on S16). Flat timing makes the same cut through the slices' scan pins,
   which are no endpoints in the flat netlist; in shift the hops pass with
   4.4 ns of setup and 5.2 ns of hold at SS.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing reports that hop with 321.8 ps of hold at FF
   (T20).
-- Three mutants can survive sign-off's bench (`zrop_intake.sv:195`, `:264`,
-  `zrop_tile_comp.sv:245`), and sign-off's own proof sometimes decides the
-  first. No test can kill them: `tests/cases/mutant_equiv.sh` proves all
-  three equivalent by k-induction, and the design review gives the reasons
-  (section "Equivalent mutants"). The commit message of c6a2ae6 called them
-  equivalent without giving reasons.
+- Five mutants can survive sign-off's bench (`zrop_intake.sv:195`, `:264`,
+  `zrop_tile_comp.sv:245`, `zrop_depth_test.sv:161`, and
+  `zrop_reset_sync.sv:12` in `u_por_sync`), and sign-off's own proof
+  sometimes decides 195 and 161. No test can kill them:
+  `tests/cases/mutant_equiv.sh` proves all five equivalent by k-induction,
+  the last one under the Interface's reset rules, and the design review
+  gives the reasons (section "Equivalent mutants"). The commit message of
+  c6a2ae6 called the first three equivalent without giving reasons.
+- The checks of the RTL repairs have known limits. The flush window check
+  covers slice 0 and the three cycles before north0 stops, and it relies on
+  a fixed APB-to-core crossing time, which only its hit trials confirm. The
+  check of both resets with L2 reads owed tests the two resets overlapping
+  exactly, not the partial overlaps that the Interface allows, and sign-off
+  runs it with one seed (5 reads owed). The register crossing bench forces
+  one split capture (the request flop in WAIT), not a split in IDLE, and it
+  names internal flops, so a rename breaks its build. The bench's register
+  test still writes `MD_BASE` with `ENABLE` set on an idle unit, which the
+  Interface now allows only with `ENABLE` clear after a flush.
 - Icarus cannot parse the RTL (explicit casts, variable indices in constant
   expressions), so the four-state reset and lookup simulations run on a Yosys
   netlist of it, whose X handling is more pessimistic than the RTL's.
-- The count of due L2 read beats is cleared by a cold reset, so the
-  integration notes require that L2 owes the unit nothing then; a fix that
-  needs no such rule would need a separate power-on reset (see the review
-  table, S2).
 - With four lanes (`make lanes`, on a copy of the RTL whose only change is
   the default of `LANES`), all twelve of the bench's cases first failed on one
   rule: `res_data` changed while `res_valid` was low, because the depth test
