@@ -425,7 +425,7 @@ it. The port ``por_n`` (P6) changed the architecture and was reviewed as such.
      - the APB side reads the core's reset state through a two-flop
        synchronizer, and the reset crossing is narrowed to the reset
        synchronizers
-     - ``make apb-crossing``, the register crossing bench with the request flop missing the first edge, 396 reset points (fails at 4eab1d1, passes at 1df7659); sign-off's crossings on the new layout not yet run
+     - ``make apb-crossing``, the register crossing bench with the request flop missing the first edge, 396 reset points (fails at 4eab1d1, passes at 1df7659); sign-off's ``crossings`` with the reset entry narrowed to the reset synchronizers passes on T30's globally routed netlist (8 of 8 items; the final netlist not yet)
    * - P6
      - Both resets are asserted while L2 owes read beats (S2). The count of
        due beats is cleared, and the first owed beat answers a new request.

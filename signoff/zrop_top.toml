@@ -73,13 +73,6 @@ modes = ["func"]
 reason = "each reset asserts asynchronously and releases through a reset synchronizer in each clock"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_apb_regs.u_core_running_sync.meta"]
-modes = ["func"]
-reason = "the core reset, asserted asynchronously at the APB side's reset synchronizer, reaches the APB registers only through the two-flop synchronizer u_core_running_sync"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_slice0.scan_in"]

@@ -129,9 +129,10 @@ figure and run.
   from the west evict packer's `phase[0]` through four buffers to 160 loads
   of the word select, and its tree left a hold miss of 4.8 ps on the due
   count's clear from the new `power_on_reset` flop; both are left to the
-  ECO stage. Its detailed route, the ECO stage, sign-off (with the ir check
-  fed under the bumps and the crossing entries of the new synchronizer),
-  flat timing, the clock script, the scan shift simulation and the hand-off
+  ECO stage. Sign-off's `crossings` check, run alone on its globally routed
+  netlist, passes with the reset entry narrowed to the reset synchronizers
+  (8 of 8 items). Its detailed route, the ECO stage, the rest of sign-off
+  (with the ir check fed under the bumps), flat timing, the clock script, the scan shift simulation and the hand-off
   have not run on it. The slack, slew and clock rows of `signoff/pending`
   still give T24's figures (`runs/s16_t30_repairs.rst`).
 - The top's slack and slew (`signoff/pending`). Sign-off of T24 with its
