@@ -273,7 +273,7 @@ which is why no macro is turned by 90 degrees.
      - 0.288 wide at 5.4 pitch, 0.544 wide at 10.8
      - M6 reaches the slices' M5
    * - M8, M9
-     - 1.6 wide and 0.8 apart, at 25.0 pitch
+     - 2.0 wide and 1.0 apart, at 6.25 pitch
      - power only, M9 holds the pins
 
 The top's grid must be fed along its M9 straps under the full width of each
@@ -294,17 +294,22 @@ resistance of the extraction rules, which the platform leaves out.
      - sign-off ``power`` (TT, workload)
    * - ``zrop_slice``
      - 0.5%
-     - 0.226% (1.58 mV on VSS at an SRAM clock buffer, run S12); VDD 0.206%
-     - 56.6 mW (run S12)
+     - 0.234% (1.64 mV, run S16)
+     - 56.7 mW (run S16)
    * - ``zrop_top``
      - 2.5%
-     - 2.474% (17.3 mV on VSS in slice 3's corner, run T20); VDD 2.432%
-     - 270.5 mW (run T20)
+     - 1.598% (11.2 mV on VSS at slice 2, T30's global route with the grid
+       above, fed under the bumps); VDD 1.186%
+     - 268.9 mW (same run)
 
-Both levels' drops are read from the sign-off reports of S12 and T20, whose
-IR check feeds each rail over all its pin shapes (83 M5 shapes at the
-slice, 30 M9 shapes at the top) as ideal supplies. The top's drop lies 0.026
-points under its share, at the east end of the strip. The top's power counts
+The slice's drop is read from sign-off's report of S16, whose IR check feeds
+each rail over its 83 M5 pin shapes as ideal supplies. The top's figure comes
+from sign-off's ``power`` and ``ir`` checks alone, on T30's globally routed
+database with its M8 and M9 straps rebuilt as above and the feed points under
+the bumps of the plan (section "Power"); no routed top with this grid has
+been signed off yet. T20's sign-off, with the earlier grid fed over all 30
+M9 straps of each rail, read 2.474%, and the same earlier grid fed under the
+bumps reads 3.83% on T30. The top's power counts
 each slice at the 56.56 mW of its own run. The SRAM power rests on estimates (1.5 mW for each
 ``fakeregfile_128x64`` and 3 mW for each ``fakeram_256x128``), because the kit
 has only abstract, typical-only views of these macros.

@@ -94,6 +94,48 @@ into the L2 arbiter's write queue, -57.7 ps at SS. The hold miss is the due
 count's clear from the new ``power_on_reset`` flop. Both are left to the ECO
 stage, which splits slow nets and repairs hold on the routed database.
 
+Sign-off's crossings check, run alone on T30's globally routed netlist,
+passes with the reset entry narrowed to the reset synchronizers (8 of 8
+items); an entry that we had added for the APB side's new synchronizer
+matched no crossing and was removed (17845f4).
+
+IR drop under the bumps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran sign-off's ``power`` and ``ir`` checks alone on T30's globally routed
+database, after connecting the repair and tree cells to the supplies, with
+the feed points of the plan's bumps::
+
+    fail drop/VSS: 3.4767 % (at most 2.5), 24.3 mV at u_slice0 (94.44, 120.427)
+    fail drop/VDD: 3.8281 % (at most 2.5), 26.8 mV at u_slice3 (657.288, 120.432)
+
+Each bump carries about 8.8 mA (the solver's largest current), and from a
+bump the current runs along M9 straps 1.6 um wide and across M8 straps every
+25 um to the straps between the bumps. We rebuilt the grid on copies of the
+same database with two changes and ran the checks again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS
+     - VDD
+   * - T30: M8 and M9 1.6 um, 0.8 apart, pairs every 25 um
+     - 3.48%
+     - 3.83%
+   * - M8 and M9 2.0 um, 1.0 apart, pairs every 6.25 um
+     - 1.60%
+     - 1.19%
+   * - the same, and M7 every 5.4 um instead of 10.8
+     - 1.18%
+     - 0.80%
+
+The flow takes the second (8bc2ed5's bumps, regenerated from that grid):
+it meets the 2.5% share with room and leaves M7, where signals run, as it
+was. T30 itself keeps the old grid, so its sign-off will read the old drop.
+The power in these checks, 268.9 mW, counts each slice at S16's 56.68 mW
+(the checks did not find S16's report and were given the figure).
+
 Detailed routing started at 13:26 and had not ended when this record was
 written. Nothing of T30 after its global route has been read, and the top
 has no sign-off, flat timing, clock script or scan shift run on this layout

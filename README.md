@@ -74,7 +74,7 @@ at the commit given.
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
 | flat timing across both levels | no violation | S14 with T24 after its ECO (sign-off exports): 4 of 124 items fail, the top's own worst paths (setup -86.0 ps at SS, hold -0.4 ps at FF) and the top into slice 0's flush register (setup -52.9 ps at SS, counted as two items); all 212,006 loaded drivers annotated (`runs/t24eco_flat_timing.txt`). S12 with T24 before its ECO (flow's SPEFs): 4 of 124 items fail, the top's own worst paths (setup -84.8 ps at SS, hold -19.5 ps at FF) and the top into slice 0's flush register (setup -52.3 ps at SS, T20 +10.3 ps); every other hop passes, all 211,775 loaded drivers annotated (`runs/t24_flat_timing.txt`). S12 with T20: 4 of 124 items fail, all the top's own worst paths (setup -95.1 ps at SS, hold -27.1 ps at FF in `func`, -8.2 ps at FF in `shift`, as its sign-off); every slice hop passes at SS and FF in both modes (least: top into slice 0 setup +4.9 ps, slice 3 into the top hold +10.0 ps at FF, flush hops between slices hold +211.6 ps at FF); all 211,495 loaded drivers annotated (`runs/t20_flat_timing.txt`); on S6 and T6: 32 of 124 items failed | `make flat-timing` on the sign-off exports of S14 and T24 with its ECO (38574e6); `scripts/flat_timing.sh` with `FLAT_SOURCE=flow` on S12 and T24 (4313c0b); `make flat-timing` at ed18953 on the sign-off exports of S12 and T20; S6 and T6 |
 | tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | routed top T24 with S12, after its ECO: 12.3, 584.4 and 81.0 ps at SS, 10.9, 463.7 and 74.4 at TT, 10.0, 394.7 and 72.1 at FF, all pass (before it: 13.5, 585.6 and 82.2 at SS); T20: 20.1, 595.4 and 85.0 ps at SS (spread fails at every corner); T6: 50.1, 990.8 and 498.3 ps at SS | `make clock-targets` on T24's ECO database and `scripts/clock_targets.sh` on its routed database (681d56f, ECO stage of 115db1c); `make clock-targets` on T20 and T6 |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.234% (S16); top 2.474% on T20 (worst rail VSS, at slice 3's corner), but that check fed each rail over all 30 of its M9 straps as ideal supplies, a weaker check than the integration notes ask. The top's check now feeds its grid under the bumps (45 a rail, plan section "Power") and has not yet run | S16 sign-off; T20 sign-off |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.234% (S16); top 1.598% on VSS and 1.186% on VDD fed under the bumps (plan, section "Power") with the grid's M8 and M9 straps at 2.0 um every 6.25 um, from sign-off's power and ir checks alone on T30's global route with that grid; the earlier grid (T20 to T30) reads 3.83% fed so, and T20's 2.474% came from feeding all its M9 straps, a weaker check than the integration notes ask. No routed top with the new grid exists yet | S16 sign-off; `signoff --only power,ir` on T30's global route |
 
 ## Building and testing
 
