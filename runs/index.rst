@@ -478,11 +478,22 @@ detailed routing and sign-off.
    * - T30
      - top
      - 05dc262 (the RTL repairs, ``por_n``, the flush register in slice 0's port fence)
-     - detailed route started; global route read -57.72 before repair
-     - -57.72 at global route (+0.04 after the tree's repair)
-     - not read
-     - -2.67 at global route (-4.8 after the tree's repair)
+     - detailed route (0 violations after round 9, 2 h 2 min); ECO stage running
+     - -134.2 on the extracted route before the ECO (-57.72 at global route, +0.04 after the tree's repair)
+     - -10,225.1 before the ECO
+     - -26.5 before the ECO (-2.67 at global route)
      - 0
-     - not routed yet
+     - 39,839 after round 0, 0 after round 9
      - not read
      - `T30 <s16_t30_repairs.rst>`_
+   * - T31
+     - top
+     - bc713bd (T30 with M8 and M9 straps 2.0 um every 6.25 um)
+     - tree (repeats T30); global route running
+     - +0.04 after the tree's repair, as T30
+     - not read
+     - -4.8 after the tree's repair, as T30
+     - not read
+     - not routed
+     - not read
+     - `T31 <s16_t30_repairs.rst>`_

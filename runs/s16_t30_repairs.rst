@@ -136,7 +136,25 @@ was. T30 itself keeps the old grid, so its sign-off will read the old drop.
 The power in these checks, 268.9 mW, counts each slice at S16's 56.68 mW
 (the checks did not find S16's report and were given the figure).
 
-Detailed routing started at 13:26 and had not ended when this record was
-written. Nothing of T30 after its global route has been read, and the top
-has no sign-off, flat timing, clock script or scan shift run on this layout
-yet.
+Detailed routing took 2 h 2 min (T27: 3 h 23 min), with 39,839, 5,680,
+3,801, 472, 95, 34, 20, 24 and 24 violations after rounds 0 to 8 and none
+after round 9; 1,382,291 um of wire and 1,006,436 vias, with a peak of
+31.0 GB.
+
+The ECO stage (05dc262's scripts, on T30's old grid) started at 15:30. It read
+setup -134.2 ps, hold -26.5 ps and 582 slew pins on the extracted route (T27:
+-85.3 ps, -20.0 ps, 577). Its clock step found no clock pin over 60 ps. The
+split took 9 nets into 35 buffers, among them the west packer's select net
+of 160 loads at 509 ps. Repair then read setup +0.35 ps (458 cells resized,
+453 of them to a faster VT) and hold +2.2 ps (234 hold buffers) on its
+estimate, with 598 nets to route again. Its route had not ended when this
+record was written.
+
+T31 is the top at bc713bd, with the new grid, built beside T30 in a build
+folder of its own from S16's slice. Its placement and tree repeat T30's
+exactly (setup -122.7 ps before the tree's repair, +0.04 ps after, the same
+4.8 ps hold miss), since M8 and M9 take no cells or signals. Its bump feed
+points, written from its own floorplan, equal the committed ones.
+
+Not run on either top: sign-off, flat timing, the clock script, the scan
+shift simulation and the hand-off.

@@ -25,9 +25,13 @@ before the mend. Both levels were then laid out again (`runs/s16_t30_repairs.rst
 The slice passes sign-off on that RTL: S16 at 05dc262 gives SIGNOFF PASS
 with setup +24.4 ps at SS and hold +2.1 ps at FF (S10 to S15, on the RTL
 before the repairs, passed with +42.8 ps and +1.4 ps). The top does not yet.
-T30, the top on the repaired RTL, routes globally without overflow (setup
--57.7 ps before repair), and its detailed route had not ended when these
-records were written; nothing after it has run. Every top figure below that
+T30, the top on the repaired RTL, routes without a violation (2 h 2 min),
+and its ECO stage had not ended when these records were written. Fed under
+the bumps that the plan now gives, T30's grid drops 3.83%, over the top's
+2.5% share, so the flow's M8 and M9 straps are now 2.0 um wide every 6.25 um
+(1.60% on the same placement). T31, the top with that grid, repeats T30's
+placement and tree and had reached its global route. Neither top has been
+signed off. Every top figure below that
 names T20, T24 or T27 is of the RTL before the repairs. There, the detailed
 route ended without a violation (T20, T24, T27), the clock script passed at
 every corner on T24 (tap spread 13.5 ps, insertion 585.6 ps and skew
@@ -129,7 +133,14 @@ figure and run.
   from the west evict packer's `phase[0]` through four buffers to 160 loads
   of the word select, and its tree left a hold miss of 4.8 ps on the due
   count's clear from the new `power_on_reset` flop; both are left to the
-  ECO stage. Sign-off's `crossings` check, run alone on its globally routed
+  ECO stage. Its detailed route ends without a violation after round 9.
+  The ECO stage read setup -134.2 ps, hold -26.5 ps and 582 slew pins on
+  the extracted route, split 9 nets (the packer's select among them) and
+  repaired to +0.35 ps and +2.2 ps on its estimate; its route was running
+  when these records were written. T30 keeps the old grid, so its IR drop
+  fed under the bumps fails (3.83%); T31 carries the new grid and had
+  reached its global route. The next runs are T31's detailed route and
+  ECO, then sign-off. Sign-off's `crossings` check, run alone on its globally routed
   netlist, passes with the reset entry narrowed to the reset synchronizers
   (8 of 8 items). Its detailed route, the ECO stage, the rest of sign-off
   (with the ir check fed under the bumps), flat timing, the clock script, the scan shift simulation and the hand-off
