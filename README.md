@@ -104,8 +104,8 @@ apb-crossing`), which drives the APB registers through a core reset near an
 a copy of the RTL with the mend reverted; and the self-test of the router
 marker summary `scripts/drc_markers.py`. The last line counts passed and
 failed steps. In a fresh clone with an empty HOME it passed all 14 of its
-steps at 43de9e7 (1,216 s on 7 cores at lower priority beside the layout
-runs; about 15 minutes alone at b8498e0).
+steps at bc713bd (826 s on 7 cores at lower priority beside the layout
+runs; 1,216 s at 43de9e7).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
