@@ -471,7 +471,7 @@ APB4 slave in ``apb_pclk``, 32-bit data, byte strobes honored, with wait states.
      - ``CLEAR_DEPTH``
      - RW
      - kept
-     - [23:0], can be written at any time (see below)
+     - [23:0], taken by each install (section "Slice ports", Configuration)
    * - 0x00C
      - ``MD_BASE``
      - RW
