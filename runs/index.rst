@@ -489,11 +489,11 @@ detailed routing and sign-off.
    * - T31
      - top
      - bc713bd (T30 with M8 and M9 straps 2.0 um every 6.25 um)
-     - tree (repeats T30); global route running
-     - +0.04 after the tree's repair, as T30
+     - global route (repeats T30: 1,534,514 um); stopped there, since T30's ECO route held the memory
+     - -57.72 at global route, as T30
      - not read
-     - -4.8 after the tree's repair, as T30
-     - not read
+     - -2.67 at global route, as T30
+     - 0
      - not routed
      - not read
      - `T31 <s16_t30_repairs.rst>`_

@@ -147,13 +147,18 @@ setup -134.2 ps, hold -26.5 ps and 582 slew pins on the extracted route (T27:
 split took 9 nets into 35 buffers, among them the west packer's select net
 of 160 loads at 509 ps. Repair then read setup +0.35 ps (458 cells resized,
 453 of them to a faster VT) and hold +2.2 ps (234 hold buffers) on its
-estimate, with 598 nets to route again. Its route had not ended when this
-record was written.
+estimate, with 598 nets to route again. Its first route attempt stopped on
+DRT-1231 (a pin without access, on a scan enable in port 2's FIFO) with
+3,777 violations at 70% of round 0, and the stage went on to route those
+nets again. It had not ended when this record was written.
 
 T31 is the top at bc713bd, with the new grid, built beside T30 in a build
-folder of its own from S16's slice. Its placement and tree repeat T30's
+folder of its own from S16's slice. Its placement, tree and global route repeat T30's
 exactly (setup -122.7 ps before the tree's repair, +0.04 ps after, the same
-4.8 ps hold miss), since M8 and M9 take no cells or signals. Its bump feed
+4.8 ps hold miss; 1,534,514 um with no overflow, -57.72 ps and -2.67 ps),
+since M8 and M9 take no cells or signals. It was stopped after its global
+route, because its detailed route (31 GB at T30's peak) and T30's ECO route
+(27 GB) do not fit in memory together. Its bump feed
 points, written from its own floorplan, equal the committed ones.
 
 Not run on either top: sign-off, flat timing, the clock script, the scan

@@ -30,8 +30,8 @@ and its ECO stage had not ended when these records were written. Fed under
 the bumps that the plan now gives, T30's grid drops 3.83%, over the top's
 2.5% share, so the flow's M8 and M9 straps are now 2.0 um wide every 6.25 um
 (1.60% on the same placement). T31, the top with that grid, repeats T30's
-placement and tree and had reached its global route. Neither top has been
-signed off. Every top figure below that
+placement, tree and global route exactly and stopped there. Neither top has
+been signed off. Every top figure below that
 names T20, T24 or T27 is of the RTL before the repairs. There, the detailed
 route ended without a violation (T20, T24, T27), the clock script passed at
 every corner on T24 (tap spread 13.5 ps, insertion 585.6 ps and skew
@@ -138,8 +138,8 @@ figure and run.
   the extracted route, split 9 nets (the packer's select among them) and
   repaired to +0.35 ps and +2.2 ps on its estimate; its route was running
   when these records were written. T30 keeps the old grid, so its IR drop
-  fed under the bumps fails (3.83%); T31 carries the new grid and had
-  reached its global route. The next runs are T31's detailed route and
+  fed under the bumps fails (3.83%); T31 carries the new grid and repeats
+  T30 through its global route. The next runs are T31's detailed route and
   ECO, then sign-off. Sign-off's `crossings` check, run alone on its globally routed
   netlist, passes with the reset entry narrowed to the reset synchronizers
   (8 of 8 items). Its detailed route, the ECO stage, the rest of sign-off
