@@ -478,7 +478,7 @@ detailed routing and sign-off.
    * - T30
      - top
      - 05dc262 (the RTL repairs, ``por_n``, the flush register in slice 0's port fence)
-     - detailed route (0 violations after round 9, 2 h 2 min); ECO stage running
+     - detailed route (0 violations after round 9, 2 h 2 min); ECO stage stopped in its second route attempt
      - -134.2 on the extracted route before the ECO (-57.72 at global route, +0.04 after the tree's repair)
      - -10,225.1 before the ECO
      - -26.5 before the ECO (-2.67 at global route)
@@ -489,7 +489,7 @@ detailed routing and sign-off.
    * - T31
      - top
      - bc713bd (T30 with M8 and M9 straps 2.0 um every 6.25 um)
-     - global route (repeats T30: 1,534,514 um); stopped there, since T30's ECO route held the memory
+     - global route (repeats T30: 1,534,514 um); detailed route started at 16:20
      - -57.72 at global route, as T30
      - not read
      - -2.67 at global route, as T30

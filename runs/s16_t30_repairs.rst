@@ -150,15 +150,18 @@ of 160 loads at 509 ps. Repair then read setup +0.35 ps (458 cells resized,
 estimate, with 598 nets to route again. Its first route attempt stopped on
 DRT-1231 (a pin without access, on a scan enable in port 2's FIFO) with
 3,777 violations at 70% of round 0, and the stage went on to route those
-nets again. It had not ended when this record was written.
+nets again. We stopped it in that second attempt at 16:19: T30 keeps the old
+grid, whose drop fed under the bumps fails, and T31's detailed route needed
+the memory, so none of T30's routed ECO was read.
 
 T31 is the top at bc713bd, with the new grid, built beside T30 in a build
 folder of its own from S16's slice. Its placement, tree and global route repeat T30's
 exactly (setup -122.7 ps before the tree's repair, +0.04 ps after, the same
 4.8 ps hold miss; 1,534,514 um with no overflow, -57.72 ps and -2.67 ps),
-since M8 and M9 take no cells or signals. It was stopped after its global
-route, because its detailed route (31 GB at T30's peak) and T30's ECO route
-(27 GB) do not fit in memory together. Its bump feed
+since M8 and M9 take no cells or signals. Its detailed route (31 GB at
+T30's peak) and T30's ECO route (27 GB) do not fit in memory together, so it
+waited at its global route until T30's ECO was stopped, and started at
+16:20. It had not ended when this record was written. Its bump feed
 points, written from its own floorplan, equal the committed ones.
 
 Not run on either top: sign-off, flat timing, the clock script, the scan

@@ -25,13 +25,14 @@ before the mend. Both levels were then laid out again (`runs/s16_t30_repairs.rst
 The slice passes sign-off on that RTL: S16 at 05dc262 gives SIGNOFF PASS
 with setup +24.4 ps at SS and hold +2.1 ps at FF (S10 to S15, on the RTL
 before the repairs, passed with +42.8 ps and +1.4 ps). The top does not yet.
-T30, the top on the repaired RTL, routes without a violation (2 h 2 min),
-and its ECO stage had not ended when these records were written. Fed under
+T30, the top on the repaired RTL, routes without a violation (2 h 2 min);
+its ECO stage was stopped in its second route attempt to free memory for
+T31's route. Fed under
 the bumps that the plan now gives, T30's grid drops 3.83%, over the top's
 2.5% share, so the flow's M8 and M9 straps are now 2.0 um wide every 6.25 um
 (1.60% on the same placement). T31, the top with that grid, repeats T30's
-placement, tree and global route exactly and stopped there. Neither top has
-been signed off. Every top figure below that
+placement, tree and global route exactly, and its detailed route was
+running when these records were written. Neither top has been signed off. Every top figure below that
 names T20, T24 or T27 is of the RTL before the repairs. There, the detailed
 route ended without a violation (T20, T24, T27), the clock script passed at
 every corner on T24 (tap spread 13.5 ps, insertion 585.6 ps and skew
@@ -136,10 +137,10 @@ figure and run.
   ECO stage. Its detailed route ends without a violation after round 9.
   The ECO stage read setup -134.2 ps, hold -26.5 ps and 582 slew pins on
   the extracted route, split 9 nets (the packer's select among them) and
-  repaired to +0.35 ps and +2.2 ps on its estimate; its route was running
-  when these records were written. T30 keeps the old grid, so its IR drop
-  fed under the bumps fails (3.83%); T31 carries the new grid and repeats
-  T30 through its global route. The next runs are T31's detailed route and
+  repaired to +0.35 ps and +2.2 ps on its estimate. It was stopped in its
+  second route attempt, since T30 keeps the old grid (3.83% fed under the
+  bumps) and T31's detailed route needed the memory. T31 carries the new
+  grid and repeats T30 through its global route. The next runs are T31's detailed route and
   ECO, then sign-off. Sign-off's `crossings` check, run alone on its globally routed
   netlist, passes with the reset entry narrowed to the reset synchronizers
   (8 of 8 items). Its detailed route, the ECO stage, the rest of sign-off
