@@ -190,7 +190,11 @@ def trace_module(module, cells, chain_count, children):
             loads.setdefault(module.net(net), []).append((name, pin))
     outputs = {module.net("scan_out[%d]" % index): index for index in range(chain_count)}
 
-    def endpoints(net, inverted, repeaters):
+    # A net that leaves a scan input port, a slice's scan output or a lockup
+    # latch carries only the chain: every other load on it, or behind its
+    # repeaters, is listed in stray. The scan cuts of the top's constraints
+    # rest on this. A flop's output also drives its functional loads.
+    def endpoints(net, inverted, repeaters, stray=None):
         found = []
         if net in outputs:
             found.append(("port", outputs[net], None, inverted, repeaters))
@@ -200,19 +204,27 @@ def trace_module(module, cells, chain_count, children):
                 match = re.fullmatch(r"scan_in\[(\d+)\]", pin)
                 if match:
                     found.append(("slice", name, int(match.group(1)), inverted, repeaters))
+                elif stray is not None and not re.fullmatch(r"scan_out\[\d+\]", pin):
+                    stray.append("%s/%s" % (name, pin))
                 continue
             cell = cells.get(cell_name)
             if cell is None:
+                if stray is not None:
+                    stray.append("%s/%s" % (name, pin))
+                continue
+            if pin in cell.outputs:
                 continue
             kind = cell.single_input_function()
             if kind and pin in cell.inputs:
                 output = pins.get(list(cell.outputs)[0])
                 if output is not None:
-                    found += endpoints(module.net(output), inverted ^ (kind == "inverter"), repeaters + 1)
+                    found += endpoints(module.net(output), inverted ^ (kind == "inverter"), repeaters + 1, stray)
             elif pin == "SI" and cell.scan_inversion() is not None:
                 found.append(("flop", name, None, inverted, repeaters))
             elif pin == "D" and cell.latch_inversion() is not None:
                 found.append(("latch", name, None, inverted, repeaters))
+            elif stray is not None:
+                stray.append("%s/%s" % (name, pin))
         return found
 
     chains = []
@@ -221,8 +233,13 @@ def trace_module(module, cells, chain_count, children):
         chain = Chain(index)
         net = module.net("scan_in[%d]" % index)
         where = "scan_in[%d]" % index
+        chain_only = True
         while True:
-            found = endpoints(net, False, 0)
+            stray = [] if chain_only else None
+            found = endpoints(net, False, 0, stray)
+            if stray:
+                raise CheckError("%s chain %d: the chain net after %s also reaches %s" %
+                                 (module.name, index, where, ", ".join(stray[:4])))
             if not found:
                 raise CheckError("%s chain %d: dead end after %s" % (module.name, index, where))
             if len(found) > 1:
@@ -244,6 +261,7 @@ def trace_module(module, cells, chain_count, children):
                 chain.slices.append((name, bit))
                 net = module.instances[name][1].get("scan_out[%d]" % bit)
                 where = "%s/scan_out[%d]" % (name, bit)
+                chain_only = True
             else:
                 if name in on_chain:
                     raise CheckError("%s chain %d: %s is reached twice" % (module.name, index, name))
@@ -254,9 +272,11 @@ def trace_module(module, cells, chain_count, children):
                     chain.length += 1
                     chain.flops.append(name)
                     chain.inverted ^= cell.scan_inversion()
+                    chain_only = False
                 else:
                     chain.latches += 1
                     chain.inverted ^= cell.latch_inversion()
+                    chain_only = True
                 net = pins.get(list(cell.outputs)[0])
                 where = name
             if net is None:
