@@ -489,11 +489,11 @@ detailed routing and sign-off.
    * - T31
      - top
      - bc713bd (T30 with M8 and M9 straps 2.0 um every 6.25 um)
-     - global route (repeats T30: 1,534,514 um); detailed route started at 16:20
-     - -57.72 at global route, as T30
-     - not read
-     - -2.67 at global route, as T30
+     - detailed route (0 violations after round 9, 1 h 34 min); ECO stage ended by a machine shutdown in its second route attempt, nothing written
+     - -120.7 on the extracted route before the ECO (-57.72 at global route, as T30)
+     - -9,205.7 before the ECO
+     - -25.7 before the ECO (-2.67 at global route, as T30)
      - 0
-     - not routed
+     - 39,851 after round 0, 0 after round 9
      - not read
      - `T31 <s16_t30_repairs.rst>`_

@@ -161,8 +161,40 @@ exactly (setup -122.7 ps before the tree's repair, +0.04 ps after, the same
 since M8 and M9 take no cells or signals. Its detailed route (31 GB at
 T30's peak) and T30's ECO route (27 GB) do not fit in memory together, so it
 waited at its global route until T30's ECO was stopped, and started at
-16:20. It had not ended when this record was written. Its bump feed
-points, written from its own floorplan, equal the committed ones.
+16:20. Its bump feed points, written from its own floorplan, equal the
+committed ones.
 
-Not run on either top: sign-off, flat timing, the clock script, the scan
-shift simulation and the hand-off.
+T31's detailed route took 1 h 34 min in a stage of 5,993 s on 8 threads,
+with 39,851, 5,707, 3,745, 448, 98, 23, 23, 4 and 2 violations after rounds
+0 to 8 and none after round 9; 1,382,312 um of wire, 1,006,333 vias and a
+peak of 30.8 GB. Its ECO stage read, on the extracted route, setup
+-120.7 ps (TNS -9,205.7 ps), hold -25.7 ps, 576 slew pins and no capacitance
+violation. The clock step found no clock pin to mend; the split took 10 nets
+into 38 buffers (the west packer's select net of 160 loads at 454 ps, and
+crossbar nets up to 502 ps); repair then found 96 slew violations and read
+setup +0.195 ps (407 cells resized, 402 of them to a faster VT, 5 buffers)
+and hold +2.207 ps with 230 hold buffers, on its estimate, with 82,501
+cells locked and 594 nets to route again. Its first route attempt stopped
+on DRT-1231 at a scan enable pin in port 2's FIFO at 70% of round 0, as
+T30's did. The second attempt had about 4,631 violations after round 0 and
+about 425 at 40% of its second round when the machine was shut down, which
+ended the run and emptied its build folder. No routed ECO database of T31
+was written.
+
+The scan shift simulation ran on T31's routed netlist (written from its
+detailed route's database) with S16's final slice netlist, and passed every
+chain::
+
+    SCAN SHIFT PASS zrop_top: 16 chains, 30405 flops, 2200 cycles
+
+Chains 0 to 7 hold 2,132 to 2,136 flops and four lockup latches each,
+chains 8 to 14 hold 1,890 or 1,891 flops and chain 15 holds 89. Every net
+between slices reaches one scan input and nothing else, and each slice
+scan input reaches one SI pin. The chain trace now fails on any load off
+the chain of a net from a scan input port, a slice's scan output or a
+lockup latch (14a2f67); its self-test adds a gate on slice 0's chain 3
+input net and sees the trace fail.
+
+Not run on T30 or T31: sign-off, flat timing, the clock script and the
+hand-off. The layout that is signed off is T32, rebuilt from synthesis at
+16d3d8e.
