@@ -497,3 +497,25 @@ detailed routing and sign-off.
      - 39,851 after round 0, 0 after round 9
      - not read
      - `T31 <s16_t30_repairs.rst>`_
+   * - S17
+     - slice
+     - 16d3d8e
+     - sign-off (rebuilt from synthesis on an empty build folder; repeats S16)
+     - +24.4
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 after the ECO's third attempt; sign-off's drc passes
+     - 4,431.0
+     - `S17 <t32_top_signoff.rst>`_
+   * - T32
+     - top
+     - 16d3d8e (T31's inputs; route, ECO and finishing on 14 threads)
+     - global route (repeats T31: 1,534,514 um); detailed route started at 21:58
+     - -57.72 at global route, as T31
+     - not read
+     - -2.67 at global route, as T31
+     - 0
+     - not routed
+     - not read
+     - `T32 <t32_top_signoff.rst>`_
