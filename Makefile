@@ -1,9 +1,9 @@
 # Mollendo-ZROP build
 
 FLOW_HOME      ?= /opt/orfs/flow
-# Runs use 8 threads beside the simulations on the 15 cores; the top's last
-# stages take 14 (late_cores_zrop_top). The count is part of every stage's
-# stamp, so results repeat exactly.
+# Runs use 8 threads beside the simulations on the 15 cores; the top's
+# detailed route takes 14 (route_cores_zrop_top). The count is part of every
+# stage's stamp, so results repeat exactly.
 NUM_CORES      ?= 8
 BUILD          ?= build
 SLICE_FILELIST ?= rtl/slice.f
@@ -106,22 +106,22 @@ $(2)-grt: $(2)-cts
 	  $(call orfs,$(1),$(TREE_VIEWS)) $(or $(grt_run_$(1)),do-5_1_grt)
 
 $(2)-route: $(2)-grt
-	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,$(wildcard flow/$(1)/route.mk),$(late_cores_$(1))) \
-	  $(call orfs,$(1),$(TREE_VIEWS),$(late_cores_$(1))) $(route_settings_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage,$(1),route,$(call results,$(1))/5_route.odb,grt,$(wildcard flow/$(1)/route.mk),$(route_cores_$(1))) \
+	  $(call orfs,$(1),$(TREE_VIEWS),$(route_cores_$(1))) $(route_settings_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair on the routed database's extracted parasitics and a routing ECO of
 # the nets it changed (lib/eco_route.tcl), written as 5_4_eco.odb
 $(2)-eco: $(2)-route
-	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/lib/eco_split.tcl flow/lib/eco_clock.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk) $(eco_views_$(1)),$(late_cores_$(1))) \
-	  $(call orfs,$(1),,$(late_cores_$(1))) $(eco_settings_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/lib/eco_split.tcl flow/lib/eco_clock.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk) $(eco_views_$(1))) \
+	  $(call orfs,$(1)) $(eco_settings_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The ECO has placed the fill already and the platform has no metal fill, so
 # its database stands in for 6_1_fill.odb.
 $(2)-final: $(2)-eco
-	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,eco,$(call final_inputs,$(1)),$(late_cores_$(1))) \
+	$(call stage,$(1),final,$(call results,$(1))/6_final.gds,eco,$(call final_inputs,$(1))) \
 	  sh -c 'cd "$$$$1" && cp 5_4_eco.odb 6_1_fill.odb && cp 5_4_eco.sdc 6_1_fill.sdc && \
 	    cp 5_4_eco.sdc 6_final.sdc && cd "$$$$2" && shift 2 && exec "$$$$@"' final \
-	  $(call results,$(1)) $(CURDIR) $(call orfs,$(1),,$(late_cores_$(1))) do-6_report do-gds
+	  $(call results,$(1)) $(CURDIR) $(call orfs,$(1)) do-6_report do-gds
 
 $(2)-timing: $(2)-place
 	$(call stage,$(1),timing,$(BUILD)/$(1)/reports/placed_timing_ss.txt,place,flow/lib/timing.tcl $(5)) \
@@ -141,10 +141,10 @@ endef
 image_run = env RESULTS_DIR=$(abspath $(call results,$(1))) IMAGE_DB=$(2) IMAGE_FILE=$(abspath $(3)) \
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/lib/image.tcl
 
-# The top's detailed route, ECO and finishing run after the slice's run has
-# ended, alone on the machine, so they take 14 of its 15 cores; the stages
-# before them take 8 beside the slice's.
-late_cores_zrop_top = 14
+# The top's detailed route takes 14 threads, as in run T32, whose route this
+# repeats; alone on the machine it was no faster than on 8 (run T31), so every
+# other stage keeps 8.
+route_cores_zrop_top = 14
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
 $(eval $(call block_stages,zrop_top,top,slice-views-placed,$(TOP_FILELIST),$(TOP_SDC)))
