@@ -18,35 +18,20 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. Six faults of the RTL were mended after the last layouts, and the
-top gained a power-on reset input, `por_n` (Design review, section "Repairs
-after the first layouts"); each has a bench check that fails on the RTL
-before the mend. Both levels were then laid out again (`runs/s16_t30_repairs.rst`).
-The slice passes sign-off on that RTL: S16 at 05dc262 gives SIGNOFF PASS
-with setup +24.4 ps at SS and hold +2.1 ps at FF (S10 to S15, on the RTL
-before the repairs, passed with +42.8 ps and +1.4 ps). The top does not yet.
-T30, the top on the repaired RTL, routes without a violation (2 h 2 min);
-its ECO stage was stopped in its second route attempt to free memory for
-T31's route. Fed under
-the bumps that the plan now gives, T30's grid drops 3.83%, over the top's
-2.5% share, so the flow's M8 and M9 straps are now 2.0 um wide every 6.25 um
-(1.60% on the same placement). T31, the top with that grid, repeats T30's
-placement, tree and global route exactly, and its detailed route was
-running when these records were written. Neither top has been signed off. Every top figure below that
-names T20, T24 or T27 is of the RTL before the repairs. There, the detailed
-route ended without a violation (T20, T24, T27), the clock script passed at
-every corner on T24 (tap spread 13.5 ps, insertion 585.6 ps and skew
-82.2 ps at SS; `runs/t24_top_htree.rst`), and sign-off of T24 after its ECO
-stage (SIGNOFF FAIL, 26 groups passed) read setup -86.0 ps at SS, hold
--0.9 ps at FF, 150 slew pins and clock slew over its limit at two pins at TT
-(`runs/t25_top_eco.rst`). The ECO stage has since learned to estimate the
-nets it changes, to split slow nets before its repair, to keep an attempt
-whose route leaves violations, and to buffer clock pins over the clock slew
-limit; it has not yet run with all of these on a routed top. Flat timing of
-S14 with T24 after its ECO failed one hop, the top into slice 0's flush
-register, by 52.9 ps (`runs/t24eco_flat_timing.txt`); T30 places that
-register in slice 0's port fence to mend it. The hand-off views built and
-linked on S12 and T20 (`runs/t20_handoff.txt`).
+scripted. Six faults of the RTL were mended after the first layouts, and the
+top has a power-on reset input, `por_n` (Design review, section "Repairs
+after the first layouts"); each mend has a bench check that fails on the RTL
+before it. Both levels were then built again from synthesis at 16d3d8e,
+with the top's grid fed under the bumps of the plan (section "Power"): the
+slice as run S17 and the top as run T32 (`runs/t32_top_signoff.rst`).
+S17 gives SIGNOFF PASS with setup +24.4 ps at SS and hold +2.1 ps at FF.
+T32 repeats T31 (the same inputs) through its global route, 1,534,514 um
+without overflow at setup -57.7 ps and hold -2.7 ps before repair; its
+detailed route, ECO stage and sign-off were running when this was written.
+T31's detailed route ended without a violation and its routed netlist
+passed the top's scan shift simulation; its ECO stage ended with the
+machine (`runs/s16_t30_repairs.rst`). No top on the repaired RTL has been
+signed off.
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -73,7 +58,7 @@ at the commit given.
 | mutants | 26 of 30, 14 of 20 | on the repaired RTL and bench: slice 29 of 30 (1 more proved equivalent by sign-off) and 20 of 20 (2 more), top 29 of 30 (1 more) and 20 of 20; the survivors `zrop_intake.sv:195` and `zrop_reset_sync.sv:12` are proved equivalent by `tests/cases/mutant_equiv.sh` (see below). CI's run at 43de9e7 left `zrop_depth_test.sv:161` as a third survivor, also proved | `signoff --only mutants` at 05ab0c1; CI at 43de9e7 |
 | coverage | 90% lines and branches | slice 99.60% / 99.57%, top 99.66% / 99.13% | CI's `signoff --only ...,coverage` at 43de9e7 |
 | four-state reset | no control output unknown after reset | passes at both levels on the repaired RTL, with `por_n` (on a Yosys netlist of the RTL) | `make reset-sim` at e45b87a |
-| scan shift | every chain shifts | slice 8 chains (4,271 flops) on S16's routed netlist, all pass; top 16 chains (30,076 flops) passed on T6 only, and the stitch has changed since (a port buffer on every chain input, bank branches and with them the lockup latches, units kept as modules), so the top has no scan shift run of its present stitch | `make scan-slice-shift` on S16; `make scan-shift` on T6 |
+| scan shift | every chain shifts | slice 8 chains (4,271 flops) on S17's final netlist, all pass; top 16 chains (30,405 flops, 2,200 cycles) on T31's routed netlist with S16's slice, all pass, each hop between slices reaching one scan input and each slice scan input one SI pin | `make scan-slice-shift` on S17 (16d3d8e); `make scan-top-shift` on T31's routed netlist (14a2f67) |
 | routing, DRC, LVS | clean | slice: no router violation, no DRC marker, LVS clean (S9 to S16); top before the repairs, T24 with its ECO stage: no router violation, sign-off's routing, DRC (on 244 of the die's 1,216 windows) and LVS pass, as on T20 (T6: 43,441 router violations, 213 shorts, 14 DRC rules, over the bank pairs) | S16, T24 with its ECO, T20 (baa8923), T6 |
 | gate-level simulation | passes | slice 24 of 24 on S16; top 24 of 24 on T24's ECO netlists, before the repairs (0 of 24 in the T6 run, before the tile store assertion waited for reset) | sign-off of S16 and of T24 with its ECO |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
@@ -105,8 +90,8 @@ apb-crossing`), which drives the APB registers through a core reset near an
 a copy of the RTL with the mend reverted; and the self-test of the router
 marker summary `scripts/drc_markers.py`. The last line counts passed and
 failed steps. In a fresh clone with an empty HOME it passed all 14 of its
-steps at bc713bd (826 s on 7 cores at lower priority beside the layout
-runs; 1,216 s at 43de9e7).
+steps at e013480 (1,256 s on 7 cores at lower priority beside the layout
+runs).
 
 Other targets: `make place` (both levels through placement), `make timing`,
 `make images`, `make model`, and the project's own checks, each with a
@@ -128,25 +113,19 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
-- The top on the repaired RTL. T30 routes globally without overflow at
-  1,534,514 um, with setup -57.7 ps and hold -2.7 ps before repair (T27 on
-  the RTL before the repairs: -37.5 ps and +3.8 ps). Its worst path runs
-  from the west evict packer's `phase[0]` through four buffers to 160 loads
-  of the word select, and its tree left a hold miss of 4.8 ps on the due
-  count's clear from the new `power_on_reset` flop; both are left to the
-  ECO stage. Its detailed route ends without a violation after round 9.
-  The ECO stage read setup -134.2 ps, hold -26.5 ps and 582 slew pins on
-  the extracted route, split 9 nets (the packer's select among them) and
-  repaired to +0.35 ps and +2.2 ps on its estimate. It was stopped in its
-  second route attempt, since T30 keeps the old grid (3.83% fed under the
-  bumps) and T31's detailed route needed the memory. T31 carries the new
-  grid and repeats T30 through its global route. The next runs are T31's detailed route and
-  ECO, then sign-off. Sign-off's `crossings` check, run alone on its globally routed
-  netlist, passes with the reset entry narrowed to the reset synchronizers
-  (8 of 8 items). Its detailed route, the ECO stage, the rest of sign-off
-  (with the ir check fed under the bumps), flat timing, the clock script, the scan shift simulation and the hand-off
-  have not run on it. The slack, slew and clock rows of `signoff/pending`
-  still give T24's figures (`runs/s16_t30_repairs.rst`).
+- The top on the repaired RTL (T32, at 16d3d8e). Its global route has no
+  overflow; its worst setup path runs from `phase[0]` of the west evict
+  packer through four buffers to 160 loads of the word select, and its tree
+  left a hold miss of 4.8 ps on the due count's clear from the
+  `power_on_reset` flop; both are left to the ECO stage, which splits slow
+  nets and repairs on the routed database. On T31, the same layout, the ECO
+  stage read setup -120.7 ps, hold -25.7 ps and 576 slew pins on the
+  extracted route and repaired to +0.2 ps and +2.2 ps on its estimate
+  (10 nets split, 230 hold buffers, 594 nets to route again); its route
+  had not ended when the machine stopped. T32's detailed route, ECO stage,
+  sign-off, flat timing, the clock script and the hand-off have not yet
+  given figures. The slack, slew and clock rows of `signoff/pending` still
+  give T24's (RTL before the repairs).
 - The top's slack and slew (`signoff/pending`). Sign-off of T24 with its
   ECO stage and S14 reads setup -86.0 ps at SS (120 endpoints), hold -0.9 ps
   at FF (3 endpoints, the L2 fill bus into port 1's fill data) and 150 slew
@@ -219,13 +198,12 @@ figure and run.
   (`runs/t20_handoff.txt`): all 20 files written, 83,059 instances linked
   with no unconstrained endpoint, setup -95.4 ps and hold -4.8 ps at SS as
   sign-off read on T20. It has not been run on a top with the ECO stage.
-- The scan hops between slices are cut outside shift (ee901b6), with the
-  scan shift simulation's chain trace as the proof that each reaches only a
-  scan input. That trace is T6's: the top's stitch has changed since, and
-  no top scan shift simulation of the present stitch has run yet (the
-  slice's chains pass on S16). Flat timing makes the same cut through the slices' scan pins,
-  which are no endpoints in the flat netlist; in shift the hops pass with
-  4.4 ns of setup and 5.2 ns of hold at SS.
+- The scan hops between slices are cut outside shift, with the scan shift
+  simulation's chain trace as the proof that each reaches only a scan
+  input; the trace fails on any load off the chain. It passes on T31's
+  routed netlist; T32's final netlist has not yet run. Flat timing makes
+  the same cut through the slices' scan pins, which are no endpoints in the
+  flat netlist.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
   as a start point. Flat timing reports that hop with 321.8 ps of hold at FF
