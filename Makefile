@@ -112,7 +112,7 @@ $(2)-route: $(2)-grt
 # Repair on the routed database's extracted parasitics and a routing ECO of
 # the nets it changed (lib/eco_route.tcl), written as 5_4_eco.odb
 $(2)-eco: $(2)-route
-	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/lib/eco_split.tcl flow/lib/eco_clock.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk flow/$(1)/eco_unroute_pins.txt) $(eco_views_$(1))) \
+	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/lib/eco_split.tcl flow/lib/eco_clock.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk) $(eco_views_$(1))) \
 	  $(call orfs,$(1)) $(eco_settings_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The ECO has placed the fill already and the platform has no metal fill, so
