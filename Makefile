@@ -142,8 +142,8 @@ image_run = env RESULTS_DIR=$(abspath $(call results,$(1))) IMAGE_DB=$(2) IMAGE_
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/lib/image.tcl
 
 # The top's detailed route takes 14 threads, as in run T32, whose route this
-# repeats; alone on the machine it was no faster than on 8 (run T31), so every
-# other stage keeps 8.
+# repeats. Alone on the machine it took 8,306 s there against 5,993 s on 8
+# threads (run T31), with the same result, so every other stage keeps 8.
 route_cores_zrop_top = 14
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))

@@ -511,11 +511,11 @@ detailed routing and sign-off.
    * - T32
      - top
      - 16d3d8e (T31's inputs; route, ECO and finishing on 14 threads)
-     - global route (repeats T31: 1,534,514 um); detailed route started at 21:58
+     - detailed route (repeats T31: 0 violations after round 9, 2 h 10 min on 14 threads); ECO stage started at 00:18
      - -57.72 at global route, as T31
      - not read
      - -2.67 at global route, as T31
      - 0
-     - not routed
+     - 39,851 after round 0, 0 after round 9
      - not read
      - `T32 <t32_top_signoff.rst>`_

@@ -50,3 +50,19 @@ threads: synthesis 165 s, floorplan 166 s, power grid 37 s, placement
 ran beside the slice's route and ECO and a CI run). The tree started 23
 minutes after placement had ended, since the driver waited for the tree's
 slice views, which only the top's tree stage asks for.
+
+Its detailed route, on 14 threads alone on the machine, repeated T31's
+round for round (39,851, 5,707, 3,745, 448, 98, 23, 23, 4 and 2 violations
+after rounds 0 to 8, none after round 9) and ended with the same 1,382,312
+um of wire and 1,006,333 vias, but took 2 h 10 min (25 h 30 min of CPU,
+a peak of 32.3 GB) and a stage of 8,306 s, where T31's took 1 h 34 min and
+5,993 s on 8 threads. The ECO and finishing therefore keep 8 threads
+(386ee68); the route stays on 14, which made this layout.
+
+The ECO stage first started at 00:17 and was stopped within a minute twice:
+once to take it back to 8 threads, and once because a change to the ECO
+script (a list of pins to route again from the first attempt, 9924856) is
+an input of the slice's ECO too and had started that again. The change was
+taken out (0d3e8f0), the slice's ECO stamp written back with the hash of
+its unchanged inputs (the slice's finishing stamp, which contains it,
+matched), and the top's ECO started at 00:18 from the routed database.
