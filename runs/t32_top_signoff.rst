@@ -66,3 +66,12 @@ an input of the slice's ECO too and had started that again. The change was
 taken out (0d3e8f0), the slice's ECO stamp written back with the hash of
 its unchanged inputs (the slice's finishing stamp, which contains it,
 matched), and the top's ECO started at 00:18 from the routed database.
+
+The ECO repeated T31's: setup -120.7 ps (TNS -9,205.7 ps), hold -25.7 ps
+and 576 slew pins on the extracted route; no clock pin to mend; 10 nets
+split into 38 buffers; 96 slew violations, 407 cells resized (402 to a
+faster VT), 5 setup buffers and the hold repair, with 82,501 cells locked
+and 594 nets to route again. Its first route attempt stopped with DRT-1231
+on ``gen_port[2].u_port/gen_fifo[0].entry[40]``'s scan enable pin
+(net27918) at 70% of round 0, as T31's did, and the second attempt
+started at about 01:02 with that net unrouted too.
