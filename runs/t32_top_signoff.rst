@@ -75,3 +75,10 @@ and 594 nets to route again. Its first route attempt stopped with DRT-1231
 on ``gen_port[2].u_port/gen_fifo[0].entry[40]``'s scan enable pin
 (net27918) at 70% of round 0, as T31's did, and the second attempt
 started at about 01:02 with that net unrouted too.
+Round 0 of the second attempt left 5,586 violations.
+
+``make targets`` on S17's final database::
+
+    hold_buffer_area   2944 cells, 214.7 of 4431.0 um2, 4.85%       below 10%              pass
+    slvt_share         4768 of 31722 cells, 15.03%                  at most 25%            pass
+    utilization        6149.1 of 11372.1 um2, 54.07%                54 +/- 1%              pass
