@@ -94,7 +94,11 @@ Findings on the plan
      - high
      - The shares are 0.5% in the slice and 2.5% in the top, and the top is
        fed along its M9 straps under each bump's full width.
-     - ``signoff`` IR-drop check at both levels (not yet run)
+     - ``signoff`` IR-drop check at both levels: slice 0.234% (S16, S17);
+       top 1.598% on VSS and 1.186% on VDD fed under the bumps, from its
+       ``power`` and ``ir`` checks alone on T30's global route with the grid
+       of T31 and T32 (the earlier grid read 3.83% fed so); not yet read on
+       a routed top with that grid
    * - R8
      - Hits to one bank use both of its ports every cycle, so a miss whose
        victim is in that bank starves or needs a stall in W, and its fill
@@ -119,8 +123,13 @@ Findings on the plan
        top's pad of its capture of slice 3's ``flush_out`` is not in place:
        its minimum delay named a slice pin, which STA rejects as a start
        point, and it was removed.
-     - flat timing script over all slice hops and the top hop at SS and FF
-       (not yet run)
+     - flat timing script over all slice hops and the top hop at SS and FF:
+       on S12 with T20 every slice hop passes in both modes (least: the top
+       into slice 0, setup +4.9 ps; slice 3 into the top, hold +10.0 ps at
+       FF); on S14 with T24 after its ECO the top into slice 0's flush
+       register fails setup by 52.9 ps at SS, from the register's place,
+       which the floorplan has since moved (05dc262); not yet run on a
+       layout of the repaired RTL
    * - R11
      - Padding the 480 SRAM inputs for their 50 ps hold and the 324 south
        inputs takes 176 to 400 um2, against a cap of about 267 um2 of hold
@@ -134,7 +143,8 @@ Findings on the plan
        51 ps ahead of the registers; joined straight to a tree net (S5) the
        clock pins lost the early clock to the wire, and sign-off found hold
        at -74.7 ps on their inputs; the top's banks come 19 to 43 ps ahead
-       (T6); the top's figure waits for its routed database
+       (T6); the top's hold buffers take 5.95% of its cell area routed
+       (T20, before the RTL repairs)
    * - R12
      - The first estimate stacked to 143 um of height against 140, and
        702 um of slice row against 700.
@@ -152,8 +162,12 @@ Findings on the plan
      - Lockup latches wherever a chain changes clock branch and at slice
        outputs, hold repair with ``scan_en`` and ``test_mode`` free and the
        scan ports in a second SDC, and a slice Liberty written the same way.
-     - ``signoff`` timing in ``shift`` at both levels and flat shift timing
-       (not yet run), scan shift simulation (passes on the slice after its
+     - ``signoff`` timing in ``shift`` at both levels (the slice passes, S10
+       to S17; the top's hold missed by 0.9 ps at FF in both modes on T24
+       after its ECO) and flat shift timing (S12 with T20: the hops between
+       slices pass, the top's own worst hold path misses by 8.2 ps at FF),
+       scan shift simulation (passes on S17's final netlist and on T31's
+       routed top netlist; earlier, on the slice after its
        tree and on the placed top at 6c91578; it first showed that the
        synthesized clock gates held their test enable low, fixed there)
    * - R14
