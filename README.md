@@ -147,7 +147,8 @@ figure and run.
 - The scan hops between slices are cut outside shift, with the scan shift
   simulation's chain trace as the proof that each reaches only a scan
   input; the trace fails on any load off the chain. It passes on T31's
-  routed netlist; T32's final netlist has not run. Flat timing makes the same cut through
+  routed netlist. The cuts' reasons in `constraints/zrop_top_scan.sdc` cite
+  T32, the layout to be signed off, whose final netlist has not yet run. Flat timing makes the same cut through
   the slices' scan pins, which are no endpoints in the flat netlist.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
