@@ -511,10 +511,10 @@ detailed routing and sign-off.
    * - T32
      - top
      - 16d3d8e (T31's inputs; route, ECO and finishing on 14 threads)
-     - detailed route (repeats T31: 0 violations after round 9, 2 h 10 min on 14 threads); ECO stage started at 00:18
-     - -57.72 at global route, as T31
-     - not read
-     - -2.67 at global route, as T31
+     - detailed route (repeats T31: 0 violations after round 9, 2 h 10 min on 14 threads); ECO stage in its second route attempt when this was written (5,586 violations after its round 0)
+     - -120.7 on the extracted route before the ECO, as T31
+     - -9,205.7 before the ECO
+     - -25.7 before the ECO, as T31
      - 0
      - 39,851 after round 0, 0 after round 9
      - not read
