@@ -37,6 +37,12 @@ change. ``make scan-slice-shift`` on S17's final netlist::
 
     SCAN SHIFT PASS zrop_slice: 8 chains, 4271 flops, 598 cycles
 
+``make targets`` on S17's final database::
+
+    hold_buffer_area   2944 cells, 214.7 of 4431.0 um2, 4.85%       below 10%              pass
+    slvt_share         4768 of 31722 cells, 15.03%                  at most 25%            pass
+    utilization        6149.1 of 11372.1 um2, 54.07%                54 +/- 1%              pass
+
 T32, the top
 ------------
 
@@ -48,8 +54,8 @@ its 30 extra rounds, at setup -57.72 ps and hold -2.67 ps. Stage times on 8
 threads: synthesis 165 s, floorplan 166 s, power grid 37 s, placement
 1,153 s, tree 873 s, global route 4,794 s (T30: 41 minutes alone; this one
 ran beside the slice's route and ECO and a CI run). The tree started 23
-minutes after placement had ended, since the driver waited for the tree's
-slice views, which only the top's tree stage asks for.
+minutes after placement had ended: the run waited for the slice's tree
+views, which only the top's tree stage asks for.
 
 Its detailed route, on 14 threads alone on the machine, repeated T31's
 round for round (39,851, 5,707, 3,745, 448, 98, 23, 23, 4 and 2 violations
@@ -70,15 +76,9 @@ matched), and the top's ECO started at 00:18 from the routed database.
 The ECO repeated T31's: setup -120.7 ps (TNS -9,205.7 ps), hold -25.7 ps
 and 576 slew pins on the extracted route; no clock pin to mend; 10 nets
 split into 38 buffers; 96 slew violations, 407 cells resized (402 to a
-faster VT), 5 setup buffers and the hold repair, with 82,501 cells locked
+faster VT), 5 setup buffers and 230 hold buffers, with 82,501 cells locked
 and 594 nets to route again. Its first route attempt stopped with DRT-1231
 on ``gen_port[2].u_port/gen_fifo[0].entry[40]``'s scan enable pin
 (net27918) at 70% of round 0, as T31's did, and the second attempt
-started at about 01:02 with that net unrouted too.
-Round 0 of the second attempt left 5,586 violations.
-
-``make targets`` on S17's final database::
-
-    hold_buffer_area   2944 cells, 214.7 of 4431.0 um2, 4.85%       below 10%              pass
-    slvt_share         4768 of 31722 cells, 15.03%                  at most 25%            pass
-    utilization        6149.1 of 11372.1 um2, 54.07%                54 +/- 1%              pass
+started at about 01:02 with that net unrouted too. Round 0 of the second
+attempt left 5,586 violations.
