@@ -80,5 +80,6 @@ faster VT), 5 setup buffers and 230 hold buffers, with 82,501 cells locked
 and 594 nets to route again. Its first route attempt stopped with DRT-1231
 on ``gen_port[2].u_port/gen_fifo[0].entry[40]``'s scan enable pin
 (net27918) at 70% of round 0, as T31's did, and the second attempt
-started at about 01:02 with that net unrouted too. Round 0 of the second
-attempt left 5,586 violations.
+started at about 01:02 with that net unrouted too. Its rounds 0 to 3
+left 5,586, 536, 384 and 34 violations (round 3 ended at about 02:45), and
+round 4 had 21 at half way at 02:51, when this was written.
