@@ -81,5 +81,7 @@ and 594 nets to route again. Its first route attempt stopped with DRT-1231
 on ``gen_port[2].u_port/gen_fifo[0].entry[40]``'s scan enable pin
 (net27918) at 70% of round 0, as T31's did, and the second attempt
 started at about 01:02 with that net unrouted too. Its rounds 0 to 3
-left 5,586, 536, 384 and 34 violations, and
-round 4 had 21 at half way at 02:51, when this was written.
+left 5,586, 536, 384 and 34 violations and rounds 4 and 5 left 19 each;
+round 6 had 7 at 80% at 03:05, when this was written. Nothing after the
+ECO (finishing, sign-off, flat timing, the clock script, the top's scan
+shift, layout targets and the hand-off) has run on T32.
