@@ -1,9 +1,8 @@
 # Mollendo-ZROP build
 
 FLOW_HOME      ?= /opt/orfs/flow
-# Runs use 8 threads beside the simulations on the 15 cores; the top's
-# detailed route takes 14 (route_cores_zrop_top). The count is part of every
-# stage's stamp, so results repeat exactly.
+# Runs use 8 threads beside the simulations on the 15 cores. The count is
+# part of every stage's stamp, so results repeat exactly.
 NUM_CORES      ?= 8
 BUILD          ?= build
 SLICE_FILELIST ?= rtl/slice.f
@@ -112,7 +111,7 @@ $(2)-route: $(2)-grt
 # Repair on the routed database's extracted parasitics and a routing ECO of
 # the nets it changed (lib/eco_route.tcl), written as 5_4_eco.odb
 $(2)-eco: $(2)-route
-	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/lib/eco_split.tcl flow/lib/eco_clock.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk) $(eco_views_$(1))) \
+	$(call stage,$(1),eco,$(call results,$(1))/5_4_eco.odb,route,flow/lib/eco_route.tcl flow/lib/eco_split.tcl flow/lib/eco_clock.tcl flow/backend.mk flow/$(1)/backend.mk $(wildcard flow/$(1)/eco.mk flow/$(1)/eco_unroute_pins.txt) $(eco_views_$(1))) \
 	  $(call orfs,$(1)) $(eco_settings_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The ECO has placed the fill already and the platform has no metal fill, so
@@ -141,10 +140,10 @@ endef
 image_run = env RESULTS_DIR=$(abspath $(call results,$(1))) IMAGE_DB=$(2) IMAGE_FILE=$(abspath $(3)) \
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/lib/image.tcl
 
-# The top's detailed route takes 14 threads, as in run T32, whose route this
-# repeats. Alone on the machine it took 8,306 s there against 5,993 s on 8
-# threads (run T31), with the same result, so every other stage keeps 8.
-route_cores_zrop_top = 14
+# Every stage, the top's detailed route included, takes 8 threads. Alone on
+# the machine, the top's route took 5,993 s on 8 threads (run T31) and
+# 8,306 s on 14 (run T32), with the same result round for round.
+route_cores_zrop_top = 8
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
 $(eval $(call block_stages,zrop_top,top,slice-views-placed,$(TOP_FILELIST),$(TOP_SDC)))

@@ -73,6 +73,19 @@ proc nets_named_in { file pattern } {
   return [lsort -unique $names]
 }
 
+# The net on a pin given as INSTANCE/PIN, or {} if there is none
+proc net_of_pin { block pin } {
+  set parts [split $pin /]
+  set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+  if { $inst != "NULL" } {
+    set iterm [$inst findITerm [lindex $parts end]]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return {}
+}
+
 proc violations_in { file } {
   set stream [open $file]
   set count [regexp -all {violation type} [read $stream]]
@@ -381,7 +394,29 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_unrouted.sdc
 # named in those violations unrouted. There are up to three attempts; if the
 # last one still leaves violations, the ECO's changes are dropped and the
 # routed database goes on unchanged.
+#
+# Pins that stop the router in this way on every run of a layout can be
+# given in a file (ECO_UNROUTE_PINS, one pin a line as the router names it);
+# their nets lose their wires from the first attempt on. Runs T30 and T31
+# each stopped their first attempt on a scan enable pin in port 2's FIFO,
+# about 20 minutes into it.
 set extra {}
+if { [info exists ::env(ECO_UNROUTE_PINS)] } {
+  set stream [open $::env(ECO_UNROUTE_PINS)]
+  foreach line [split [read $stream] "\n"] {
+    set pin [string trim $line]
+    if { $pin == {} || [string index $pin 0] == "#" } {
+      continue
+    }
+    set net [net_of_pin $block $pin]
+    if { $net == {} } {
+      utl::error FLW 509 "ECO: pin $pin of $::env(ECO_UNROUTE_PINS) has no net"
+    }
+    lappend extra $net
+  }
+  close $stream
+  utl::info FLW 510 "ECO: [llength $extra] nets unrouted from the first attempt on: $extra"
+}
 set from 5_4_eco_unrouted.odb
 set status_file $::env(RESULTS_DIR)/5_4_eco_route_status.txt
 for { set attempt 1 } { 1 } { incr attempt } {
@@ -429,13 +464,9 @@ for { set attempt 1 } { 1 } { incr attempt } {
     continue
   }
   foreach pin [nets_named_in $attempt_log {DRT-1231\] Pin (\S+) does not have}] {
-    set parts [split $pin /]
-    set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-    if { $inst != "NULL" } {
-      set iterm [$inst findITerm [lindex $parts end]]
-      if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-        lappend nets [[$iterm getNet] getName]
-      }
+    set net [net_of_pin $block $pin]
+    if { $net != {} } {
+      lappend nets $net
     }
   }
   if { $attempt >= 3 || $nets == {} } {

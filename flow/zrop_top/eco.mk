@@ -21,6 +21,10 @@
 # changed nets estimated, T24's repair stopped with GRT-0703 (no segment at a
 # pin, in the incremental global route) after removing six buffers.
 #
+# Pins without access
+# The nets of the pins in eco_unroute_pins.txt are routed again from the
+# first attempt on, since the router stopped on them in runs T30 to T32.
+#
 # Clock pins
 # Register and clock gate pins over the specification's 60 ps of clock slew
 # on the extracted tree, grouped within 30 um, each group behind a
@@ -30,4 +34,4 @@
 eco_settings_zrop_top = ECO_ROUTE_ITERATIONS=20 ECO_NEW_NET_ESTIMATE=placement \
 	ECO_CLOCK_SLEW='60 30 BUFx12_ASAP7_75t_L' \
 	ECO_SPLIT='32 320 BUFx12f_ASAP7_75t_R' ECO_SETUP_ITERATIONS=120 ECO_HOLD_MARGIN=2 \
-	SKIP_BUFFER_REMOVAL=1
+	SKIP_BUFFER_REMOVAL=1 ECO_UNROUTE_PINS=$(CURDIR)/flow/zrop_top/eco_unroute_pins.txt
