@@ -511,7 +511,7 @@ detailed routing and sign-off.
    * - T32
      - top
      - 16d3d8e (T31's inputs; route, ECO and finishing on 14 threads)
-     - detailed route (repeats T31: 0 violations after round 9, 2 h 10 min on 14 threads); ECO stage in its second route attempt when this was written (5,586, 536, 384, 34, 19 and 19 violations after its rounds 0 to 5)
+     - detailed route (repeats T31: 0 violations after round 9, 2 h 10 min on 14 threads); ECO stage ended by a machine shutdown in its second route attempt (5,586, 536, 384, 34, 19 and 19 violations after its rounds 0 to 5), nothing written
      - -120.7 on the extracted route before the ECO, as T31
      - -9,205.7 before the ECO
      - -25.7 before the ECO, as T31

@@ -82,6 +82,8 @@ on ``gen_port[2].u_port/gen_fifo[0].entry[40]``'s scan enable pin
 (net27918) at 70% of round 0, as T31's did, and the second attempt
 started at about 01:02 with that net unrouted too. Its rounds 0 to 3
 left 5,586, 536, 384 and 34 violations and rounds 4 and 5 left 19 each;
-round 6 had 7 at 80% at 03:05, when this was written. Nothing after the
-ECO (finishing, sign-off, flat timing, the clock script, the top's scan
-shift, layout targets and the hand-off) has run on T32.
+round 6 had 7 at 80% at 03:05. The machine then shut down with the build
+folder, so T32's ECO wrote no database, and nothing after the ECO
+(finishing, sign-off, flat timing, the clock script, the top's scan shift,
+layout targets and the hand-off) ran on T32. Both levels were built again
+from synthesis as S18 and T33.
