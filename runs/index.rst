@@ -519,3 +519,25 @@ detailed routing and sign-off.
      - 39,851 after round 0, 0 after round 9
      - not read
      - `T32 <t32_top_signoff.rst>`_
+   * - S18
+     - slice
+     - 720bf02
+     - sign-off (rebuilt from synthesis on an empty build folder; repeats S16 and S17)
+     - +24.4
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 after the ECO's third attempt; sign-off's drc passes
+     - 4,431.0
+     - `S18 <s18_t33_rebuild.rst>`_
+   * - T33
+     - top
+     - 720bf02 (T32's inputs; route on 8 threads; the known DRT-1231 net unrouted from the ECO's first attempt)
+     - global route (repeats T32); detailed route running when this was written
+     - -57.7 at global route, as T32
+     - not read
+     - not read
+     - 0
+     - not routed when this was written
+     - not read
+     - `T33 <s18_t33_rebuild.rst>`_
