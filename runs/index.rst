@@ -533,11 +533,11 @@ detailed routing and sign-off.
    * - T33
      - top
      - 720bf02 (T32's inputs; route on 8 threads; the known DRT-1231 net unrouted from the ECO's first attempt)
-     - global route (repeats T32); detailed route running when this was written
-     - -57.7 at global route, as T32
-     - not read
-     - not read
+     - detailed route (repeats T32: 0 violations after round 9, 2 h 22 min on 8 threads); ECO stage routing when this was written
+     - -120.7 on the extracted route before the ECO, as T32
+     - -9,205.7 before the ECO
+     - -25.7 before the ECO, as T32
      - 0
-     - not routed when this was written
+     - 39,851 after round 0, 0 after round 9
      - not read
      - `T33 <s18_t33_rebuild.rst>`_

@@ -55,6 +55,20 @@ violations before the tree's repair, 5 hold buffers after it, and a global
 route of 1,534,514 um without overflow at setup -57.7 ps. Stage times on 8
 threads: synthesis 113 s, floorplan 121 s, power grid 37 s, placement
 1,227 s, tree 749 s, global route 3,570 s (beside the slice's route and
-ECO and a CI run). Its detailed route started at 05:30 on 8 threads.
-``make bump-sources`` on T33's floorplan writes the committed
-``signoff/zrop_top_bumps.toml`` unchanged.
+ECO and a CI run). ``make bump-sources`` on T33's floorplan writes the
+committed ``signoff/zrop_top_bumps.toml`` unchanged.
+
+Its detailed route, on 8 threads alone on the machine, repeated T31's and
+T32's round for round (39,851, 5,707, 3,745, 448, 98, 23, 23, 4 and 2
+violations after rounds 0 to 8, none after round 9) and ended with the
+same 1,382,312 um of wire and 1,006,333 vias. It took 2 h 22 min (a stage
+of 8,577 s, a peak of 31.1 GB): longer than T31's 5,993 s on 8 threads and
+T32's 8,306 s on 14, on another machine of the same kind, so going back to
+8 threads gained nothing on this one.
+
+The ECO stage started at 07:53 and repeated T32's repair: setup -120.7 ps
+(TNS -9,205.7 ps), hold -25.7 ps and 576 slew pins on the extracted
+route; no clock pin to mend; 10 nets split into 38 buffers; 349 setup
+endpoints, 230 hold buffers, 82,501 cells locked and 594 nets to route
+again. Its first route attempt started with net27918, the net of the
+listed FIFO scan enable pin, unrouted as well.
