@@ -141,8 +141,9 @@ image_run = env RESULTS_DIR=$(abspath $(call results,$(1))) IMAGE_DB=$(2) IMAGE_
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash flow/lib/image.tcl
 
 # Every stage, the top's detailed route included, takes 8 threads. Alone on
-# the machine, the top's route took 5,993 s on 8 threads (run T31) and
-# 8,306 s on 14 (run T32), with the same result round for round.
+# the machine, the top's route took 5,993 s on 8 threads (run T31), 8,306 s
+# on 14 (run T32) and 8,577 s on 8 on another machine (run T33), with the
+# same result round for round.
 route_cores_zrop_top = 8
 
 $(eval $(call block_stages,zrop_slice,slice,,$(SLICE_FILELIST),$(SLICE_SDC)))
