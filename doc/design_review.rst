@@ -94,10 +94,10 @@ Findings on the plan
      - high
      - The shares are 0.5% in the slice and 2.5% in the top, and the top is
        fed along its M9 straps under each bump's full width.
-     - ``signoff`` IR-drop check at both levels: slice 0.234% (S16, S17);
+     - ``signoff`` IR-drop check at both levels: slice 0.234% (S16 to S18);
        top 1.598% on VSS and 1.186% on VDD fed under the bumps, from its
        ``power`` and ``ir`` checks alone on T30's global route with the grid
-       of T31 and T32 (the earlier grid read 3.83% fed so); not yet read on
+       of T31 to T33 (the earlier grid read 3.83% fed so); not yet read on
        a routed top with that grid
    * - R8
      - Hits to one bank use both of its ports every cycle, so a miss whose
@@ -163,10 +163,10 @@ Findings on the plan
        outputs, hold repair with ``scan_en`` and ``test_mode`` free and the
        scan ports in a second SDC, and a slice Liberty written the same way.
      - ``signoff`` timing in ``shift`` at both levels (the slice passes, S10
-       to S17; the top's hold missed by 0.9 ps at FF in both modes on T24
+       to S18; the top's hold missed by 0.9 ps at FF in both modes on T24
        after its ECO) and flat shift timing (S12 with T20: the hops between
        slices pass, the top's own worst hold path misses by 8.2 ps at FF),
-       scan shift simulation (passes on S17's final netlist and on T31's
+       scan shift simulation (passes on the final netlists of S17 and S18 and on T31's
        routed top netlist; earlier, on the slice after its
        tree and on the placed top at 6c91578; it first showed that the
        synthesized clock gates held their test enable low, fixed there)
