@@ -533,7 +533,7 @@ detailed routing and sign-off.
    * - T33
      - top
      - 720bf02 (T32's inputs; route on 8 threads; the known DRT-1231 net unrouted from the ECO's first attempt)
-     - detailed route (repeats T32: 0 violations after round 9, 2 h 22 min on 8 threads); ECO stage routing when this was written
+     - detailed route (repeats T32: 0 violations after round 9, 2 h 22 min on 8 threads); ECO stage's first route attempt left 2 violations after 20 rounds, its second attempt routing when this was written
      - -120.7 on the extracted route before the ECO, as T32
      - -9,205.7 before the ECO
      - -25.7 before the ECO, as T32

@@ -72,3 +72,11 @@ route; no clock pin to mend; 10 nets split into 38 buffers; 349 setup
 endpoints, 230 hold buffers, 82,501 cells locked and 594 nets to route
 again. Its first route attempt started with net27918, the net of the
 listed FIFO scan enable pin, unrouted as well.
+The first attempt routed without stopping. Its rounds 0 to 19 left 5,586,
+536, 384, 34, 19, 19, 6, 6, 4, 4, 1, 1, 1, 1, 1, 4, 2, 2, 2 and 2
+violations (rounds 0 to 5 as in T32's second attempt); round 0 took about
+35 minutes and the others a few minutes each. The two left are M6 shorts
+at x = 172 um, y = 65.5 and 69.7 um, between ``bank_rsp_data[90]`` and
+``u_xbar/net24812`` and between ``bank_rsp_data[106]`` and ``[107]``, so
+at 09:33 the second attempt started from the first one's database with
+those four nets unrouted.
