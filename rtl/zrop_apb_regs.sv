@@ -108,11 +108,19 @@ module zrop_apb_regs (
     status_core <= {reads_due, flush_busy};
   end
 
+  // The APB side's copies of core state (the status bits and the core's
+  // acknowledge) have no reset either, so that an APB reset alone leaves them
+  // showing the core from the first cycle after it. The acknowledge copy
+  // cannot end a new access early: the APB reset holds request low for at
+  // least two apb_pclk edges, the core drops acknowledge within four core_clk
+  // cycles of request falling (under 5 ns), and an access taken at the
+  // first edge after the reset reads the copy one edge later, 20 ns or more
+  // after request fell.
   zrop_sync #(
     .WIDTH (2)
   ) u_status_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (status_core),
     .q     (status_sync)
   );
@@ -121,7 +129,7 @@ module zrop_apb_regs (
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (acknowledge_apb)
   );

@@ -43,8 +43,16 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/zrop_top/resize_pre.tcl
 # Scan: seven core_clk chains west to east by clock branch, with a lockup
 # latch wherever a chain changes branch, and one apb_pclk chain. The bank
 # pairs at W/4 and 3W/4 have branches of their own (see htree.tcl).
+#
+# Each slice's enable and reset registers sit at its pins, so they hang on
+# its leaf. On the center branch, slice 0's enable register got a copy of the
+# center buffer of its own with an unbuffered 390 ps slew net from the
+# center, and reached its clock 53.7 ps after the mean of the port registers
+# at SS (run T33).
 export SCAN_CHAINS        = {core_clk 8 7 branches} {apb_pclk 15 1 branches}
-export CLOCK_BRANCHES     = u_md_cache.flush_request leaf0 gen_port[0]. leaf0 gen_port[1]. leaf1 u_evict_merge_west. leaf1 \
+export CLOCK_BRANCHES     = slice_enable[0] leaf0 slice_rst_n[0] leaf0 slice_enable[1] leaf1 slice_rst_n[1] leaf1 \
+                            slice_enable[2] leaf2 slice_rst_n[2] leaf2 slice_enable[3] leaf3 slice_rst_n[3] leaf3 \
+                            u_md_cache.flush_request leaf0 gen_port[0]. leaf0 gen_port[1]. leaf1 u_evict_merge_west. leaf1 \
                             gen_port[2]. leaf2 u_evict_merge_east. leaf2 gen_port[3]. leaf3 \
                             u_md_cache.gen_bank[0]. bankw u_md_cache.gen_bank[1]. bankw \
                             u_md_cache.gen_bank[2]. banke u_md_cache.gen_bank[3]. banke
