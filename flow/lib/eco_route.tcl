@@ -299,6 +299,10 @@ if { [info exists ::env(ECO_SPLIT)] } {
   source [file join [file dirname $::eco_script] eco_split.tcl]
   eco_split_slow_nets {*}$::env(ECO_SPLIT)
 }
+if { [info exists ::env(ECO_REPEAT)] } {
+  source [file join [file dirname $::eco_script] eco_split.tcl]
+  eco_repeat_slow_nets {*}$::env(ECO_REPEAT)
+}
 repair_design_helper
 # With changed nets estimated, each setup move is judged on wires and the
 # repair takes longer: on T24's database with a margin of 10 ps it went from

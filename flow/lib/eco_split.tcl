@@ -90,3 +90,61 @@ proc eco_split_slow_nets { fanout limit buffer_cell } {
   }
   utl::info FLW 513 "ECO split: $split nets, $buffers buffers"
 }
+
+# Repeater at the middle of a net with few loads that misses the slew limit
+# on its extracted wire. The repair cannot see such a net: its model of the
+# wire comes from the placement, and on run T33 67 pins of nets of one to
+# three loads, 75 to 90 um apart but routed over 200 um or more, read 322 to
+# 499 ps at SS before the ECO and the same after it, untouched. A buffer
+# halfway between the driver and the loads halves each wire.
+proc eco_repeat_slow_nets { fanout limit buffer_cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeated 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $drivers] != 1 || [llength $loads] == 0 || [llength $loads] > $fanout } {
+      continue
+    }
+    set worst [eco_worst_load_slew $loads]
+    if { $worst <= $limit } {
+      continue
+    }
+
+    lassign [[lindex $drivers 0] getAvgXY] found driver_x driver_y
+    if { !$found } {
+      utl::error FLW 520 "ECO repeat: no location for [[lindex $drivers 0] getName]"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        utl::error FLW 521 "ECO repeat: no location for [$iterm getName]"
+      }
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+    set count [llength $loads]
+    set middle [list [expr { ($driver_x + $sum_x / $count) / 2 / $dbu }] \
+      [expr { ($driver_y + $sum_y / $count) / 2 / $dbu }]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $middle \
+      -buffer_name eco_repeat -net_name eco_repeat_net
+    utl::info FLW 522 "ECO repeat: [$net getName], $count loads at up to [format %.0f $worst] ps"
+    incr repeated
+  }
+  utl::info FLW 523 "ECO repeat: $repeated nets"
+}
