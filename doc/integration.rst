@@ -294,23 +294,19 @@ resistance of the extraction rules, which the platform leaves out.
      - sign-off ``power`` (TT, workload)
    * - ``zrop_slice``
      - 0.5%
-     - 0.234% (1.64 mV, run S16)
-     - 56.7 mW (run S16)
+     - 0.234% (1.64 mV, run S18)
+     - 56.7 mW (run S18)
    * - ``zrop_top``
      - 2.5%
-     - 1.598% (11.2 mV on VSS at slice 2, T30's global route with the grid
-       above, fed under the bumps); VDD 1.186%
-     - 268.9 mW (same run)
+     - 1.598% (11.2 mV on VSS at slice 2, run T33); VDD 1.186%
+     - 270.8 mW (run T33)
 
-The slice's drop is read from sign-off's report of S16, whose IR check feeds
-each rail over its 83 M5 pin shapes as ideal supplies. The top's figure comes
-from sign-off's ``power`` and ``ir`` checks alone, on T30's globally routed
-database with its M8 and M9 straps rebuilt as above and the feed points under
-the bumps of the plan (section "Power"); no routed top with this grid has
-been signed off yet. T20's sign-off, with the earlier grid fed over all 30
-M9 straps of each rail, read 2.474%, and the same earlier grid fed under the
-bumps reads 3.83% on T30. The top's power counts
-each slice at the 56.56 mW of its own run. The SRAM power rests on estimates (1.5 mW for each
+The slice's drop is read from sign-off's report of S18, whose IR check feeds
+each rail over its 83 M5 pin shapes as ideal supplies. The top's figures come
+from the ``power`` and ``ir`` checks of T33's sign-off, which fed each rail
+under the bumps of the plan (section "Power"). Both checks passed, but T33 as
+a whole is not signed off. The top's power counts each slice at the power of
+its own run. The SRAM power rests on estimates (1.5 mW for each
 ``fakeregfile_128x64`` and 3 mW for each ``fakeram_256x128``), because the kit
 has only abstract, typical-only views of these macros.
 
@@ -429,8 +425,8 @@ a top chain gets one wherever it changes clock branch. No chain mixes clocks
 or ends on the first stage of a synchronizer. Chains 8 to 15 start and end
 at a port buffer of their own (``BUFx2_ASAP7_75t_R``) beside the pin. The
 scan shift simulation (``make scan-shift``) shifts through every chain of the
-routed netlists, 8 chains of 4,247 flops in the slice (run S6) and 16 chains
-of 30,076 flops in the top (run T6).
+routed netlists. The README's table of results gives its chains, flops and
+runs.
 
 In ``shift`` the constraints set ``scan_en``, ``test_mode`` and both resets to
 1 by case analysis, so the resets are held released. In ``func`` they set

@@ -323,6 +323,7 @@ module zrop_tb;
   int wr_left = 0;
   bit wr_low = 1'b0;
   longint raw_reads = 0;
+  bit raw_reads_counted = 1'b1;
   bit watch_bank = 1'b0;
   int bank_reads [$];
 
@@ -973,7 +974,7 @@ module zrop_tb;
   endfunction
 
   task automatic check_reads(input int phase);
-    if (!(phase_word(phase, 0) & FLAG_READS))
+    if (!(phase_word(phase, 0) & FLAG_READS) || !raw_reads_counted)
       return;
     if (raw_reads != longint'(phase_word(phase, 13)))
       fail($sformatf("phase %0d: %0d L2 reads of raw records, expected %0d", phase, raw_reads, phase_word(phase, 13)));
@@ -1898,10 +1899,67 @@ module zrop_tb;
     end
   endtask
 
+  // STATUS read with apb_psel raised just after apb_pclk edge 1 + delay,
+  // counted from the call, and apb_penable just after the next edge
+  task automatic status_read_placed(input int delay, output logic [31:0] rdata, output logic error,
+                                    output logic completed);
+    rdata = '0;
+    error = 1'b0;
+    completed = 1'b0;
+    repeat (delay + 1) @(posedge apb_pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= REG_STATUS;
+    apb_pwdata <= 32'hFFFF_FFFF;
+    apb_pstrb <= 4'h0;
+    @(posedge apb_pclk);
+    apb_penable <= 1'b1;
+    for (int waited = 0; waited < 8 && !completed; waited++) begin
+      @(posedge apb_pclk);
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        completed = 1'b1;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // STATUS before an APB reset alone and at the first and second access
+  // after it, one reset for each
+  task automatic status_across_apb_reset(input logic [31:0] expect_status, input string when);
+    logic [31:0] rdata;
+    logic error;
+    logic completed;
+    string place;
+
+    check_status(expect_status, $sformatf("before the APB reset alone %s", when));
+    for (int delay = 0; delay < 2; delay++) begin
+      // The reset starts and ends 2.5 ns after an apb_pclk edge, so that
+      // apb_presetn never moves on an edge and edge 1 is the next one.
+      @(posedge apb_pclk);
+      #2.5;
+      pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      status_read_placed(delay, rdata, error, completed);
+      place = delay == 0 ? "first" : "second";
+      if (!completed)
+        fail($sformatf("STATUS read at the %s access after the APB reset alone %s got no apb_pready", place, when));
+      else if (error)
+        fail($sformatf("STATUS read at the %s access after the APB reset alone %s ended with apb_pslverr", place,
+                       when));
+      else if (rdata !== expect_status)
+        fail($sformatf("STATUS at the %s access after the APB reset alone %s: expected 0x%0h, seen 0x%0h", place,
+                       when, expect_status, rdata));
+    end
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] rdata;
     logic error;
     logic completed;
+    int owed;
+    longint started;
 
     l2_normal();
     rd_ready_percent = 80;
@@ -1926,7 +1984,46 @@ module zrop_tb;
 
     test_registers();
     clear_depth_race();
-    run_phase(1);
+
+    phase_begin(1);
+
+    // STATUS across APB resets with L2 reads owed. L2 holds its answers once
+    // a raw record is being read, since a metadata read alone stalls the
+    // slices with one or two beats owed.
+    started = cycle;
+    while (beat_data.size() < RAW_WORDS && cycle - started < 20000)
+      @(posedge core_clk);
+    rsp_hold = 1'b1;
+    repeat (150) @(posedge core_clk);
+    owed = beat_data.size();
+    if (owed == 0)
+      fail("no L2 read outstanding at the APB resets, so STATUS[2] is not tested");
+    $display("APB resets alone with %0d L2 reads owed", owed);
+    status_across_apb_reset(32'h4, "with L2 reads owed");
+
+    // And with a flush waiting on L2. The flush drops every tile pair and
+    // keeps the victim pointer, so the raw reads of phase 1 no longer match
+    // the case's count, which is left out.
+    raw_reads_counted = 1'b0;
+    wr_hold = 1'b1;
+    reg_write(REG_CTRL, 32'h101);
+    repeat (4) @(posedge apb_pclk);
+    status_across_apb_reset(32'h6, "with L2 reads owed and a flush waiting");
+
+    // L2 answers and takes writes, and the flush ends
+    rsp_hold = 1'b0;
+    wr_hold = 1'b0;
+    started = cycle;
+    do
+      reg_read(REG_CTRL, rdata);
+    while (rdata[8] === 1'b1 && cycle - started < 80000);
+    if (rdata !== 32'h1)
+      fail($sformatf("CTRL reads 0x%0h after the flush held across the APB resets, expected 0x1", rdata));
+    $display("flush held across the APB resets ended %0d cycles after L2 let go", cycle - started);
+
+    phase_wait(1);
+    raw_reads_counted = 1'b1;
+    phase_finish(1);
   endtask
 
   // One write of a core copy with a reset starting at a given delay after the
