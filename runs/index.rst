@@ -533,11 +533,11 @@ detailed routing and sign-off.
    * - T33
      - top
      - 720bf02 (T32's inputs; route on 8 threads; the known DRT-1231 net unrouted from the ECO's first attempt)
-     - detailed route (repeats T32: 0 violations after round 9, 2 h 22 min on 8 threads); ECO stage's first route attempt left 2 violations after 20 rounds, its second attempt routing when this was written
-     - -120.7 on the extracted route before the ECO, as T32
-     - -9,205.7 before the ECO
-     - -25.7 before the ECO, as T32
+     - sign-off at 45bfc02, SIGNOFF OPEN (slack, clocks, electrical); ECO's second route attempt without a violation; scan shift, layout targets, clock script and hand-off pass; flat timing 2 of 124 items fail
+     - -33.8 (sign-off; -120.7 before the ECO)
+     - -578.6 (58 endpoints)
+     - -0.3 (FF)
      - 0
-     - 39,851 after round 0, 0 after round 9
-     - not read
+     - 0 after the ECO; sign-off's routing, drc and lvs pass
+     - 12,492.6
      - `T33 <s18_t33_rebuild.rst>`_
