@@ -439,13 +439,21 @@ it. The port ``por_n`` (P6) changed the architecture and was reviewed as such.
      - the APB side reads the core's reset state through a two-flop
        synchronizer, and the reset crossing is narrowed to the reset
        synchronizers
-     - ``make apb-crossing``, the register crossing bench with the request flop missing the first edge, 396 reset points (fails at 4eab1d1, passes at 1df7659); sign-off's ``crossings`` with the reset entry narrowed to the reset synchronizers passes on T30's globally routed netlist (8 of 8 items; the final netlist not yet)
+     - ``make apb-crossing``, the register crossing bench with the request flop missing the first edge, 396 reset points (fails at 4eab1d1, passes at 1df7659); sign-off's ``crossings`` with the reset entry narrowed to the reset synchronizers passes on T30's globally routed netlist (8 of 8 items) and on T33's final netlist (8 of 8)
    * - P6
      - Both resets are asserted while L2 owes read beats (S2). The count of
        due beats is cleared, and the first owed beat answers a new request.
      - high
      - a power-on reset input ``por_n`` alone clears the count
      - ``test=reset_sweep``, both resets with L2 reads owed (fails at 4eab1d1, passes at 1df7659)
+   * - P7
+     - An APB reset alone clears the APB side's synchronizers of the status
+       bits and of the core's acknowledge. ``STATUS`` reads 0 in the first
+       two accesses after the reset although L2 still owes read beats or a
+       flush still waits.
+     - low
+     - the APB side's copies of core state take no reset
+     - ``test=apb_reset``, ``STATUS`` at the first and second access after an APB reset alone, with 12 L2 reads owed and then with a flush waiting (the bench of 0da52a4 fails on the RTL of 45bfc02 and passes on that of 6b3da0a)
 
 Equivalent mutants
 ------------------

@@ -58,7 +58,10 @@ Minimum lengths. Both clocks must run while a reset is asserted.
    * - ``apb_presetn`` alone
      - 50 ns (5 ``apb_pclk`` periods)
      - two-flop synchronizer in ``apb_pclk``, and the core side seeing the
-       request line low through its synchronizer
+       request line low through its synchronizer and dropping its
+       acknowledge (at most four ``core_clk`` cycles), so that the APB
+       side's copy of the acknowledge, which has no reset, is low before a
+       new access can wait on it
    * - ``por_n``, with both others
      - 50 ns, overlapping both for the whole time
      - two-flop synchronizer and one flop in ``core_clk``, and both of the
@@ -82,8 +85,10 @@ What each reset does:
        L2 read beats that were due are still counted, and are taken and
        dropped after the reset (see `L2 read channel`_).
    * - APB alone
-     - Clears the APB side of the register crossing. Traffic goes on with the
-       core copies as they were. A write that was in flight either reaches its
+     - Clears the APB side's transfer state. Its copies of the core's state
+       (the status bits and the acknowledge) have no reset, so ``STATUS``
+       shows the core from the first access after the reset. Traffic goes
+       on with the core copies as they were. A write that was in flight either reaches its
        core copy whole or not at all.
    * - both, in any overlap
      - Both of the above. The count of due L2 read beats is kept, as after
@@ -529,7 +534,7 @@ cycles late. An access starts at the first ``apb_pclk`` edge at which
 
 ``STATUS[0]`` follows the same synchronized view of the core reset. After an
 APB reset alone, the APB side shows the core's state from the first cycle,
-since its synchronizer has no reset and the clocks run during the reset.
+since its synchronizers have no reset and the clocks run during the reset.
 
 Setting ``CTRL.ENABLE`` lets the north ports take quad-pairs. Clearing it stops
 them from taking new ones; work already taken finishes, including its L2 traffic.

@@ -10,7 +10,7 @@ with a joint metadata cache of 1,024 tile pairs, a 4x4 crossbar, an L2 fill and
 evict arbiter and APB registers. It is built in ASAP7 for 1.06 GHz (943.3 ps) at
 SS, 0.63 V and 100 C.
 
-![zrop_top routed (run T24): the four slices along the north edge; under them the slice ports (green), the bank pairs with their SRAMs at W/4 and 3W/4 (yellow), the crossbar (dark green) and evict merges (red) between them, the L2 arbiter (cyan) and APB registers (magenta) at the south edge; the lines are the clock wires, with the H-tree's row along the lane under the slices](runs/t24_top_final.png)
+![zrop_top routed (run T33): the four slices along the north edge; under them the slice ports (green), the bank pairs with their SRAMs at W/4 and 3W/4 (yellow), the crossbar (dark green) and evict merges (red) between them, the L2 arbiter (cyan) and APB registers (magenta) at the south edge; the lines are the clock wires, with the H-tree's row along the lane under the slices](runs/t33_top_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`), the integration notes, the review table and the
@@ -18,22 +18,20 @@ protocol models. Run records are in `runs/`.
 
 **Status: not signed off.** Both levels are built at full size from
 committed scripts, with scan chains stitched and the top's clock H-tree
-scripted. Six faults of the RTL were mended after the first layouts, and the
-top has a power-on reset input, `por_n` (Design review, section "Repairs
-after the first layouts"); each mend has a bench check that fails on the RTL
-before it. Both levels were then built again from synthesis at 720bf02,
-with the top's grid fed under the bumps of the plan (section "Power"): the
-slice as run S18 and the top as run T33 (`runs/s18_t33_rebuild.rst`).
-S18 gives SIGNOFF PASS with setup +24.4 ps at SS and hold +2.1 ps at FF,
-the figures of S16 and S17. T33 repeats T31 and T32 (the same RTL and
-constraints) through its detailed route: a global route of 1,534,514 um
-without overflow at setup -57.7 ps before repair, and a detailed route
-without a violation after round 9. Its ECO stage was routing when this was
-written, and sign-off has not run on it. The ECO stages of T31 and T32
-ended with their machines before writing a database
-(`runs/s16_t30_repairs.rst`, `runs/t32_top_signoff.rst`); T31's routed
-netlist passed the top's scan shift simulation. No top on the repaired RTL
-has been signed off.
+scripted. Seven faults of the RTL were mended after the first layouts, and
+the top has a power-on reset input, `por_n` (Design review, section
+"Repairs after the first layouts"); each mend has a bench check that fails
+on the RTL before it. The slice, run S18 at 720bf02, gives SIGNOFF PASS
+with setup +24.4 ps at SS and hold +2.1 ps at FF. The top's last complete
+layout, T33 at 720bf02, gives SIGNOFF OPEN on three checks: setup -33.8 ps
+at SS, hold -0.3 ps at FF, 67 pins over the slew limit and one port
+register 53.7 ps from the mean clock arrival (`runs/s18_t33_rebuild.rst`,
+`signoff/pending`). Every other check of its sign-off passed, with its IR
+drop fed under the bumps of the plan (section "Power"). The last mend, of
+`STATUS` after an APB reset alone, came after T33, so the top is being
+laid out once more from synthesis as T34 (6b3da0a and f6640c2), with
+T33's three misses mended in the flow. T34 had not reached its ECO stage
+when this was written.
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -46,27 +44,27 @@ at the commit given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 943.3 ps | slice +24.4 ps (S18); top not signed off: T33's ECO stage read -120.7 ps on its extracted route and +0.2 ps on its estimate after repair (as T32's); the routed result was not read when this was written | S18, sign-off; T33's ECO log |
-| hold at SS and FF | no violation | slice +11.6 ps at SS, +2.1 ps at FF (S17, S18); top T33's ECO stage read -25.7 ps on its extracted route and +2.2 ps on its estimate after repair (as T32's); not signed off | S17 and S18, sign-off; T33's ECO log |
+| clock at SS, setup | 943.3 ps | slice +24.4 ps (S18); top -33.8 ps (T33, 58 endpoints from metadata bank 0 to port 0), not signed off | sign-off of S18 and T33 |
+| hold at SS and FF | no violation | slice +11.6 ps at SS, +2.1 ps at FF (S17, S18); top +10.7 ps at SS, -0.3 ps at FF (T33, one endpoint), not signed off | sign-off of S17, S18 and T33 |
 | throughput | 475 quad-pairs per 1,000 cycles per lane | 500 (4,000 over 8 lanes) | bench workload at b3b183c |
 | metadata lookup | at most 7 cycles | 7 cycles for an uncontended hit (the crossbar's request register takes the spare cycle) | `make lookup-count` at 6ab1fd4 |
 | lanes | 4 to 8 | 8 | bench workload |
 | slice cells | about 22,000 | 28,473 at synthesis (sign-off's count; clock gates from the RTL only), 31,722 placed and routed | S17, S18 |
-| top cells | about 53,000 (plan, corrected at first synthesis) | not counted by sign-off on the repaired RTL; 62,460 at synthesis with the units kept as modules on the RTL before the repairs (T8), where sign-off's size check passed against the locked bar of 106,000 (T20) | T8, T20 sign-off |
+| top cells | about 53,000 (plan, corrected at first synthesis) | 63,223 at synthesis (sign-off's count), 82,824 placed and routed (T33) | sign-off of T33 |
 | slice utilization | 54% | 54.07% routed on the 179.55 x 64.80 um outline | `make targets` on S17 and S18 |
-| strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.8:1), 8.01 um channels | outline at 4fdcc04 |
-| SLVT share | at most 25% of cells | slice 15.03%, top not measured on T33 (9.11% on T20, before the repairs) | `make targets` on S17 and S18; on T20 (706ce23) |
-| hold-buffer area | under 10% of cell area | slice 4.85% (2,944 buffers), top not measured on T33 (5.95% on T20, before the repairs) | `make targets` on S17 and S18; on T20 (706ce23) |
-| mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 (control), top 29 of 30 and 20 of 20 on the repaired RTL and bench (`signoff --only mutants` at 05ab0c1); the survivors are among the five that `tests/cases/mutant_equiv.sh` proves equivalent (see below) | sign-off of S17; `signoff --only mutants` at 05ab0c1 |
-| coverage | 90% lines and branches | slice 99.60% / 99.57%, top 99.66% / 99.13% (CI's `signoff --only ...,coverage` at 43de9e7) | sign-off of S17; CI at 43de9e7 |
+| strip | about 5:1, channels at most 10 um | 752.22 x 155.79 um outline (4.83:1), channels 7.99, 8.03 and 7.99 um (T33) | `make targets` on T33 |
+| SLVT share | at most 25% of cells | slice 15.03% (S18), top 9.23% (T33) | `make targets` on S18 and T33 |
+| hold-buffer area | under 10% of cell area | slice 4.85% (2,944 buffers, S18), top 5.83% (7,163 buffers, T33) | `make targets` on S18 and T33 |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 20 of 20 (control, S17), top 29 of 30 and 20 of 20 (T33's sign-off at 45bfc02); the survivors are among the five that `tests/cases/mutant_equiv.sh` proves equivalent (see below) | sign-off of S17 and T33 |
+| coverage | 90% lines and branches | slice 99.60% / 99.57% (S17), top 99.66% / 99.13% (T33) | sign-off of S17 and T33 |
 | four-state reset | no control output unknown after reset | passes at both levels on the repaired RTL, with `por_n` (on a Yosys netlist of the RTL) | `make reset-sim` at e45b87a |
-| scan shift | every chain shifts | slice 8 chains (4,271 flops, 598 cycles) on the final netlists of S17 and S18, all pass; top 16 chains (30,405 flops, 2,200 cycles) on T31's routed netlist with S16's slice, all pass, each hop between slices reaching one scan input and each slice scan input one SI pin; not run on T33's final netlist | `make scan-slice-shift` on S17 and S18; `make scan-top-shift` on T31's routed netlist (14a2f67) |
-| routing, DRC, LVS | clean | slice: no router violation, sign-off's routing, DRC and LVS pass (S17, S18); top T33's detailed route ends without a violation after round 9; its ECO route and sign-off's routing, DRC and LVS were not read | sign-off of S17 and S18; T33's route |
-| gate-level simulation | passes | slice 24 of 24 (S17, S18); top not run on a layout of the repaired RTL (24 of 24 on T24's ECO netlists, before the repairs) | sign-off of S17 and of T24 with its ECO |
+| scan shift | every chain shifts | slice 8 chains (4,271 flops, 598 cycles) on the final netlists of S17 and S18, all pass; top 16 chains (30,405 flops, 2,200 cycles) on T33's final netlist with S18's slice, all pass, each hop between slices reaching one scan input and each slice scan input one SI pin | `make scan-slice-shift` on S17 and S18; `make scan-top-shift` on T33 (45bfc02) |
+| routing, DRC, LVS | clean | slice: no router violation, sign-off's routing, DRC and LVS pass (S17, S18); top: T33's ECO route ends without a violation, and sign-off's routing, DRC and LVS pass | sign-off of S17, S18 and T33 |
+| gate-level simulation | passes | slice 24 of 24 (S17, S18); top 24 of 24 on T33's synthesized and final netlists, with the bench before its `STATUS` case | sign-off of S17, S18 and T33 |
 | protocol models | no error, no deadlock | both pass (1.77M and 1.24M states) | `make model` |
-| flat timing across both levels | no violation | not run on a layout of the repaired RTL; S14 with T24 after its ECO, before the repairs: 4 of 124 items failed, the top's own worst paths and the top into slice 0's flush register (`runs/t24eco_flat_timing.txt`) | `make flat-timing` on the sign-off exports of S14 and T24 with its ECO (38574e6) |
-| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | not run on T33; T24 with S12 after its ECO, before the repairs: 12.3, 584.4 and 81.0 ps at SS, 10.9, 463.7 and 74.4 at TT, 10.0, 394.7 and 72.1 at FF, all pass | `make clock-targets` on T24's ECO database (681d56f) |
-| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.234% (S17, S18); top 1.598% on VSS and 1.186% on VDD fed under the bumps (plan, section "Power"), from sign-off's power and ir checks alone on T30's global route with T33's grid (T32's, unchanged); not read on T33 | sign-off of S17; `signoff --only power,ir` on T30's global route |
+| flat timing across both levels | no violation | S18 with T33: 2 of 124 items fail, the top's own setup at SS (-34.5 ps) and the top into slice 0's `zfunc` at SS (-22.0 ps); slice 0's flush register passes (+269.6 ps) (`runs/t33_flat_timing.txt`) | `make flat-timing` on the sign-off exports of S18 and T33 (45bfc02) |
+| tap spread, insertion, skew | 15 ps, 595 ps, 100 ps | T33 with S18: 10.8, 592.3 and 91.5 ps at SS, 10.1, 466.3 and 79.9 at TT, 9.5, 395.0 and 74.3 at FF, all pass | `make clock-targets` on T33 (45bfc02) |
+| static IR drop | 3% (0.5% slice, 2.5% top) | slice 0.234% (S17, S18); top 1.598% on VSS and 1.186% on VDD, fed under the bumps (plan, section "Power") | sign-off of S17, S18 and T33 |
 
 ## Building and testing
 
@@ -117,46 +115,47 @@ Build results go to `build/`, which is never committed.
 Each miss found by a sign-off run is listed in `signoff/pending` with its
 figure and run.
 
-- The top on the repaired RTL is not signed off. T33 (720bf02) has its
-  global and detailed routes without overflow or violation; its ECO stage
-  was routing when this was written, and sign-off, flat timing, the clock
-  script, the top's scan shift on its final netlist, the layout targets and
-  the hand-off have not run on it. The rows of `signoff/pending` for the
-  top's slack, slew and clocks still give the figures of T24, before the
-  repairs: setup -86.0 ps at SS, hold -0.9 ps at FF, 150 slew pins and
-  clock slew 67.3 ps at two clock pins at TT. T33's worst setup path
-  before the ECO runs from `phase[0]` of the west evict packer to 160 loads
-  of the word select, which the ECO stage splits; its hold miss of 4.8 ps
-  after the tree is the due count's clear from the `power_on_reset` flop.
+- The top is not signed off. T33 (720bf02, sign-off at 45bfc02) misses
+  setup by 33.8 ps at SS (58 endpoints, metadata bank 0 through the
+  crossbar to port 0), hold by 0.3 ps at FF (one fill bus bit into port 1),
+  the slew limit at 67 pins (up to 499 ps at SS) and the port skew limit at
+  slice 0's enable register (53.7 ps against 47.2 ps at SS). The causes and
+  the flow's mends are in `runs/s18_t33_rebuild.rst`: each slice's enable
+  and reset registers on the slice's leaf (6b3da0a), and an ECO stage that
+  repairs setup to 40 ps and hold to 4 ps and puts a repeater halfway on
+  slow nets of few loads (f6640c2). They run first in T34, together with
+  the `STATUS` mend. Flat timing on S18 with T33 also fails the top into
+  slice 0's `zfunc` at SS (-22.0 ps), on a net that the new ECO step
+  repeats on T33's database.
 - The ECO stage's first route attempt stopped with DRT-1231 on one scan
   enable pin in port 2's FIFO on every run of this layout (T30, T31, T32).
   That pin is listed in `flow/zrop_top/eco_unroute_pins.txt`, and its net
-  is routed again from the first attempt on (T33). The slice's ECO still
-  stops twice on DRT-1231 at two scan enable pins (S17, S18), and its third
-  attempt routes clean.
-- The top's clock passed the clock script at every corner on T24, before
-  the repairs, but not the plan's tighter targets (5 ps spread, 550 ps
-  insertion at SS): the west taps came about 6 ps after the east ones,
-  where the router took 12.3 um of the west buffer's net from M6 to M4
-  beside the lane's supply straps (`runs/t24_top_htree.rst`). The clock
-  script has not run on T33.
-- The hop from the top into slice 0's flush register failed flat timing by
-  52.9 ps of setup at SS on S14 with T24 after its ECO, because the
-  register stood at x = 370 um and slice 0's `flush_in` is at x = 5 um.
-  The floorplan now puts it in slice 0's port fence, and T30 to T33 place
-  it at x = 162.6 um; flat timing has not run
-  on a layout with it there.
-- The hand-off (`make handoff`, `make handoff-check`) was run on S12 and
-  T20 only (`runs/t20_handoff.txt`), before the repairs.
+  is routed again from the first attempt on. T33's first attempt then left
+  two M6 shorts after 20 rounds, and its second attempt, rerouting those
+  four nets, ended clean. The slice's ECO stops twice on DRT-1231 at two
+  scan enable pins (S17, S18), and its third attempt routes clean.
+- The top's clock passes the clock script at every corner on T33, but not
+  the plan's tighter targets (5 ps spread, 550 ps insertion at SS): 10.8
+  ps of tap spread and 592.3 ps of insertion at SS.
 - The scan hops between slices are cut outside shift, with the scan shift
   simulation's chain trace as the proof that each reaches only a scan
-  input; the trace fails on any load off the chain. It passes on T31's
-  routed netlist. The cuts' reasons in `constraints/zrop_top_scan.sdc` cite
-  T32, whose placement and routes T33 repeats; T33's final netlist has not yet run. Flat timing makes the same cut through
-  the slices' scan pins, which are no endpoints in the flat netlist.
+  input; the trace fails on any load off the chain. It passes on T33's
+  final netlist. The cuts' reasons in `constraints/zrop_top_scan.sdc` still
+  cite T32, whose placement and routes T33 repeats: the constraints are an
+  input of synthesis, so their text changes with the next layout after T34.
+  Flat timing makes the same cut through the slices' scan pins, which are
+  no endpoints in the flat netlist.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
   minimum delay that was meant to pad it named a slice pin, which STA rejects
-  as a start point. Flat timing reported that hop with 321.8 ps of hold at FF on T20; it has not run on T33.
+  as a start point. Flat timing reports that hop with 323.5 ps of hold at FF
+  on S18 with T33.
+- The bench's `STATUS` case after an APB reset alone runs in `apb_reset`'s
+  phase 1 with a flush held by L2. The flush changes which slots the later
+  misses evict, so that phase's count of raw-record reads is not checked.
+  Moved to phase 0, the case shifted the existing `CLEAR_DEPTH` race check
+  by one cycle and it failed at every delay: the race's lead of 0 depends on
+  where the chosen `apb_pclk` edge falls within a `core_clk` cycle, a
+  weakness of that check.
 - Five mutants can survive sign-off's bench (`zrop_intake.sv:195`, `:264`,
   `zrop_tile_comp.sv:245`, `zrop_depth_test.sv:161`, and
   `zrop_reset_sync.sv:12` in `u_por_sync`), and sign-off's own proof
