@@ -541,3 +541,14 @@ detailed routing and sign-off.
      - 0 after the ECO; sign-off's routing, drc and lvs pass
      - 12,492.6
      - `T33 <s18_t33_rebuild.rst>`_
+   * - T34
+     - top
+     - 6b3da0a (the ``STATUS`` repair; the slices' enable and reset registers on their leaves); ECO settings of f6640c2
+     - detailed route started (global route 1,544,128 um without overflow); ECO, sign-off and checks not yet run
+     - -38.2 on the global route, before repair
+     - not read
+     - -26.1 on the global route, before repair
+     - 0
+     - not read
+     - not read
+     - `T34 <t34_top_rebuild.rst>`_

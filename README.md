@@ -30,8 +30,9 @@ register 53.7 ps from the mean clock arrival (`runs/s18_t33_rebuild.rst`,
 drop fed under the bumps of the plan (section "Power"). The last mend, of
 `STATUS` after an APB reset alone, came after T33, so the top is being
 laid out once more from synthesis as T34 (6b3da0a and f6640c2), with
-T33's three misses mended in the flow. T34 had not reached its ECO stage
-when this was written.
+T33's three misses mended in the flow. T34's global route has no
+overflow; it had not reached its ECO stage when this was written
+(`runs/t34_top_rebuild.rst`).
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
