@@ -544,11 +544,11 @@ detailed routing and sign-off.
    * - T34
      - top
      - 6b3da0a (the ``STATUS`` repair; the slices' enable and reset registers on their leaves); ECO settings of f6640c2
-     - detailed route started (global route 1,544,128 um without overflow); ECO, sign-off and checks not yet run
-     - -38.2 on the global route, before repair
-     - not read
-     - -26.1 on the global route, before repair
+     - ECO stage routing (global route 1,544,128 um without overflow; detailed route 0 violations after round 9); sign-off and checks not yet run
+     - -86.2 on the extracted route before the ECO; +10.7 on the ECO's estimate
+     - -8,349.6 before the ECO
+     - -1.7 before the ECO; +4.1 on the ECO's estimate
      - 0
-     - not read
+     - 40,320 after round 0, 0 after round 9
      - not read
      - `T34 <t34_top_rebuild.rst>`_

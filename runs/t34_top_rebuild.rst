@@ -47,6 +47,32 @@ All stages on 8 threads. Synthesis 128 s, floorplan 123 s, power grid
      - -38.2 ps / -26.1 ps
 
 The tree's repair found 1,201 setup endpoints and inserted 1,812 hold
-buffers. The detailed route started at about 17:50 on 8 threads; the ECO
-stage, the finishing stage, sign-off and the project checks have not run
-on T34 when this was written.
+buffers.
+
+The detailed route took 8,966 s on 8 threads. Its rounds 0 to 9 left
+40,320, 5,692, 3,782, 379, 82, 23, 21, 21, 11 and 0 violations, with
+1,023,423 vias.
+
+ECO stage
+---------
+
+On the extracted route (``5_4_eco.log``)::
+
+    ECO before: setup WNS -86.2 ps, TNS -8349.6 ps, hold WNS -1.7 ps, slew violations 258, capacitance violations 0
+    [INFO FLW-0507] ECO: new nets estimated from placement, setup margin 40 ps, hold margin 4 ps
+    [INFO FLW-0518] ECO clock: 4 nets, 5 buffers for clock pins over 60 ps
+    [INFO FLW-0513] ECO split: 6 nets, 20 buffers
+    [INFO FLW-0523] ECO repeat: 106 nets
+    [INFO RSZ-0094] Found 933 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1909 instances: 17 up, 0 up match, 0 down, 1892 VT
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-0501] ECO: 83805 cells locked, 333 nets to route again
+
+The setup repair ended at +10.7 ps on its estimate, short of its 40 ps
+margin at 64 endpoints; hold ended at +4.1 ps. After the repeaters and the
+repair the estimate left 5 slew violations, which ``repair_design`` mended
+with 5 buffers. The first route attempt stopped after about 20 minutes with
+DRT-1231 on another scan enable pin, ``u_l2_arb/write_queue_data[105]``'s,
+and the second attempt, with that net unrouted too, started at 20:01. The
+routed result, the finishing stage, sign-off and the project checks had
+not run when this was written.

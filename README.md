@@ -31,8 +31,10 @@ drop fed under the bumps of the plan (section "Power"). The last mend, of
 `STATUS` after an APB reset alone, came after T33, so the top is being
 laid out once more from synthesis as T34 (6b3da0a and f6640c2), with
 T33's three misses mended in the flow. T34's global route has no
-overflow; it had not reached its ECO stage when this was written
-(`runs/t34_top_rebuild.rst`).
+overflow and its detailed route ends without a violation after round 9;
+its ECO stage read setup +10.7 ps and hold +4.1 ps on its estimate and was
+routing when this was written (`runs/t34_top_rebuild.rst`). Sign-off and
+the project checks have not run on T34.
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -133,8 +135,11 @@ figure and run.
   That pin is listed in `flow/zrop_top/eco_unroute_pins.txt`, and its net
   is routed again from the first attempt on. T33's first attempt then left
   two M6 shorts after 20 rounds, and its second attempt, rerouting those
-  four nets, ended clean. The slice's ECO stops twice on DRT-1231 at two
-  scan enable pins (S17, S18), and its third attempt routes clean.
+  four nets, ended clean. T34's first attempt stopped with DRT-1231 on
+  another scan enable pin, in the L2 arbiter's write queue, and its second
+  attempt routes with that net unrouted as well. The slice's ECO stops
+  twice on DRT-1231 at two scan enable pins (S17, S18), and its third
+  attempt routes clean.
 - The top's clock passes the clock script at every corner on T33, but not
   the plan's tighter targets (5 ps spread, 550 ps insertion at SS): 10.8
   ps of tap spread and 592.3 ps of insertion at SS.
