@@ -73,6 +73,11 @@ margin at 64 endpoints; hold ended at +4.1 ps. After the repeaters and the
 repair the estimate left 5 slew violations, which ``repair_design`` mended
 with 5 buffers. The first route attempt stopped after about 20 minutes with
 DRT-1231 on another scan enable pin, ``u_l2_arb/write_queue_data[105]``'s,
-and the second attempt, with that net unrouted too, started at 20:01. The
-routed result, the finishing stage, sign-off and the project checks had
-not run when this was written.
+and the second attempt, with that net unrouted too, started at 20:01. Its
+rounds 0 and 1 left 11,976 and 1,246 violations, and it then stopped with
+DRT-1231 on a scan input pin, ``u_l2_arb/md_slot_addr[3]``'s. The third
+attempt, with both nets unrouted, started at 20:57. The routed result, the
+finishing stage, sign-off and the project checks had not run when this
+was written. The two pins belong in ``flow/zrop_top/eco_unroute_pins.txt``
+for the next run; the list was left as it is, since it is an input of the
+ECO stage that was running.

@@ -137,7 +137,8 @@ figure and run.
   two M6 shorts after 20 rounds, and its second attempt, rerouting those
   four nets, ended clean. T34's first attempt stopped with DRT-1231 on
   another scan enable pin, in the L2 arbiter's write queue, and its second
-  attempt routes with that net unrouted as well. The slice's ECO stops
+  on a scan input pin of the L2 arbiter (`md_slot_addr[3]`); its third
+  attempt routes with both nets unrouted. The slice's ECO stops
   twice on DRT-1231 at two scan enable pins (S17, S18), and its third
   attempt routes clean.
 - The top's clock passes the clock script at every corner on T33, but not
