@@ -30,7 +30,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # falling edge, and enter slice 0 at scan inputs whose timing view checks
 # them whatever scan_en is. Outside shift these ports carry no functional
 # path, since the chains only shift with scan_en = 1. The scan shift
-# simulation traces every chain port to port and shifts it (run T32).
+# simulation on the final netlist (make scan-top-shift) traces every chain
+# port to port and shifts it.
 #
 # The inputs are cut at slice 0's scan pins, not at the ports: a cut at the
 # ports stops their arrivals there, and the pins then count as
@@ -47,7 +48,8 @@ if { $mode != "shift" } {
 # the hops missed by up to 180.6 ps in flat timing (run T6). The scan shift
 # simulation's chain trace fails unless each of those nets reaches one scan
 # input and nothing else, and inside the slice one SI pin, which scan_en = 0
-# deselects (run T32); outside shift the hops carry no functional path.
+# deselects (make scan-top-shift on the final netlist); outside shift the
+# hops carry no functional path.
 if { $mode != "shift" } {
   set_false_path -to [get_pins -of_objects [get_cells {u_slice1 u_slice2 u_slice3}] -filter "name =~ scan_in*"]
 }
