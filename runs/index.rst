@@ -552,3 +552,14 @@ detailed routing and sign-off.
      - 40,320 after round 0, 0 after round 9
      - not read
      - `T34 <t34_top_rebuild.rst>`_
+   * - T35
+     - top
+     - b6c28ab (T34's inputs; two more scan pins unrouted from the ECO's first route attempt; rebuilt on an empty build folder)
+     - ECO stage routing (repeats T34 up to the ECO's repair); finishing stage, sign-off and checks not yet run
+     - -86.2 on the extracted route before the ECO; +10.7 on the ECO's estimate
+     - -8,349.6 before the ECO
+     - -1.7 before the ECO; +4.1 on the ECO's estimate
+     - 0
+     - 40,320 after round 0, 0 after round 9; ECO route 378 after round 11 of its first attempt
+     - not read
+     - `T35 <t35_top_rebuild.rst>`_

@@ -22,19 +22,22 @@ scripted. Seven faults of the RTL were mended after the first layouts, and
 the top has a power-on reset input, `por_n` (Design review, section
 "Repairs after the first layouts"); each mend has a bench check that fails
 on the RTL before it. The slice, run S18 at 720bf02, gives SIGNOFF PASS
-with setup +24.4 ps at SS and hold +2.1 ps at FF. The top's last complete
+with setup +24.4 ps at SS and hold +2.1 ps at FF, and again, with the
+same figures, rebuilt on an empty build folder at b6c28ab. The top's last complete
 layout, T33 at 720bf02, gives SIGNOFF OPEN on three checks: setup -33.8 ps
 at SS, hold -0.3 ps at FF, 67 pins over the slew limit and one port
 register 53.7 ps from the mean clock arrival (`runs/s18_t33_rebuild.rst`,
 `signoff/pending`). Every other check of its sign-off passed, with its IR
-drop fed under the bumps of the plan (section "Power"). The last mend, of
-`STATUS` after an APB reset alone, came after T33, so the top is being
-laid out once more from synthesis as T34 (6b3da0a and f6640c2), with
-T33's three misses mended in the flow. T34's global route has no
-overflow and its detailed route ends without a violation after round 9;
-its ECO stage read setup +10.7 ps and hold +4.1 ps on its estimate and was
-routing when this was written (`runs/t34_top_rebuild.rst`). Sign-off and
-the project checks have not run on T34.
+drop fed under the bumps of the plan (section "Power"). T33 lacks the last mend, of
+`STATUS` after an APB reset alone (6b3da0a), so the top is being laid out
+once more from synthesis as T35 (b6c28ab: the RTL of 6b3da0a and the ECO
+settings of f6640c2, with T33's three misses mended in the flow). T35
+repeats T34, whose build folder was lost before its ECO stage ended,
+figure for figure up to its ECO's repair: no overflow at global route, a
+detailed route without a violation after round 9, and an ECO repair to
++10.7 ps setup and +4.1 ps hold on its estimate. Its ECO route was
+running when this was written (`runs/t35_top_rebuild.rst`); its finishing
+stage, sign-off and the project checks have not run.
 RTL freeze was declared on the RTL of commit 755f70d;
 the outlines are derived from it in the plan (section "Outline at RTL
 freeze"), the die is 752.22 x 155.79 um (117,188 um2), and each RTL change
@@ -126,30 +129,31 @@ figure and run.
   the flow's mends are in `runs/s18_t33_rebuild.rst`: each slice's enable
   and reset registers on the slice's leaf (6b3da0a), and an ECO stage that
   repairs setup to 40 ps and hold to 4 ps and puts a repeater halfway on
-  slow nets of few loads (f6640c2). They run first in T34, together with
+  slow nets of few loads (f6640c2). They run first in T35, together with
   the `STATUS` mend. Flat timing on S18 with T33 also fails the top into
   slice 0's `zfunc` at SS (-22.0 ps), on a net that the new ECO step
   repeats on T33's database.
-- The ECO stage's first route attempt stopped with DRT-1231 on one scan
-  enable pin in port 2's FIFO on every run of this layout (T30, T31, T32).
-  That pin is listed in `flow/zrop_top/eco_unroute_pins.txt`, and its net
-  is routed again from the first attempt on. T33's first attempt then left
-  two M6 shorts after 20 rounds, and its second attempt, rerouting those
-  four nets, ended clean. T34's first attempt stopped with DRT-1231 on
-  another scan enable pin, in the L2 arbiter's write queue, and its second
-  on a scan input pin of the L2 arbiter (`md_slot_addr[3]`); its third
-  attempt routes with both nets unrouted. The slice's ECO stops
-  twice on DRT-1231 at two scan enable pins (S17, S18), and its third
-  attempt routes clean.
+- The ECO stage's route can stop with DRT-1231 (no access point) on a scan
+  pin whose net it did not touch. The pins on which it stopped on earlier
+  runs of the top are listed in `flow/zrop_top/eco_unroute_pins.txt`, and
+  their nets are routed again from the first attempt on: one scan enable
+  pin in port 2's FIFO (T30 to T33), and a scan enable and a scan input pin
+  of the L2 arbiter (T34). T33's first attempt left two M6 shorts after 20
+  rounds, and its second attempt, rerouting those four nets, ended clean.
+  T35's first attempt, with all three nets unrouted, did not stop on
+  DRT-1231 in its first twelve rounds, but left 378 violations after round
+  11, 307 of them on M6, within about 60 um of the west bank pair, among
+  the bank's response and fill buses and the ECO's new repeaters on them
+  (`runs/t35_top_rebuild.rst`). The slice's ECO stops twice on DRT-1231 at two
+  scan enable pins (S17, S18), and its third attempt routes clean.
 - The top's clock passes the clock script at every corner on T33, but not
   the plan's tighter targets (5 ps spread, 550 ps insertion at SS): 10.8
   ps of tap spread and 592.3 ps of insertion at SS.
 - The scan hops between slices are cut outside shift, with the scan shift
   simulation's chain trace as the proof that each reaches only a scan
-  input; the trace fails on any load off the chain. It passes on T33's
-  final netlist. The cuts' reasons in `constraints/zrop_top_scan.sdc` still
-  cite T32, whose placement and routes T33 repeats: the constraints are an
-  input of synthesis, so their text changes with the next layout after T34.
+  input; the trace fails on any load off the chain. The cuts' reasons in
+  `constraints/zrop_top_scan.sdc` rest on `make scan-top-shift` on the
+  final netlist, which passes on T33's; it has not run on T35's.
   Flat timing makes the same cut through the slices' scan pins, which are
   no endpoints in the flat netlist.
 - The top's capture of slice 3's `flush_out` carries no extra hold margin; the
