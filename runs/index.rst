@@ -560,6 +560,6 @@ detailed routing and sign-off.
      - -8,349.6 before the ECO
      - -1.7 before the ECO; +4.1 on the ECO's estimate
      - 0
-     - 40,320 after round 0, 0 after round 9; ECO route 378 after round 11 of its first attempt
+     - 40,320 after round 0, 0 after round 9; ECO route 375 after round 12 of its first attempt
      - not read
      - `T35 <t35_top_rebuild.rst>`_

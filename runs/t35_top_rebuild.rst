@@ -51,12 +51,12 @@ On the extracted route (``5_4_eco.log``), as in T34::
     [INFO FLW-0510] ECO: 3 nets unrouted from the first attempt on: net27877 net27988 u_l2_arb/_00250_
 
 The first route attempt started four minutes after the detailed route
-ended, with the three listed nets unrouted. It did not stop on DRT-1231.
-Its rounds 0 to 11 left 11,994, 1,291, 822, 533, 508, 496, 478, 465, 459,
-448, 417 and 378 violations. Rounds 0 and 1 took about 20 minutes each,
+ended, with the three listed nets unrouted. It had not stopped on DRT-1231 by round 13.
+Its rounds 0 to 12 left 11,994, 1,291, 822, 533, 508, 496, 478, 465, 459,
+448, 417, 378 and 375 violations. Rounds 0 and 1 took about 20 minutes each,
 rounds 2 to 8 two to four, round 9 eleven and round 10 four and a half;
 round 11 took 18.6 minutes on little more than one thread (25.5 minutes of
-processor time). The attempt runs to 20 rounds (``ECO_ROUTE_ITERATIONS``),
+processor time), and round 12 24.5 minutes. The attempt runs to 20 rounds (``ECO_ROUTE_ITERATIONS``),
 and a second attempt, if needed, routes the nets named in the violations
 left again.
 
@@ -79,7 +79,7 @@ same place, so the new wires crowd M6 there.
 State when recorded
 -------------------
 
-At 03:32 the first attempt was in round 12. Its end, the finishing stage,
+At 03:36 the first attempt was in round 13. Its end, the finishing stage,
 sign-off and the project checks (scan shift, layout targets, clock
 script, flat timing, hand-off) had not run, and the build folder's stages
 up to the detailed route are T35's.

@@ -141,7 +141,7 @@ figure and run.
   of the L2 arbiter (T34). T33's first attempt left two M6 shorts after 20
   rounds, and its second attempt, rerouting those four nets, ended clean.
   T35's first attempt, with all three nets unrouted, did not stop on
-  DRT-1231 in its first twelve rounds, but left 378 violations after round
+  DRT-1231 in its first thirteen rounds, but left 378 violations after round
   11, 307 of them on M6, within about 60 um of the west bank pair, among
   the bank's response and fill buses and the ECO's new repeaters on them
   (`runs/t35_top_rebuild.rst`). The slice's ECO stops twice on DRT-1231 at two
